@@ -1,0 +1,565 @@
+Interfaces and registers
+========================
+
+Shilka-EVB collects fragments from 16 front-end links during a beam spill and,
+between spills, sends merged events out on a 32-bit stream. This document gives
+everything that is visible at the ports of the top (``shilka_evb``) and of the
+source-group partition (``evb_group``), the register map, and the outcome of
+every case where two requests meet on one address or resource. A testbench can
+be written from this document alone.
+
+All timing is stated in cycles of the clock that owns the port. A transfer on a
+valid/ready pair happens at a rising clock edge where both are high. Once a
+sender raises valid it keeps valid and data stable until the transfer. Ready
+may change at any time.
+
+Fragments on a source link
+--------------------------
+
+A front end sends one byte per transfer on its 8-bit link. A fragment is a
+4-byte header followed by the payload. The header is sent most significant byte
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31:16
+     - event count (16 bits, wraps from 65,535 to 0)
+   * - 15:0
+     - payload length in bytes (0 to 65,535)
+
+The next fragment's header follows the last payload byte. A front end may pause
+(drop ``src_valid``) anywhere, but while ``spill_gate`` is low it must never
+pause for 16 or more consecutive core cycles inside a fragment. The source port
+uses such an idle gap to find a fragment boundary after a core reset (see
+Resets). The block sees ``spill_gate`` one cycle late, as ``spill_open``, so a
+front end should also avoid such a pause in the cycle after the gate falls.
+
+Stored lines
+------------
+
+A fragment is stored as 64-bit lines. Byte k of the fragment (header bytes are
+bytes 0 to 3, payload byte i is byte 4 + i) goes to line k / 8 at bits
+63 - 8 (k mod 8) down to 56 - 8 (k mod 8). The first byte is therefore the most
+significant byte of the first line, and the header word sits in bits 63:32 of
+line 0. A fragment of L payload bytes takes ceil((4 + L) / 8) lines, and the
+unused bytes of its last line are zero.
+
+A fragment is admitted only if it takes at most 255 lines, which is a payload
+of at most 2,036 bytes.
+
+For example, a fragment with event count 0x0102 and the 5-byte payload
+AA BB CC DD EE is stored as two lines: 0x0102_0005_AABB_CCDD and
+0xEE00_0000_0000_0000.
+
+Events on the output
+--------------------
+
+Each event is a sequence of 32-bit words on ``evt_data``. A line is sent as
+two words, bits 63:32 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - bits 31:16 event count, bits 15:0 source-present mask (bit s - 1 for source s)
+   * - 1
+     - event length in words, including words 0 and 1 and the CRC word
+   * - 2 ...
+     - the stored lines of every present fragment, sources 1 to 16 in order, two words a line
+   * - last
+     - CRC-32, with ``evt_last`` high
+
+The event length is 3 + 2 N, where N is the total number of stored lines, so
+it is always odd. An event in which no source has a fragment is still sent, as
+three words with a mask of zero and a length of 3.
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final inversion) over the bytes of every word before the CRC
+word, each word taken most significant byte first. It equals ``zlib.crc32``
+of that byte string. The receiver finds each fragment's own byte length in its
+header word, so the padding bytes can be dropped downstream.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 103 MHz
+   * - ``out_clk``
+     - in
+     - 1
+     -
+     - output clock, 125 MHz, asynchronous to the core clock
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 20 MHz, asynchronous to both
+   * - ``core_rst_n``, ``out_rst_n``, ``reg_rst_n``
+     - in
+     - 1 each
+     -
+     - active-low resets, asserted asynchronously
+   * - ``src_valid``
+     - in
+     - 16
+     - core
+     - bit s - 1 belongs to source s
+   * - ``src_data``
+     - in
+     - 128
+     - core
+     - byte of source s in bits 8s - 1 to 8s - 8
+   * - ``src_ready``
+     - out
+     - 16
+     - core
+     - bit s - 1 belongs to source s
+   * - ``spill_gate``
+     - in
+     - 1
+     - core
+     - high during a spill
+   * - ``evt_valid``, ``evt_data``, ``evt_last``
+     - out
+     - 1, 32, 1
+     - out
+     - event words, ``evt_last`` on the CRC word
+   * - ``evt_ready``
+     - in
+     - 1
+     - out
+     - receiver can take a word
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1 each
+     - reg
+     - register request and its direction (1 writes)
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 16, 32
+     - reg
+     - address and write data, stable while ``reg_req`` is high
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - reg
+     - acknowledge and read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - held at 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     -
+     - scan chains (see Scan)
+
+Sources 1 to 4 belong to partition ``u_group0``, 5 to 8 to ``u_group1``, 9 to 12
+to ``u_group2`` and 13 to 16 to ``u_group3``.
+
+Spill gate and the walk
+-----------------------
+
+``spill_gate`` is registered once at the top and reaches every partition as
+``spill_open``. While it is high the block stores fragments and builds no
+events of the current spill. When it falls, the walk sequencer waits
+WALK_DELAY core cycles and then requests event counts one after the other,
+from the first count not yet built up to the walk end count E. E follows the
+latest in-window header count that any partition has received (its
+``walk_last_event``), compared modulo 65,536 (see Event counts), and it stops
+following at the next rise of ``spill_gate``. Headers that arrive after the
+gate has fallen therefore extend the current walk. When the walk has reached E
+and the gate has risen again, the walk ends. The next fall of the gate
+continues from the first count not yet built. WALK_DELAY always runs out once
+started; a rise of the gate during it only freezes E. While no partition has
+admitted a fragment since the core reset, the next count is unknown and no
+walk starts.
+
+The sequencer requests count c only when no partition reports a fragment of
+count c or below still being appended (``walk_busy_*``), or when WALK_TIMEOUT
+core cycles have passed since it began to wait for c. After a core reset the
+first walk starts at the lowest count that any partition has reported on
+``walk_busy_event`` since the reset, which is the lowest count admitted.
+Every count from the start to E produces one event, also where no source has a
+fragment.
+
+Fragments of the next spill carry later counts and stay in their queues while
+the walk of the previous spill goes on, so appends and the walk overlap. A
+fragment whose count has already been walked when it reaches the head of its
+queue is stale: it is freed, never sent, and the source's stale flag and
+counter are set.
+
+Event counts
+------------
+
+Counts are compared modulo 65,536. Count a is below count b when
+(b - a) mod 65,536 lies between 1 and 32,767.
+
+Each partition keeps a window base R, the latest in-window header count that
+it has received on any of its sources, including headers dropped for lack of
+space. A header with count c is in the window when the distance between c and
+R, taken modulo 65,536 in whichever direction is shorter, is at most WINDOW.
+An in-window header whose count is above R moves R to c. A header outside the
+window is consumed and dropped, and sets the source's window flag and drop
+counter. After a core reset R is unset and the first header on any source sets
+it.
+
+Admission and drops
+-------------------
+
+A partition admits a fragment when its header arrives if all of these hold:
+the header is in the window, the fragment takes at most 255 lines, the source's
+index queue has a free entry (128 per source), and enough free pages exist for
+all its lines. Admission is all or nothing. A fragment that is not admitted is
+consumed at one byte per cycle and discarded, and the source's drop flag and
+drop counter are set. A stored fragment is never partial.
+
+Each admitted fragment starts on a fresh page. A page holds 1,024 / PAGES lines
+(8 at the chosen PAGES of 128). A fragment's index entry is written after its
+last line is in the store, so the walk never sees a fragment that is still
+arriving.
+
+A partition takes at most one line and one index entry into the store in every
+two core cycles, and throttles its links with ``src_ready`` beyond that. A
+source that sends back-to-back one-line fragments is therefore held to one
+fragment in eight cycles when all four sources are busy.
+
+Duplicated counts
+-----------------
+
+When a source sends two fragments with the same count, the first one is used by
+the walk of that count. The second is stale from then on, since a request for
+its count has already been answered, and it is freed and flagged no later than
+the answer to the next request.
+
+Partition ports
+---------------
+
+Every output comes straight from a flop, and every input except
+``walk_line_ready`` goes straight into one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1 each
+     - clock and the synchronized core reset
+   * - ``src_valid``, ``src_data``, ``src_ready``
+     - in, in, out
+     - 4, 32, 4
+     - source links of this partition, local source k = 0 to 3
+   * - ``spill_open``
+     - in
+     - 1
+     - registered spill gate
+   * - ``walk_req_valid``, ``walk_req_event``, ``walk_req_ready``
+     - in, in, out
+     - 1, 16, 1
+     - walk request for one event count
+   * - ``walk_sum_valid``
+     - out
+     - 1
+     - one-cycle pulse, one per accepted request, in request order
+   * - ``walk_sum_present``
+     - out
+     - 4
+     - bit k: local source k has a fragment of the requested count
+   * - ``walk_sum_lines``
+     - out
+     - 32
+     - bits 8k + 7 to 8k: line count of local source k's fragment, 0 if absent
+   * - ``walk_line_valid``, ``walk_line_data``, ``walk_line_last``
+     - out
+     - 1, 64, 1
+     - lines of the present fragments, local sources in order
+   * - ``walk_line_ready``
+     - in
+     - 1
+     - the top can take a line
+   * - ``walk_last_event``, ``walk_last_valid``
+     - out
+     - 16, 1
+     - window base R and whether it is set
+   * - ``walk_busy_event``, ``walk_busy_valid``
+     - out
+     - 16, 1
+     - lowest count whose fragment is admitted but not yet indexed
+   * - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 1, 1, 6, 32
+     - register access, one-cycle request
+   * - ``csr_rdata``
+     - out
+     - 32
+     - read data
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan
+
+Walk protocol
+~~~~~~~~~~~~~
+
+The top sends the same sequence of counts to all four partitions. A partition
+holds one request in progress and one waiting, and lowers ``walk_req_ready``
+only when both are taken. The top shows a request for one cycle, to all four
+partitions at once, only when all four showed ``walk_req_ready`` in the cycle
+before and it showed no request in the two cycles before, so a shown request
+is always accepted. For each accepted request it sends exactly one summary.
+It then sends the lines of every present fragment, local source 0 first, each
+fragment in stored order, with ``walk_line_last`` on the final line of the
+request. A request with no present fragment sends a summary and no line.
+
+Summaries come in request order and have no handshake, so the top must always
+be able to take one. A summary may come before the lines of the previous
+request have all been sent, but the lines of two requests never interleave.
+
+Walk latency is counted from the edge at which a request is registered at the
+partition port (cycle 0) to the edge at which its first line is registered in
+``walk_line_data`` with ``walk_line_valid`` high. It is at most six cycles when
+no other request is in progress, ``walk_line_ready`` is high, and no source has
+more than one stale entry ahead of the requested fragment. Stale entries are
+freed in the background, one per index refill slot, so a single duplicated
+count never delays a request. Lines then
+follow at one line in every two cycles while ``walk_line_ready`` stays high.
+
+``walk_busy_event`` reports every admitted fragment for at least two cycles,
+from the cycle after its header is admitted until its index entry is written,
+unless a lower count is reported at the same time.
+
+Partition register access
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is a one-cycle pulse on ``csr_valid`` with ``csr_write``,
+``csr_addr`` and ``csr_wdata``. A write takes effect at the second rising edge
+after the pulse is on the pins. For a read, ``csr_rdata`` holds the value of the
+addressed register from the second rising edge after the pulse until the next
+request. Requests must be at least three cycles apart.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``. The requester
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a write,
+``reg_wdata``, and holds them stable. The block carries out the access in the
+core domain and raises ``reg_ack``; for a read ``reg_rdata`` is valid while
+``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers
+``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_rdata`` is
+0 after a write. While the core clock runs, ``reg_ack`` rises at most 16
+register cycles after ``reg_req``.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Bits that are not listed read 0.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4556_4201
+     - block identifier and revision
+   * - 0x0001
+     - CONTROL
+     - RW
+     - 0x0000_0001
+     - bit 0 WALK_ENABLE: the sequencer starts no new request while 0
+   * - 0x0002
+     - WALK_DELAY
+     - RW
+     - 0x0000_0040
+     - bits 15:0, core cycles from the fall of the spill gate to the first request
+   * - 0x0003
+     - WALK_TIMEOUT
+     - RW
+     - 0x0000_1000
+     - bits 19:0, core cycles that the sequencer waits for a busy count
+   * - 0x0004
+     - WALK_STATUS
+     - RO
+     - 0
+     - bit 0 walk active, bit 1 next count known, bits 31:16 next count to build
+   * - 0x0005
+     - EVENT_COUNT
+     - RO
+     - 0
+     - events written into the event FIFO, wraps at 2^32
+   * - 0x0006
+     - TIMEOUT_COUNT
+     - RO
+     - 0
+     - bits 15:0, requests issued after a time-out, saturates at 0xFFFF
+   * - 0x0100 + 0x40 g + a
+     - partition g register a
+     -
+     -
+     - g = 0 to 3, a = 0x00 to 0x3F, see below
+
+.. list-table:: Partition registers (offset a)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - WINDOW
+     - RW
+     - 0x0000_0400
+     - bits 14:0, admission window in counts
+   * - 0x01
+     - FLAGS
+     - RW1C
+     - 0
+     - bits 3:0 drop, bits 7:4 stale, bits 11:8 window (subset of drop), one bit per local source
+   * - 0x02
+     - FREE_PAGES
+     - RO
+     - PAGES
+     - bits 8:0, pages on the free list
+   * - 0x03
+     - WINDOW_BASE
+     - RO
+     - 0
+     - bits 15:0 window base R, bit 16 R is set
+   * - 0x04 + k
+     - DROP_COUNT k
+     - RO
+     - 0
+     - bits 15:0, fragments of local source k dropped, saturates at 0xFFFF
+   * - 0x08 + k
+     - STALE_COUNT k
+     - RO
+     - 0
+     - bits 15:0, fragments of local source k freed as stale, saturates
+   * - 0x0C + k
+     - STORED_COUNT k
+     - RO
+     - 0
+     - bits 15:0, fragments of local source k admitted, wraps
+   * - 0x10 + k
+     - QUEUE_DEPTH k
+     - RO
+     - 0
+     - bits 7:0, index entries queued for local source k (0 to 128)
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Append and walk on the store in one cycle
+     - Cannot happen: even core cycles belong to appends and odd ones to the walk, counted by a toggle flop that the core reset clears.
+   * - Page allocated and page freed in one cycle
+     - Both take effect. A freed page can be allocated from the second cycle after it is freed.
+   * - Index write and index refill
+     - They use alternate index slots. A refill waits at most one slot.
+   * - Two sources ask for the append slot
+     - Round robin among the sources with a full line buffer.
+   * - FLAGS write of 1 and a new event on the same bit in one cycle
+     - The flag stays set.
+   * - Saturating counter at 0xFFFF and a new event
+     - The counter stays at 0xFFFF. STORED_COUNT and EVENT_COUNT wrap instead. Counters clear only at a core reset.
+   * - WINDOW written while a header is compared
+     - The header is compared with the old value.
+   * - Register write and the sequencer reading WALK_DELAY or WALK_TIMEOUT
+     - The new value applies from the next fall of the spill gate or the next wait.
+   * - Walk request arriving during a core reset
+     - Not accepted: ``walk_req_ready`` is low in reset.
+   * - Header of count c arriving while count c is requested
+     - The request uses what is indexed. The sequencer holds c while ``walk_busy_*`` reports it, so this occurs after the time-out, or for a header admitted in the last three cycles before the request reaches the partition, since ``walk_busy_*`` is registered at both ends. The fragment then becomes stale.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its own domain. Each reset must be
+held low for at least 400 ns (eight periods of the register clock). The register
+side of the bridge must clear its request toggle, through a two-flop
+synchronizer and one more register, before the core side leaves reset, and
+200 ns would leave under 20 ns of margin at 20 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Clears the walk sequencer, merge, framer, register file and all four partitions (free list full, queues empty, R unset, counters and flags zero, WINDOW 0x400). ``src_ready`` and ``walk_req_ready`` are low in reset. The write side of the event FIFO and the core side of the register bridge clear. The output side sees the reset through a synchronizer: if it has sent part of an event, it completes the word on the port and then sends one filler word 0x0000_0000 with ``evt_last``, so the receiver's CRC check rejects the event (except with probability 2^-32). ``reg_ack`` falls, even if it was high, and stays low while the core side is in reset.
+   * - ``out_rst_n``
+     - Clears the output stage and the read side of the event FIFO; ``evt_valid`` is low in reset. The core side sees the reset through a synchronizer, clears the write side of the FIFO, and the framer discards the rest of the event in progress and resumes with the next event. Complete events still in the FIFO are lost; EVENT_COUNT has already counted them.
+   * - ``reg_rst_n``
+     - Clears the register side of the bridge; ``reg_ack`` is low in reset. The core side sees the reset through a synchronizer and clears its side. An access in flight may or may not take effect. Registers keep their values.
+
+A foreign reset reaches a domain through a two-flop synchronizer for assertion
+and release alike, and clears that domain's end of the crossing synchronously,
+so no running flop of the other domain sees an asynchronous change. A request
+held on ``reg_req`` across a reset of either side is carried out once both sides
+are out of reset.
+
+After a core reset each source port discards bytes, with ``src_ready`` high,
+until ``src_valid`` has been low for 16 consecutive cycles in all of which
+``spill_open`` was low, and then takes the next byte as the start of a header.
+Bytes discarded in this hunt set no flag and no counter. This finds the
+fragment boundary again when the front end was not reset with the block.
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock port runs at
+25 MHz. Each chain shifts ``scan_in[i]`` towards ``scan_out[i]`` on the rising
+edge of its clock. ``test_mode`` bypasses the reset synchronizers and holds
+every clock gate open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 4g to 4g + 3
+     - ``core_clk``
+     - partition g, four balanced chains
+   * - 16, 17
+     - ``core_clk``
+     - top core-domain flops
+   * - 18
+     - ``out_clk``
+     - output-domain flops
+   * - 19
+     - ``reg_clk``
+     - register-domain flops
