@@ -225,9 +225,15 @@ Admission and drops
 -------------------
 
 A partition admits a fragment when its header arrives if all of these hold:
-the header is in the window, the fragment takes at most 255 lines, the source's
-index queue has a free entry (128 per source), and enough free pages exist for
-all its lines. Admission is all or nothing. A fragment that is not admitted is
+the header is in the window, its count is above the last count that the
+partition has compared for a walk request (once it has compared one), the
+fragment takes at most 255 lines, the source's index queue has a free entry
+(128 per source), and enough free pages exist for all its lines. Free pages
+here means the free list less the pages already promised to fragments that are
+still arriving. Headers that arrive in the same cycle are judged in source
+order, each against what the lower sources took. Admission is all or nothing.
+A header at or below the last compared count is dropped and counted as stale,
+not as a drop, because its event has already been built. A fragment that is not admitted is
 consumed at one byte per cycle and discarded, and the source's drop flag and
 drop counter are set. A stored fragment is never partial.
 
@@ -347,7 +353,16 @@ follow at one line in every two cycles while ``walk_line_ready`` stays high.
 
 ``walk_busy_event`` reports every admitted fragment for at least two cycles,
 from the cycle after its header is admitted until its index entry is written,
-unless a lower count is reported at the same time.
+unless a lower count is reported at the same time. A fragment whose count has
+been compared while it was still arriving (after a time-out) leaves
+``walk_busy_*`` at that compare, so it holds no later count, and it is freed as
+stale once its last line is stored.
+
+A head entry is stale only against the request being compared or the last
+count compared, never against a request that is still waiting. The top keeps
+at most two requests outstanding, counted from the request to the end of its
+event at the framer, so a partition never has a third summary to send while two
+events are open.
 
 Partition register access
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,358 @@
+Protocol models
+===============
+
+The page allocator and the walk protocol decide which fragment owns which page
+and which lines go into which event, so we model-checked them in Murphi before
+writing their RTL. There are two models in ``model/protocol``, both run with
+rumur. ``evb_messages.m`` treats every step of the protocol as one atomic
+message or action and lets them interleave freely. ``evb_alloc_pipeline.m``
+steps the allocator and walk engine of one partition cycle by cycle, with the
+tables that the plan places in flops and macros. Each model holds the protocol
+as we propose it. Constants at the top of each file switch single rules back to
+the interface document as written, and each such variant gives a
+counterexample (see Findings).
+
+Both models are small on purpose. Requests collide at two sources, two or three
+pages and a few counts, and a larger model mainly costs run time.
+
+Message model
+-------------
+
+The message model contains one partition with two sources, the walk sequencer,
+the spill gate and a checker at the top merge.
+
+* A source port sends a header with a count within one of the window base R, or
+  two away (outside the window), and a fragment of one line or of three lines.
+  Admission is all or nothing: the header must be in the window, the source's
+  index queue must have a free entry, and the free pages less the pages
+  promised to fragments still arriving must cover the fragment.
+* Lines are appended one at a time. A page is taken from the free list (lowest
+  free page first) when the line that starts it is written, and the link table
+  chains the pages. The index entry is written after the last line.
+* The sequencer follows the interface: it starts at the lowest count admitted
+  after reset, follows R from the fall of the spill gate to its next rise,
+  holds a count while a fragment of that count or a lower one is still
+  arriving, and may give up after a time-out at any moment.
+* The partition holds one request in progress and one waiting, sends one
+  summary per request and then the lines of the present fragments in source
+  order, and frees each page with its last line. The waiting request may be
+  compared while the lines of the one in progress are still being sent.
+* The spill gate rises and falls at any time, so appends of the next spill
+  overlap the walk.
+
+Counts are stored relative to the next count to build, and the partition
+compares them modulo a 16-count space with the interface's rule (a is below b
+when (b - a) mod 16 lies between 1 and 7). One state therefore stands for
+every rotation of the count space, and the wrap is covered. The stored values
+are the true, unwrapped counts, so the checks can tell when the modulo compare
+picks the wrong event.
+
+The checks are:
+
+* every page is free or in the chain of exactly one fragment that is arriving,
+  queued or being read, and the promised pages never exceed the free ones;
+* every queued fragment is whole, and every line that the top receives is the
+  stored line of the fragment that the summary names, in source order and in
+  stored order, with ``walk_line_last`` on the last line of the request only;
+* summaries arrive in count order, one per request, and the lines of two
+  requests never interleave;
+* a fragment is freed as stale only after its count has been walked, and no
+  fragment of another lap is taken;
+* every count in play lies within half the count space of the next count to
+  build;
+* a message that the receiving state does not expect (a line without a
+  summary, a summary with no room at the top) is an error;
+* from every reachable state the store can drain, with all pages free and no
+  request held (a rumur ``liveness`` property).
+
+Rumur's own deadlock check is on as well, but it cannot fire here because the
+spill gate and the sources can always act. The liveness property carries the
+deadlock check instead.
+
+Pipeline model
+--------------
+
+The pipeline model has one rule per core cycle, and its parameters are that
+cycle's inputs: a header completing on each source port (count now or next,
+one line or three), a line leaving each packer, a walk request and
+``walk_line_ready``. It holds these tables and registers:
+
+* the free bitmap and the find-first result registered from it every cycle;
+* the link table and the store;
+* each source's first and tail page while it appends;
+* each source's index queue in the index macro (three entries) and the first two
+  entries in head flops, refilled from the macro;
+* the append/walk slot toggle. Even cycles append one line (round robin among
+  sources with a full line buffer) and write one index entry, and odd cycles
+  read one line and refill one head flop;
+* the walk engine with a request in progress and one waiting, a stale chain
+  that is freed one page a cycle, and a two-entry output towards the top.
+
+It checks the same ownership, data and order properties as the message model,
+and also:
+
+* a page is never freed and taken in the same cycle, and a page taken from
+  the registered find-first is free (the register lags an allocation by one
+  cycle, which the walk slot covers);
+* the head flops always equal the first entries of the index macro;
+* the compare never misses an indexed fragment that is the first of its count.
+
+Counts run from 0 to 2 without wrap, because the message model covers the
+modulo compare.
+
+What the models leave out
+-------------------------
+
+* One partition. The other three partitions receive the same requests, and
+  their busy counts reach the sequencer in the same way.
+* Byte-level source ports, the header parser, the two line buffers of each
+  packer, fragments over 255 lines, and the discard at one byte per cycle. A
+  dropped fragment takes no time.
+* The merge, framer, CRC, event FIFO, output stage and register port.
+  ``WALK_DELAY`` is any delay and ``WALK_TIMEOUT`` any time-out.
+* Resets other than the start state.
+* The message model runs with two pages. With three pages it ran past five
+  minutes (more than 12 million states at the limit) and was cut down.
+* The pipeline model has no liveness property. Rumur explored its 1.1 million
+  states in about a minute but had not proved the liveness constraints after
+  five minutes. It also compares the next request only after the lines of the
+  previous one have left the partition, so it does not show early summaries,
+  and it does not check walk latency or rates. The partition testbench
+  measures those.
+
+Running
+-------
+
+``make model`` generates each verifier under ``build/model``, compiles it with
+``gcc -O2 -mcx16`` and runs it with four threads. A run that finds an error or
+lasts more than five minutes fails. ``make model-as-written`` builds each
+variant with one constant switched back to the interface as written, and fails
+unless every variant gives a counterexample. Neither target runs in CI.
+
+.. list-table:: ``make model`` with rumur 2025.02.02
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - ``evb_messages``
+     - 2 sources, 2 pages of 2 lines, queue depth 2, 16 counts, window 1
+     - 254,988
+     - 3,084,928
+     - 11 s
+   * - ``evb_alloc_pipeline``
+     - 2 sources, 3 pages of 2 lines, queue depth 3 with 2 head flops, counts 0 to 2
+     - 1,139,493
+     - 17,969,628
+     - 68 s
+
+Both runs report ``No error found``, and the message model proves its liveness
+property in every state. The eight variants of ``make model-as-written`` each
+fail within a second.
+
+Findings
+--------
+
+Each finding below is a flaw in the interface document as written. Each names
+its variant and the change that we propose, and the proposed protocol is what
+the models check.
+
+**Stale against a waiting request** (``stale``). The plan frees a head that is
+stale "against the last requested count". If that count is the waiting request,
+the fragment needed by the request in progress is freed. Trace: source 0 stores
+a three-line fragment of count c. Source 1 sends a header of count c + 1, which
+is dropped for lack of space but moves R. The gate falls, the sequencer sends c
+and c + 1, and the partition accepts both. The head of count c lies below the
+last accepted count c + 1 and is freed before request c is compared, so event
+c is built without it. Proposed: a head is stale when its count lies below the
+request being compared, or below the last count compared. A waiting request
+never makes a head stale.
+
+**Fragment still arriving when its count is walked** (``late``). After a
+time-out on count c, the fragment of count c keeps ``walk_busy_event`` at c, so
+every later count waits a full ``WALK_TIMEOUT`` too. If it arrives slowly
+enough for the walk to move half the count space on, its count reads as above
+the walk, and it is sent a lap later with the wrong event. Trace: source 0
+starts a three-line fragment of count c and stores two lines. The gate falls,
+the sequencer times out on c, the request is compared, and the sequencer times
+out again on c + 1 on the same fragment. Proposed: when a request is compared,
+a fragment of that count or a lower one that is still arriving is marked late.
+It drops out of ``walk_busy_*`` and is freed as stale, with the stale flag and
+counter, as soon as its last line is stored, so it never enters the queue.
+A header whose count is at or below the last count compared is not admitted
+and counts as stale.
+
+**Window base creeps** (``span``). The window is measured from R, and every
+in-window header moves R, including dropped ones. A run of headers, each within
+WINDOW of the one before, moves R any distance from the walk. Once more than
+32,767 counts separate R or a queued fragment from the next count to build,
+the modulo compare frees fragments before their event, keeps others for a lap,
+and makes "the lowest count admitted" ambiguous. With the default WINDOW of
+1,024, 33 headers are enough. Trace: source 0 stores count c, then source 1
+sends one-line headers c + 1, c + 2 and onward, each dropped for a full queue
+or store but moving R, until R lies half the count space from the walk.
+Proposed: a header is also outside the window, and moves nothing, when its
+count lies more than SPAN_LIMIT above the walk base. The walk base is the
+count after the last request that the partition accepted or, before the first
+request after a reset, the lowest count admitted. SPAN_LIMIT + WINDOW must
+stay below 32,768 less the requests that can be outstanding, for example
+SPAN_LIMIT = 32,763 - WINDOW. The model checks the rule with SPAN_LIMIT 1 and
+WINDOW 1 in its 16-count space.
+
+**Summaries without a bound** (``ahead``). Summaries have no handshake, and the
+interface lets a partition accept a request whenever a slot is free. A
+partition can then send a third summary while the top still holds two events
+open. Trace: requests c and c + 1 are accepted and compared, c has no
+fragment, and c + 2 is accepted and compared before the top closes event c.
+Proposed: the interface states that the sequencer has at most two requests
+outstanding, counted from the request to the end of its event at the framer
+(the plan's "one event ahead"), so the top needs room for two summaries per
+partition.
+
+**Late header claim** (``claim``). The collision table says that a header of
+count c arriving while c is requested can happen only after a time-out. The
+busy report reaches the sequencer through registers, and the request then
+travels to the partition, so a header admitted in between is missed without any
+time-out and is freed as stale with ``TIMEOUT_COUNT`` unchanged. Trace: source 1
+stores count c, the gate falls, and the sequencer sends c. Source 0's header of
+count c is admitted before the partition compares c, so the fragment is absent
+from event c and becomes stale. Proposed text: "A header of count c admitted
+after the sequencer has decided to request c gives a stale fragment. This occurs
+within N cycles before the compare, or at any time after a time-out." N is set
+by the top's pipeline.
+
+**Two headers in one cycle** (``admit``, pipeline). Both headers are checked
+against the same free-page count. Trace: with three pages free, both sources
+complete a three-line header (two pages each) in cycle 0, and both are
+admitted against three pages. Proposed, for the table of requests that meet:
+"Two headers admitted in one cycle are checked in source order, each against
+the free pages less the pages promised to fragments still arriving and to lower
+sources in that cycle." The admission rule needs the same words, because a page
+promised to a fragment still arriving is on the free list until its line is
+written.
+
+**Page taken outside the append slot** (``alloc``, pipeline). The find-first
+result is registered, so it still names a page for one cycle after that page is
+taken. If the first page of a fragment were taken at admission, two headers in
+one cycle, or a header in the cycle after an append, would take the same page.
+Trace: both sources admit a one-line fragment in cycle 0 and both take page 0.
+Proposed: "A page is taken from the free list only in an append slot, when the
+line that starts it is written." At most one page is then taken in every two
+cycles, and a freed page can be taken from the second cycle after it is freed,
+as the collision table states.
+
+**Entry not yet in the head flops** (``waits``, pipeline). The compare reads only
+the head flops, and a new entry reaches them by a refill in the next walk slot.
+A request compared in between misses a fragment that the interface counts as
+indexed. Trace: source 1's one-line fragment of count 0 has its entry written
+in cycle 2, request 0 is registered in cycle 2 and compared in cycle 3, and the
+refill happens in cycle 3 as well. Source 1 is reported absent, and the
+fragment later becomes stale. Proposed: "A request whose compare finds an index
+entry that is not yet in the head flops waits for its refill." This stall
+counts against the six-cycle walk latency, and the partition testbench must
+measure it with four sources refilling.
+
+With the proposals in place, neither model finds a page with two owners, also
+where a page is freed and another is taken in the same cycle.
+
+Decisions left open by the specification
+----------------------------------------
+
+We had to decide the following while writing the models. Each should be stated
+in the specification, whether or not the RTL keeps our choice.
+
+* Admission promises pages: "enough free pages" means the pages on the free
+  list less those promised to admitted fragments that are still arriving.
+  ``FREE_PAGES`` still counts the free list.
+* A header dropped for lack of space or a full queue moves R. A header dropped
+  by the proposed span rule moves nothing.
+* After a reset, no walk starts until a fragment has been admitted. If the gate
+  rises before that, the walk end E stays unknown until the next fall.
+* E is frozen at R when the gate rises. The walk then ends when it has passed E.
+* The waiting request is compared against the first entry of each source that
+  the request in progress has not taken, so its summary can come early.
+* A stale chain is freed one page a cycle, following the link table. In the
+  pipeline model the compare waits while a chain is being freed, and a stale
+  first head costs one cycle before the compare. The plan says that stale heads
+  never stall a request, and the partition testbench should check this
+  with duplicated counts.
+* Index writes go in append-slot cycles and refills in walk-slot cycles, with the
+  lowest source first for both. With four sources a refill can wait up to four
+  walk slots, not the one slot that the collision table states.
+* The walk reads a line only when the output has room for it, so no line is
+  read twice and a page can be freed in the cycle that reads its last line.
+* The next page of a chain is read from the link table before the current page
+  is freed.
+* The top holds two summaries per partition.
+
+Counterexamples and tests
+-------------------------
+
+Each counterexample becomes a directed test. The partition tests drive
+``evb_group`` directly, and the top tests drive ``shilka_evb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Bench
+     - Stimulus
+     - Expected
+   * - ``stale_vs_waiting``
+     - partition
+     - Source 0 holds a stale head of count c - 1 and then a fragment of count
+       c. Send requests c and c + 1 back to back, so that both are registered
+       while the head of count c loads.
+     - The summary of c shows source 0 present and its lines follow.
+       ``STALE_COUNT`` rises by one only.
+   * - ``busy_straggler``
+     - top
+     - Source 1 starts a 255-line fragment of count c and stops sending
+       mid-fragment. Set ``WALK_TIMEOUT`` to 64 and let the gate fall with
+       counts c to c + 3 queued on other sources.
+     - ``TIMEOUT_COUNT`` rises by one. When the fragment completes, it is freed
+       as stale and no event carries it.
+   * - ``late_header_dropped``
+     - partition
+     - After request c has been compared, source 2 sends a header of count c.
+     - Not admitted, and ``FREE_PAGES`` is unchanged. The stale flag and
+       counter of source 2 are set.
+   * - ``window_creep``
+     - partition
+     - Store one fragment of count c. Then fill the store and send 40 headers
+       on another source, each 1,000 above the one before.
+     - Headers more than SPAN_LIMIT above the walk base are dropped with the
+       window flag and leave ``WINDOW_BASE`` where it was. Event c is built
+       with its fragment.
+   * - ``summary_backlog``
+     - top
+     - Hold ``evt_ready`` low while the sequencer walks many empty and
+       one-line events.
+     - No partition sees a third request while two events are open at the
+       framer, and no summary is lost.
+   * - ``header_meets_request``
+     - top
+     - Complete a header of count c in each cycle from eight cycles before to
+       two cycles after the request of c leaves the sequencer.
+     - The fragment is in event c, or stale with ``TIMEOUT_COUNT`` unchanged,
+       only within the window that the specification states.
+   * - ``admit_same_cycle``
+     - partition
+     - Leave two free pages, then complete headers needing two pages each on
+       sources 0 and 1 in the same cycle.
+     - Source 0 is admitted and source 1 is dropped with its drop flag.
+       Every event carries the stored lines.
+   * - ``alloc_one_per_slot``
+     - partition
+     - With the store nearly empty, complete one-line headers on all four
+       sources in one cycle, and again in the cycle after an append slot.
+     - Every event carries the stored lines of its own fragments, and
+       ``FREE_PAGES`` returns to PAGES after the walk.
+   * - ``index_then_request``
+     - partition
+     - Register the request of count c in the cycle in which the index entry of
+       c is written, with other sources refilling at the same time.
+     - Source present in the summary of c, and walk latency recorded for this
+       case.
