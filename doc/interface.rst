@@ -230,12 +230,18 @@ partition has compared for a walk request (once it has compared one), the
 fragment takes at most 255 lines, the source's index queue has a free entry
 (128 per source), and enough free pages exist for all its lines. Free pages
 here means the free list less the pages already promised to fragments that are
-still arriving. Headers that arrive in the same cycle are judged in source
-order, each against what the lower sources took. Admission is all or nothing.
+still arriving. A partition judges one header at a time, at most one every two
+cycles, picking round robin among the sources whose header is complete, and
+judges each against what the earlier ones took. The order among headers that
+complete together is therefore free: any one of them may be the one that finds
+the store full, but no page is ever promised twice. Admission is all or
+nothing.
+
 A header at or below the last compared count is dropped and counted as stale,
-not as a drop, because its event has already been built. A fragment that is not admitted is
-consumed at one byte per cycle and discarded, and the source's drop flag and
-drop counter are set. A stored fragment is never partial.
+not as a drop, because its event has already been built. Any other fragment
+that is not admitted is discarded, and the source's drop flag and drop counter
+are set. Its header waits for its verdict like any other, and the rest of it
+is consumed at one byte per cycle. A stored fragment is never partial.
 
 Each admitted fragment starts on a fresh page. A page holds 1,024 / PAGES lines
 (8 at the chosen PAGES of 128). A fragment's index entry is written after its
@@ -352,7 +358,9 @@ count never delays a request. Lines then
 follow at one line in every two cycles while ``walk_line_ready`` stays high.
 
 ``walk_busy_event`` reports every admitted fragment for at least two cycles,
-from the cycle after its header is admitted until its index entry is written,
+from at most four cycles after its last header byte is taken (ten when other
+sources' headers wait for the same admission slot) until its index entry is
+written,
 unless a lower count is reported at the same time. A fragment whose count has
 been compared while it was still arriving (after a time-out) leaves
 ``walk_busy_*`` at that compare, so it holds no later count, and it is freed as
@@ -369,9 +377,9 @@ Partition register access
 
 A request is a one-cycle pulse on ``csr_valid`` with ``csr_write``,
 ``csr_addr`` and ``csr_wdata``. A write takes effect at the second rising edge
-after the pulse is on the pins. For a read, ``csr_rdata`` holds the value of the
-addressed register from the second rising edge after the pulse until the next
-request. Requests must be at least three cycles apart.
+after the pulse is on the pins. For a read, ``csr_rdata`` holds the value that the
+addressed register had at the second rising edge after the pulse, from that
+edge until the next read. A write leaves ``csr_rdata`` unchanged. Requests must be at least three cycles apart.
 
 Register port
 -------------
@@ -452,7 +460,7 @@ Bits that are not listed read 0.
      - WINDOW
      - RW
      - 0x0000_0400
-     - bits 14:0, admission window in counts
+     - bits 13:0, admission window in counts (at most 16,383, so that the counts in flight always span less than half the count space)
    * - 0x01
      - FLAGS
      - RW1C
@@ -462,7 +470,7 @@ Bits that are not listed read 0.
      - FREE_PAGES
      - RO
      - PAGES
-     - bits 8:0, pages on the free list
+     - bits 8:0, pages neither in use nor reserved by an admitted fragment
    * - 0x03
      - WINDOW_BASE
      - RO
@@ -487,7 +495,7 @@ Bits that are not listed read 0.
      - QUEUE_DEPTH k
      - RO
      - 0
-     - bits 7:0, index entries queued for local source k (0 to 128)
+     - bits 7:0, fragments of local source k from admission until their entry leaves the queue, including those not yet indexed (0 to 128)
 
 Requests that meet
 ------------------
@@ -500,7 +508,7 @@ Requests that meet
    * - Append and walk on the store in one cycle
      - Cannot happen: even core cycles belong to appends and odd ones to the walk, counted by a toggle flop that the core reset clears.
    * - Page allocated and page freed in one cycle
-     - Both take effect. A freed page can be allocated from the second cycle after it is freed.
+     - Both take effect. A page is freed when its last line is read, and it can be allocated from the second cycle after that read.
    * - Index write and index refill
      - They use alternate index slots. A refill waits at most one slot.
    * - Two sources ask for the append slot
