@@ -238,7 +238,9 @@ the store full, but no page is ever promised twice. Admission is all or
 nothing.
 
 A header at or below the last compared count is dropped and counted as stale,
-not as a drop, because its event has already been built. Any other fragment
+not as a drop, because its event has already been built. A header that is both
+outside the window and at or below the last compared count is a window drop.
+Any other fragment
 that is not admitted is discarded, and the source's drop flag and drop counter
 are set. Its header waits for its verdict like any other, and the rest of it
 is consumed at one byte per cycle. A stored fragment is never partial.
@@ -363,8 +365,9 @@ sources' headers wait for the same admission slot) until its index entry is
 written,
 unless a lower count is reported at the same time. A fragment whose count has
 been compared while it was still arriving (after a time-out) leaves
-``walk_busy_*`` at that compare, so it holds no later count, and it is freed as
-stale once its last line is stored.
+``walk_busy_*`` within two cycles of that compare, so it holds no later count.
+It is indexed as usual and freed as stale when it reaches the head of its
+queue.
 
 A head entry is stale only against the request being compared or the last
 count compared, never against a request that is still waiting. The top keeps
@@ -510,7 +513,7 @@ Requests that meet
    * - Page allocated and page freed in one cycle
      - Both take effect. A page is freed when its last line is read, and it can be allocated from the second cycle after that read.
    * - Index write and index refill
-     - They use alternate index slots. A refill waits at most one slot.
+     - They use alternate index slots: writes the walk cycles, refills the append cycles. Refills of several sources go one a slot, a source whose first head is empty first, then the lowest source. An entry that is next in its queue, with nothing ahead of it in the macro, also goes straight into the first head, or the second when the first is taken, so a compare never waits for its refill.
    * - Two sources ask for the append slot
      - Round robin among the sources with a full line buffer.
    * - FLAGS write of 1 and a new event on the same bit in one cycle

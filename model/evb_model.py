@@ -199,16 +199,11 @@ def walk_latency_cycles(favourable_parity=False):
     return WALK_LATENCY_FAVOURABLE if favourable_parity else WALK_LATENCY_UNFAVOURABLE
 
 
-def append_cycles_per_line(streams):
-    """Cycles per stored line for back-to-back fragments on each source's link.
-
-    streams holds, for each busy source, the fragments it sends without pause:
-    a payload length for a stored fragment, or (length, stored) to include a
-    fragment that is consumed and dropped. Each link carries one byte a cycle,
-    and the store takes at most one line and one index entry every two cycles.
-    """
+def _demands(streams):
+    """Lines, index entries and header verdicts per cycle that the links ask for at one byte a cycle."""
     line_demand = 0.0
     entry_demand = 0.0
+    header_demand = 0.0
     for stream in streams:
         total_bytes = 0
         total_lines = 0
@@ -222,12 +217,65 @@ def append_cycles_per_line(streams):
         if total_bytes:
             line_demand += total_lines / total_bytes
             entry_demand += total_entries / total_bytes
+            header_demand += len(stream) / total_bytes
+    return line_demand, entry_demand, header_demand
+
+
+def link_share(streams):
+    """Share of one byte a cycle that each link gets.
+
+    The store takes at most one line and one index entry every two cycles, and
+    the partition judges at most one header every two cycles, dropped or not.
+    Round robin slows every busy link by the same factor.
+    """
+    demands = _demands(streams)
+    share = 1.0
+    for demand in demands:
+        if demand > 0:
+            share = min(share, 1.0 / SLOT_CYCLES / demand)
+    return share
+
+
+def append_cycles_per_line(streams):
+    """Cycles per stored line for back-to-back fragments on each source's link.
+
+    streams holds, for each busy source, the fragments it sends without pause:
+    a payload length for a stored fragment, or (length, stored) to include a
+    fragment that is consumed and dropped.
+    """
+    line_demand, _, _ = _demands(streams)
     if line_demand == 0:
         return math.inf
-    lines_per_cycle = min(line_demand, 1.0 / SLOT_CYCLES)
-    if entry_demand > 0:
-        lines_per_cycle = min(lines_per_cycle, line_demand / entry_demand / SLOT_CYCLES)
-    return 1.0 / lines_per_cycle
+    return 1.0 / (line_demand * link_share(streams))
+
+
+def header_cycles(streams):
+    """Cycles per header judged, over all links, for streams as in append_cycles_per_line."""
+    _, _, header_demand = _demands(streams)
+    if header_demand == 0:
+        return math.inf
+    return 1.0 / (header_demand * link_share(streams))
+
+
+def same_cycle_outcomes(free_pages, pages):
+    """Sets of sources that may be stored when headers complete in one cycle.
+
+    pages maps each source to the pages its fragment needs. The partition
+    judges the headers one at a time in an order of its choice, each against
+    the pages that the earlier ones took, so a set is possible when its pages
+    fit and no absent fragment fits in what is left. Returns bit masks.
+    """
+    sources = sorted(pages)
+    outcomes = []
+    for mask in range(1 << len(sources)):
+        chosen = [s for i, s in enumerate(sources) if mask >> i & 1]
+        used = sum(pages[s] for s in chosen)
+        if used > free_pages:
+            continue
+        left = free_pages - used
+        if all(pages[s] > left for s in sources if s not in chosen):
+            outcomes.append(sum(1 << s for s in chosen))
+    return outcomes
 
 
 # Partition
@@ -313,8 +361,16 @@ class Partition:
         self.outcomes.append((source, count, outcome))
         return outcome
 
+    def late(self, fragment):
+        """A fragment still arriving when its count, or a later one, was compared."""
+        return self.last_request is not None and not below(self.last_request, fragment.count)
+
     def finish(self, source):
-        """The last line of the arriving fragment is stored and its index entry written."""
+        """The last line of the arriving fragment is stored and its index entry written.
+
+        A late fragment is queued like any other and freed as stale once it
+        reaches the head of its queue.
+        """
         fragment = self.pending[source]
         self.pending[source] = None
         if fragment is not None:
@@ -328,8 +384,8 @@ class Partition:
         return outcome
 
     def busy_event(self):
-        """Lowest count admitted and not yet indexed, or None."""
-        counts = [f.count for f in self.pending if f is not None]
+        """Lowest count admitted and not yet indexed, or None. A late fragment is left out."""
+        counts = [f.count for f in self.pending if f is not None and not self.late(f)]
         if not counts:
             return None
         lowest = counts[0]

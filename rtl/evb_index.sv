@@ -4,9 +4,11 @@
 // {source, slot}. An entry is written in the walk cycle that follows the append
 // of its fragment's last line, and the first two entries of every queue are
 // refilled into gated head flops in the append cycles, so writes and refills
-// share the macro in alternate slots. The unit also keeps the counts of the
-// fragments admitted but not yet indexed and reports the lowest of them,
-// leaving out those at or below the last count compared.
+// share the macro in alternate slots. An entry that is next in its queue and
+// finds a free head is loaded from the write data in the same cycle instead.
+// The unit also keeps the counts of the fragments admitted but not yet indexed
+// and reports the lowest of them, leaving out those at or below the last count
+// compared.
 module evb_index (
   input  logic         clk,
   input  logic         rst_n,
@@ -185,10 +187,14 @@ module evb_index (
   // Index writes
   logic [3:0][7:0] write_pointer;
   logic [3:0][7:0] read_pointer;
+  logic [3:0][1:0] in_flight;
   logic            write_valid;
   logic [8:0]      write_address;
   logic [31:0]     write_data;
   logic [7:0]      write_slot;
+  logic            write_alone;
+  logic [3:0]      write_fresh;
+  logic [3:0]      bypass;
 
   assign write_slot = write_pointer[append_source];
 
@@ -198,8 +204,10 @@ module evb_index (
       write_address <= 9'd0;
       write_data    <= 32'd0;
       write_pointer <= '0;
+      write_alone   <= 1'b0;
     end else begin
       write_valid <= write_load;
+      write_alone <= write_load && (write_slot == read_pointer[append_source]) && (in_flight[append_source] == 2'd0);
       if (write_load) begin
         write_address                <= {append_source, write_slot[6:0]};
         write_data                   <= {busy0_event[append_source], append_first_page, append_lines};
@@ -208,8 +216,13 @@ module evb_index (
     end
   end
 
+  // Write bypass candidates. Read pointers and refills only move in walk
+  // cycles, so the queue state of the append cycle still holds at the write.
+  for (genvar source = 0; source < 4; source++) begin : g_fresh
+    assign write_fresh[source] = write_valid && write_alone && (write_address[8:7] == 2'(source));
+  end
+
   // Refill choice, a source with an empty first head first
-  logic [3:0][1:0] in_flight;
   logic [3:0]      stored;
   logic [3:0]      needs;
   logic [3:0]      urgent;
@@ -222,7 +235,7 @@ module evb_index (
 
     assign slots                = 2'(head0_valid[source]) + 2'(head1_valid[source]) + in_flight[source];
     assign stored[source]       = write_pointer[source] != read_pointer[source];
-    assign needs[source]        = stored[source] && (slots < 2'd2);
+    assign needs[source]        = stored[source] && (slots < 2'd2) && !write_fresh[source];
     assign urgent[source]       = needs[source] && !head0_valid[source] && (in_flight[source] == 2'd0);
     assign head_loading[source] = stored[source] || (in_flight[source] != 2'd0);
   end
@@ -247,9 +260,9 @@ module evb_index (
   logic [1:0] refill_source;
   logic       arrival;
   logic [1:0] arrival_source;
-  logic [7:0] read_slot;
+  logic [6:0] read_slot;
 
-  assign read_slot = read_pointer[refill_pick];
+  assign read_slot = 7'(read_pointer[refill_pick]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,14 +277,16 @@ module evb_index (
       refill_valid <= refill_any;
       arrival      <= !walk_slot && refill_valid;
       if (refill_any) begin
-        refill_address            <= {refill_pick, read_slot[6:0]};
-        refill_source             <= refill_pick;
-        read_pointer[refill_pick] <= read_slot + 8'd1;
+        refill_address <= {refill_pick, read_slot};
+        refill_source  <= refill_pick;
       end
       if (!walk_slot && refill_valid) begin
         arrival_source <= refill_source;
       end
       for (int source = 0; source < 4; source++) begin
+        if ((refill_any && (refill_pick == 2'(source))) || bypass[source]) begin
+          read_pointer[source] <= read_pointer[source] + 8'd1;
+        end
         in_flight[source] <= in_flight[source]
                            + 2'(refill_any && (refill_pick == 2'(source)))
                            - 2'(arrival && (arrival_source == 2'(source)));
@@ -298,6 +313,8 @@ module evb_index (
     logic        shift;
     logic        occupied0;
     logic        occupied1;
+    logic        bypass0;
+    logic        bypass1;
     logic        load0;
     logic        load1;
     logic        clk0;
@@ -310,15 +327,19 @@ module evb_index (
     assign shift     = pop0[source] && !pop1[source] && head1_valid[source];
     assign occupied0 = keep0 || shift;
     assign occupied1 = head1_valid[source] && !pop0[source] && !pop1[source];
-    assign load0     = shift || (arrive && !occupied0);
-    assign load1     = arrive && occupied0;
+    assign bypass0   = write_fresh[source] && !occupied0;
+    assign bypass1   = write_fresh[source] && occupied0 && !occupied1;
+    assign load0     = shift || (arrive && !occupied0) || bypass0;
+    assign load1     = (arrive && occupied0) || bypass1;
+
+    assign bypass[source] = bypass0 || bypass1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head0_valid[source] <= 1'b0;
         head1_valid[source] <= 1'b0;
       end else begin
-        head0_valid[source] <= occupied0 || arrive;
+        head0_valid[source] <= occupied0 || arrive || bypass0;
         head1_valid[source] <= occupied1 || load1;
       end
     end
@@ -341,7 +362,7 @@ module evb_index (
       if (!rst_n) begin
         entry0 <= 32'd0;
       end else begin
-        entry0 <= shift ? entry1 : ram_data;
+        entry0 <= shift ? entry1 : (write_fresh[source] ? write_data : ram_data);
       end
     end
 
@@ -349,7 +370,7 @@ module evb_index (
       if (!rst_n) begin
         entry1 <= 32'd0;
       end else begin
-        entry1 <= ram_data;
+        entry1 <= write_fresh[source] ? write_data : ram_data;
       end
     end
 
