@@ -26,7 +26,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - high
      - Fragments are sent as their stored 64-bit lines, so the length is
        3 + 2 N from the four summaries.
-     - top bench, run dr1_lengths (payloads of 0 to 9 bytes on every source)
+     - top bench, run frames
    * - DR-2
      - An empty event is three words and an event with one 4-byte payload is
        five. With two-word FIFO entries, an odd event leaves a word that
@@ -34,7 +34,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - high
      - Each FIFO entry carries a last flag and a one-word flag, and
        ``evt_last`` marks the CRC word.
-     - top bench, run dr2_parity (empty events, both length parities)
+     - top bench, run frames
    * - DR-3
      - Counts compared as plain numbers. A spill from 65,300 across the wrap to
        199 is walked only to 65,535, and a head of count 0 is freed as stale.
@@ -44,8 +44,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - Modulo-65,536 comparison everywhere, an admission window around the
        window base, and the first walk after a core reset at the lowest count
        admitted.
-     - top bench, run dr3_wrap (a spill across the wrap, spills on either
-       side, a header outside the window)
+     - top bench, run wrap, and partition bench, run window
    * - DR-4
      - A reset of one domain alone corrupts a crossing. A core reset clears the
        FIFO write pointer to 0 while the read pointer is at 6, and the output
@@ -57,8 +56,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
        released by its own domain, a cut event is closed by a filler word with
        ``evt_last``, and ``reg_ack`` stays low while the core side is in
        reset.
-     - top bench, run dr4_resets (each reset alone in mid-event and
-       mid-access, then an access in the first cycle after it)
+     - top bench, run reset_alone
    * - DR-5
      - The walk started after a fixed delay. A 2,036-byte fragment admitted at
        the last count of a short spill takes 2,040 cycles to arrive, so its
@@ -67,8 +65,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - medium
      - Partitions report the lowest count still being appended, and the
        sequencer holds that count until it clears or WALK_TIMEOUT passes.
-     - top bench, run dr5_late_fragment (a long last fragment, and a source
-       that stalls until the time-out)
+     - top bench, run stale
    * - DR-6
      - With one head register per source and refills in alternate slots, four
        one-line fragments per event walk at 2.5 cycles a line, and one
@@ -77,8 +74,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - medium
      - Two head entries per source in flops, stale heads freed in the
        background, and one request waiting behind the one in progress.
-     - partition bench, run workload, and run dr6_duplicates (one-line
-       fragments on every source, duplicated counts)
+     - partition bench, run workload and run dr6
    * - DR-7
      - Four sources need exactly one line in two cycles only when 4 + length
        is a multiple of 8. Back-to-back fragments with an 8-byte payload need
@@ -88,8 +84,8 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - At most one line and one index entry in every two cycles, with
        ``src_ready`` throttling the links, two line buffers per packer, a round
        robin append grant, and the same bound in the reference model.
-     - partition bench, run workload, and run dr7_short_fragments (short and
-       odd-length fragments, append rate equal to the model)
+     - partition bench, run workload and run dr7, and top bench, run
+       frames
    * - DR-8
      - The north row is 15 + 1,240 + 60 + 1,240 + 15 um, so two aligned
        columns leave a 60 um gap between partitions 1 and 3 that holds only
@@ -97,7 +93,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - medium
      - Partitions 1 and 3 sit 15 um further in, which makes the south channel
        and the south row's edge channels 30 um.
-     - floorplan check (CI)
+     - floorplan check (make check-floorplan, in CI)
    * - R2-1
      - After a long overflow the window rejected every later fragment. With
        R = 1,000 and the store full while counts 1,001 to 2,100 are dropped,
@@ -106,7 +102,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - high
      - The window base is the latest in-window header received, including
        headers dropped for space.
-     - partition bench, run r2_overflow
+     - top bench, run store
    * - R2-2
      - A core reset in mid-fragment lost the fragment boundary. The source
        port took the next payload byte as the start of a header, and parsed
@@ -115,7 +111,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - After a core reset each source port discards bytes until ``src_valid``
        has been low for 16 cycles with the gate low. Front ends never pause
        that long inside a fragment while the gate is low.
-     - partition bench, run r2_reset_hunt, and top bench, run dr4_resets
+     - partition bench, run hunt, and top bench, run reset_alone
    * - R2-3
      - Headers that arrived after the gate fell were left out of the walk. The
        walk end was frozen at the fall, so fragments that a front end drained
@@ -124,7 +120,7 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - medium
      - The walk end follows ``walk_last_event`` of the partitions until the
        gate rises again.
-     - top bench, run r2_late_headers
+     - top bench, run stale
    * - R2-4
      - A reset of one domain alone cleared the other domain's end of a
        crossing asynchronously. Those flops changed at an arbitrary point of
@@ -133,5 +129,4 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - high
      - Each foreign reset passes a two-flop synchronizer for assertion and
        release, and clears its end of the crossing synchronously.
-     - top bench, run dr4_resets (each reset at 400 ns in each cycle of a
-       transfer across a crossing)
+     - top bench, run sweep_fifo and run sweep_register

@@ -8,9 +8,11 @@ rumur. ``evb_messages.m`` treats every step of the protocol as one atomic
 message or action and lets them interleave freely. ``evb_alloc_pipeline.m``
 steps the allocator and walk engine of one partition cycle by cycle, with the
 tables that the plan places in flops and macros. Each model holds the protocol
-as we propose it. Constants at the top of each file switch single rules back to
-the interface document as written, and each such variant gives a
-counterexample (see Findings).
+as we proposed it. Constants at the top of each file switch single rules back
+to those of the first version of the interface, which the models rejected, and
+each such variant gives a counterexample (see Findings). The interface adopted
+most of the proposals, some in another form, and Findings says where it
+differs from the models.
 
 Both models are small on purpose. Requests collide at two sources, two or three
 pages and a few counts, and a larger model mainly costs run time.
@@ -126,8 +128,9 @@ Running
 ``make model`` generates each verifier under ``build/model``, compiles it with
 ``gcc -O2 -mcx16`` and runs it with four threads. A run that finds an error or
 lasts more than five minutes fails. ``make model-as-written`` builds each
-variant with one constant switched back to the interface as written, and fails
-unless every variant gives a counterexample. Neither target runs in CI.
+variant with one constant switched back to the rule of the first version of
+the interface, and fails unless every variant gives a counterexample. Neither
+target runs in CI.
 
 .. list-table:: ``make model`` with rumur 2025.02.02
    :header-rows: 1
@@ -155,9 +158,10 @@ fail within a second.
 Findings
 --------
 
-Each finding below is a flaw in the interface document as written. Each names
-its variant and the change that we propose, and the proposed protocol is what
-the models check.
+Each finding below is a flaw in the first version of the interface. Each
+names its variant and the change that we proposed, which is what the models
+check, and then what the interface now says and which bench run covers the
+counterexample.
 
 **Stale against a waiting request** (``stale``). The plan frees a head that is
 stale "against the last requested count". If that count is the waiting request,
@@ -169,6 +173,10 @@ last accepted count c + 1 and is freed before request c is compared, so event
 c is built without it. Proposed: a head is stale when its count lies below the
 request being compared, or below the last count compared. A waiting request
 never makes a head stale.
+
+Adopted, with a head at the last count compared also stale, so a duplicate of
+that count is freed at once. The partition bench covers it in run stale
+(``stale_vs_waiting``).
 
 **Fragment still arriving when its count is walked** (``late``). After a
 time-out on count c, the fragment of count c keeps ``walk_busy_event`` at c, so
@@ -183,6 +191,17 @@ It drops out of ``walk_busy_*`` and is freed as stale, with the stale flag and
 counter, as soon as its last line is stored, so it never enters the queue.
 A header whose count is at or below the last count compared is not admitted
 and counts as stale.
+
+Adopted, with one change. The late fragment leaves ``walk_busy_*`` within two
+cycles of the compare, and a late header is dropped as stale, as proposed. The
+RTL does not mark the fragment, however. It is indexed as usual and freed as
+stale when it reaches the head of its queue, judged by its count. This differs
+from the model only if the fragment completes after the walk has moved on by
+half the count space (see "Shilka-EVB specification", section "Known
+limitations"). The partition bench covers it in run stale
+(``late_header_dropped`` and ``busy_straggler``), and the top bench in run
+stale (a fragment that holds the walk until ``WALK_TIMEOUT`` and is found stale
+afterwards).
 
 **Window base creeps** (``span``). The window is measured from R, and every
 in-window header moves R, including dropped ones. A run of headers, each within
@@ -201,6 +220,12 @@ stay below 32,768 less the requests that can be outstanding, for example
 SPAN_LIMIT = 32,763 - WINDOW. The model checks the rule with SPAN_LIMIT 1 and
 WINDOW 1 in its 16-count space.
 
+Not adopted. WINDOW is limited to 14 bits (16,383), which keeps two counts in
+the window of one R within half the count space but does not stop the creep.
+The specification lists it under "Known limitations". The partition bench
+drives this trace in run window (``window_creep``) and checks the behavior as
+built against the reference model, which has no span limit either.
+
 **Summaries without a bound** (``ahead``). Summaries have no handshake, and the
 interface lets a partition accept a request whenever a slot is free. A
 partition can then send a third summary while the top still holds two events
@@ -210,6 +235,12 @@ Proposed: the interface states that the sequencer has at most two requests
 outstanding, counted from the request to the end of its event at the framer
 (the plan's "one event ahead"), so the top needs room for two summaries per
 partition.
+
+Adopted. The top keeps at most two requests outstanding and queues two
+summaries per partition. No run is aimed at this trace. The top bench, run
+frames, holds ``evt_ready`` low long enough to fill the event FIFO while the
+next spill arrives, where a lost summary would show as a wrong or missing
+event, but it does not count the requests outstanding.
 
 **Late header claim** (``claim``). The collision table says that a header of
 count c arriving while c is requested can happen only after a time-out. The
@@ -223,6 +254,12 @@ after the sequencer has decided to request c gives a stale fragment. This occurs
 within N cycles before the compare, or at any time after a time-out." N is set
 by the top's pipeline.
 
+Corrected. The collision table now gives the case after a time-out, or for a
+header admitted in the last three cycles before the request reaches the
+partition. The partition bench, run stale, covers a header that arrives while
+its count is requested. The top bench has no run that sweeps a header across
+the request (``header_meets_request`` below).
+
 **Two headers in one cycle** (``admit``, pipeline). Both headers are checked
 against the same free-page count. Trace: with three pages free, both sources
 complete a three-line header (two pages each) in cycle 0, and both are
@@ -233,6 +270,13 @@ sources in that cycle." The admission rule needs the same words, because a page
 promised to a fragment still arriving is on the free list until its line is
 written.
 
+Resolved another way. A partition judges one header at a time, at most one in
+every two cycles, picking round robin among the complete headers, and judges
+each against what the earlier ones took. The interface states this and leaves
+the order among headers that complete together free. The admission rule names
+the pages promised to fragments still arriving. The partition bench covers it
+in run store and run drops (``admit_same_cycle``).
+
 **Page taken outside the append slot** (``alloc``, pipeline). The find-first
 result is registered, so it still names a page for one cycle after that page is
 taken. If the first page of a fragment were taken at admission, two headers in
@@ -242,6 +286,10 @@ Proposed: "A page is taken from the free list only in an append slot, when the
 line that starts it is written." At most one page is then taken in every two
 cycles, and a freed page can be taken from the second cycle after it is freed,
 as the collision table states.
+
+Adopted in the RTL, which takes pages only in append slots. The interface
+needs no words for it beyond the collision table. The partition bench covers
+it in run store (``alloc_one_per_slot``).
 
 **Entry not yet in the head flops** (``waits``, pipeline). The compare reads only
 the head flops, and a new entry reaches them by a refill in the next walk slot.
@@ -254,35 +302,52 @@ entry that is not yet in the head flops waits for its refill." This stall
 counts against the six-cycle walk latency, and the partition testbench must
 measure it with four sources refilling.
 
+Resolved another way, by a write bypass instead of a wait. An entry that is
+next in its queue, with nothing ahead of it in the macro, goes straight into
+the first head flop, or the second when the first is taken, in the cycle it is
+written, so the compare never waits for its refill. The collision table states
+this. The partition bench covers it in run dr6 (``index_then_request``), and
+its run workload measures a worst walk latency of 5 cycles.
+
 With the proposals in place, neither model finds a page with two owners, also
 where a page is freed and another is taken in the same cycle.
 
 Decisions left open by the specification
 ----------------------------------------
 
-We had to decide the following while writing the models. Each should be stated
-in the specification, whether or not the RTL keeps our choice.
+We had to decide the following while writing the models. The interface and
+the specification now state each of them, and where the RTL chose otherwise,
+the item says what was built.
 
 * Admission promises pages: "enough free pages" means the pages on the free
-  list less those promised to admitted fragments that are still arriving.
-  ``FREE_PAGES`` still counts the free list.
-* A header dropped for lack of space or a full queue moves R. A header dropped
-  by the proposed span rule moves nothing.
+  list less those promised to admitted fragments that are still arriving. As
+  built, ``FREE_PAGES`` shows the pages neither in use nor reserved, not the
+  free list.
+* A header dropped for lack of space or a full queue moves R. As built, so
+  does one dropped for its length or as stale. No span rule is built.
 * After a reset, no walk starts until a fragment has been admitted. If the gate
   rises before that, the walk end E stays unknown until the next fall.
 * E is frozen at R when the gate rises. The walk then ends when it has passed E.
 * The waiting request is compared against the first entry of each source that
-  the request in progress has not taken, so its summary can come early.
+  the request in progress has not taken, so its summary can come early. As
+  built, it is compared once the last line of the request in progress has been
+  read from the store.
 * A stale chain is freed one page a cycle, following the link table. In the
   pipeline model the compare waits while a chain is being freed, and a stale
-  first head costs one cycle before the compare. The plan says that stale heads
-  never stall a request, and the partition testbench should check this
-  with duplicated counts.
-* Index writes go in append-slot cycles and refills in walk-slot cycles, with the
-  lowest source first for both. With four sources a refill can wait up to four
-  walk slots, not the one slot that the collision table states.
+  first head costs one cycle before the compare. As built, the compare takes
+  the second head when the first is stale, and the chain is freed in the
+  background whenever the walk does not use the link table. The partition
+  bench checks the latency behind duplicated counts in run workload and run
+  dr6.
+* Index writes go in append-slot cycles and refills in walk-slot cycles, with
+  the lowest source first for both. With four sources a refill can wait up to
+  four walk slots. As built, it is the other way round: writes use the walk
+  cycles and refills the append cycles. A source whose first head is empty is
+  refilled first, then the lowest source, and the write bypass means that a
+  compare never waits for the refill of a fresh entry.
 * The walk reads a line only when the output has room for it, so no line is
-  read twice and a page can be freed in the cycle that reads its last line.
+  read twice and a page can be freed in the cycle that reads its last line. As
+  built, reads are issued against three credits.
 * The next page of a chain is read from the link table before the current page
   is freed.
 * The top holds two summaries per partition.
@@ -290,69 +355,71 @@ in the specification, whether or not the RTL keeps our choice.
 Counterexamples and tests
 -------------------------
 
-Each counterexample becomes a directed test. The partition tests drive
-``evb_group`` directly, and the top tests drive ``shilka_evb``.
+Each counterexample became a directed test, except two that no run carries
+yet. The partition tests drive ``evb_group`` directly, and the top tests drive
+``shilka_evb``.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
-     - Bench
+     - Covered by
      - Stimulus
      - Expected
    * - ``stale_vs_waiting``
-     - partition
+     - partition bench, run stale
      - Source 0 holds a stale head of count c - 1 and then a fragment of count
        c. Send requests c and c + 1 back to back, so that both are registered
        while the head of count c loads.
      - The summary of c shows source 0 present and its lines follow.
        ``STALE_COUNT`` rises by one only.
    * - ``busy_straggler``
-     - top
-     - Source 1 starts a 255-line fragment of count c and stops sending
-       mid-fragment. Set ``WALK_TIMEOUT`` to 64 and let the gate fall with
-       counts c to c + 3 queued on other sources.
-     - ``TIMEOUT_COUNT`` rises by one. When the fragment completes, it is freed
-       as stale and no event carries it.
+     - partition bench, run stale, and top bench, run stale
+     - A source starts a long fragment of count c and stops sending
+       mid-fragment while count c is requested (at the top, after
+       ``WALK_TIMEOUT``).
+     - The fragment leaves ``walk_busy_*``, is absent from event c, and is
+       freed as stale once it is complete. At the top ``TIMEOUT_COUNT`` rises
+       by one.
    * - ``late_header_dropped``
-     - partition
-     - After request c has been compared, source 2 sends a header of count c.
+     - partition bench, run stale
+     - After request c has been compared, a source sends a header of count c.
      - Not admitted, and ``FREE_PAGES`` is unchanged. The stale flag and
-       counter of source 2 are set.
+       counter of that source are set.
    * - ``window_creep``
-     - partition
+     - partition bench, run window
      - Store one fragment of count c. Then fill the store and send 40 headers
        on another source, each 1,000 above the one before.
-     - Headers more than SPAN_LIMIT above the walk base are dropped with the
-       window flag and leave ``WINDOW_BASE`` where it was. Event c is built
-       with its fragment.
+     - The headers are dropped as the reference model says, and R follows
+       them, since no span limit is built. Event c, requested by the bench, is
+       built with its fragment.
    * - ``summary_backlog``
-     - top
+     - none (top bench, run frames, comes nearest)
      - Hold ``evt_ready`` low while the sequencer walks many empty and
        one-line events.
      - No partition sees a third request while two events are open at the
        framer, and no summary is lost.
    * - ``header_meets_request``
-     - top
+     - none (partition bench, run stale, covers the partition's side)
      - Complete a header of count c in each cycle from eight cycles before to
        two cycles after the request of c leaves the sequencer.
-     - The fragment is in event c, or stale with ``TIMEOUT_COUNT`` unchanged,
-       only within the window that the specification states.
+     - The fragment is in event c, or stale with ``TIMEOUT_COUNT`` unchanged
+       only within the last three cycles before the request reaches the
+       partition.
    * - ``admit_same_cycle``
-     - partition
+     - partition bench, run store and run drops
      - Leave two free pages, then complete headers needing two pages each on
-       sources 0 and 1 in the same cycle.
-     - Source 0 is admitted and source 1 is dropped with its drop flag.
+       two sources in the same cycle.
+     - Either one is admitted and the other is dropped with its drop flag.
        Every event carries the stored lines.
    * - ``alloc_one_per_slot``
-     - partition
+     - partition bench, run store
      - With the store nearly empty, complete one-line headers on all four
-       sources in one cycle, and again in the cycle after an append slot.
+       sources in one cycle, on both slot parities.
      - Every event carries the stored lines of its own fragments, and
        ``FREE_PAGES`` returns to PAGES after the walk.
    * - ``index_then_request``
-     - partition
-     - Register the request of count c in the cycle in which the index entry of
-       c is written, with other sources refilling at the same time.
-     - Source present in the summary of c, and walk latency recorded for this
-       case.
+     - partition bench, run dr6
+     - Register the request of count c right after the index entry of c is
+       written, with other sources refilling at the same time.
+     - Source present in the summary of c, within the walk latency bound.

@@ -1,0 +1,19 @@
+# Timing-driven global placement and repair
+source flow/common/open.tcl
+load_database 3_1_scan
+set_routing_layers -signal [join $signal_layers -]
+
+global_placement -timing_driven -density $place_density {*}$place_options
+estimate_parasitics -placement
+report_stage 3_2_global_place
+
+# Repair
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+report_stage 3_2_repaired
+check_constrained
+
+save_stage 3_2_gpl

@@ -1,0 +1,282 @@
+# Technology, corners and shared procedures for every OpenROAD stage
+
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+set platform build/platform
+file mkdir $out/reports
+source flow/$level/settings.tcl
+
+# Corners
+# Setup is repaired at the slow corner and hold at the fast one, both with the
+# extraction corner's RC. The SRAMs have no -40 C view, so their -55 C one stands in.
+array set stdcell_lib {
+  slow sg13g2_stdcell_slow_1p08V_125C
+  fast sg13g2_stdcell_fast_1p32V_m40C
+  typ  sg13g2_stdcell_typ_1p20V_25C
+}
+array set macro_corner {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m55C
+  typ  typ_1p20V_25C
+}
+set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+
+proc read_libraries {{corners {slow fast typ}}} {
+  global platform stdcell_lib macro_corner sram_macros hardened_blocks
+  set ::corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $platform/lib/$stdcell_lib($corner).lib
+    foreach macro $sram_macros {
+      read_liberty -corner $corner $platform/lib/${macro}_$macro_corner($corner).lib
+    }
+    foreach {block folder} $hardened_blocks {
+      read_liberty -corner $corner $folder/${block}_$corner.lib
+    }
+  }
+}
+
+proc read_physical {} {
+  global platform sram_macros hardened_blocks
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach macro $sram_macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach {block folder} $hardened_blocks {
+    read_lef $folder/$block.lef
+  }
+}
+
+# Wire parasitics
+# The platform's values are nominal. Sign-off extracts the slow corner with
+# maximum RC and the fast one with minimum RC, about 11% either side, so the
+# estimates are scaled the same way.
+array set rc_scale {slow 1.11 fast 0.89 typ 1.0}
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set via_resistance {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
+
+proc set_parasitics {} {
+  global rc_scale layer_rc via_resistance corners
+  foreach corner $corners {
+    set scale $rc_scale($corner)
+    foreach {layer resistance capacitance} $layer_rc {
+      set_layer_rc -corner $corner -layer $layer \
+        -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} $via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance [expr {2.07259E-03 * $scale}] -capacitance [expr {1.73072E-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance [expr {2.48603E-03 * $scale}] -capacitance [expr {1.44812E-04 * $scale}]
+  }
+}
+
+# Constraints
+# While the flow reads the SDC, an object query that matches nothing stops the
+# run, so a stale name never drops a constraint silently.
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::loose_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "SDC: QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {source $sdc} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    flow_fail "reading $sdc: $message"
+  }
+}
+
+# The flow times scan shift and capture together: with scan_en and test_mode
+# free, shift paths get hold repair too. Sign-off reads each mode alone.
+proc read_flow_constraints {} {
+  global level
+  set ::flow_scan_free 1
+  read_constraints constraints/$level.func.sdc
+}
+
+proc load_database {stage} {
+  global out
+  read_libraries
+  read_db $out/$stage.odb
+  read_flow_constraints
+  set_parasitics
+}
+
+proc save_stage {stage} {
+  global out
+  global_connect
+  write_db $out/$stage.odb
+  write_verilog $out/$stage.v
+}
+
+# Messages
+proc flow_note {message} {
+  puts "\[FLOW\] $message"
+}
+
+proc flow_fail {message} {
+  puts "\[FLOW ERROR\] $message"
+  exit 1
+}
+
+# Checks that stop the run
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      flow_fail "macro $name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      flow_fail "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        flow_fail "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $box
+  }
+  flow_note "[expr {[llength $boxes] / 2}] macros are inside the core, on grid, without overlap"
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          flow_note "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    flow_fail "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      flow_fail "power grid check failed on $net: $message"
+    }
+  }
+}
+
+proc check_constrained {} {
+  set report [file join $::out reports unconstrained.rpt]
+  check_setup -unconstrained_endpoints -verbose > $report
+  set handle [open $report]
+  set text [string trim [read $handle]]
+  close $handle
+  if {$text ne ""} {
+    if {[info exists ::env(FLOW_LENIENT)] && $::env(FLOW_LENIENT)} {
+      flow_note "unconstrained endpoints, see $report; continuing as asked"
+    } else {
+      flow_fail "unconstrained endpoints, see $report"
+    }
+  }
+}
+
+proc report_stage {stage} {
+  global out
+  set file $out/reports/$stage.rpt
+  report_worst_slack -max -digits 3 > $file
+  report_tns -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_design_area >> $file
+  report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $file
+  report_checks -path_delay max -digits 3 -fields {slew cap fanout} >> $file
+  puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Area of the union of boxes {x0 y0 x1 y1} clipped to the core, in um2
+proc union_area {boxes core} {
+  lassign $core cx0 cy0 cx1 cy1
+  set xs [list $cx0 $cx1]
+  set ys [list $cy0 $cy1]
+  set clipped {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max($x0, $cx0)}]
+    set y0 [expr {max($y0, $cy0)}]
+    set x1 [expr {min($x1, $cx1)}]
+    set y1 [expr {min($y1, $cy1)}]
+    if {$x0 >= $x1 || $y0 >= $y1} continue
+    lappend clipped [list $x0 $y0 $x1 $y1]
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs $i+1]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys $j+1]
+      foreach box $clipped {
+        lassign $box x0 y0 x1 y1
+        if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Standard-cell area and the core area left beside macros and their halos
+proc placeable_area {halo} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_box [list [expr {[$core xMin] / double($units)}] [expr {[$core yMin] / double($units)}] \
+                     [expr {[$core xMax] / double($units)}] [expr {[$core yMax] / double($units)}]]
+  set cell_area 0.0
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] / double($units) - $halo}] [expr {[$box yMin] / double($units) - $halo}] \
+                             [expr {[$box xMax] / double($units) + $halo}] [expr {[$box yMax] / double($units) + $halo}]]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+    }
+  }
+  lassign $core_box x0 y0 x1 y1
+  set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area $keepouts $core_box]}]
+  return [list $cell_area $free]
+}

@@ -1,0 +1,155 @@
+# Physical design flow of Shilka-EVB, included by the root Makefile
+
+PYTHON   ?= python3
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+THREADS  ?= 4
+PAGES    ?= 64
+
+PLATFORM  := build/platform
+KIT       := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+WITHDRAWN := RM_IHPSG13_1P_1024x64_c2_bm_bist
+INDEX_RAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+STORE_RAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# The planned page count builds in build/evb_group; any other in its own folder
+GROUP_DIR := build/evb_group$(if $(filter-out 64,$(PAGES)),-pages$(PAGES))
+TOP_DIR   := build/shilka_evb
+
+# RTL file lists come from each level's design description
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+GROUP_RTL ?= $(call design_files,evb_group)
+TOP_RTL   ?= $(call design_files,shilka_evb)
+
+# LENIENT=1 lets a stage go on past unconstrained endpoints, to study a level
+LENIENT ?= 0
+run_openroad = FLOW_LENIENT=$(LENIENT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: platform synth-evb_group floorplan-evb_group place-evb_group abstract-evb_group \
+        synth-shilka_evb floorplan-shilka_evb place-shilka_evb ci-flow \
+        check-floorplan check-floorplan-evb_group check-floorplan-shilka_evb check-withdrawn-macro \
+        test-check-floorplan test-check-withdrawn-macro
+
+# Technology set-up
+# A run-time copy of the kit's flow platform, without the withdrawn 1024x64
+# SRAM and with the 512x32 index SRAM added from the kit. The platform's
+# timing views of the 512x64 SRAM give max_capacitance in farads against a
+# unit of pF, which reads as zero, so they come from the kit's own release.
+platform: $(PLATFORM)/.done
+
+$(PLATFORM)/.done:
+	rm -rf $(PLATFORM)
+	mkdir -p $(PLATFORM)
+	cp -r $(KIT)/. $(PLATFORM)/
+	chmod -R u+w $(PLATFORM)
+	rm -f $(PLATFORM)/*/$(WITHDRAWN).* $(PLATFORM)/*/$(WITHDRAWN)_*
+	sed -i '/$(WITHDRAWN)/d' $(PLATFORM)/sg13g2_update.py
+	cp $(SRAM_VIEWS)/lef/$(INDEX_RAM).lef $(PLATFORM)/lef/
+	cp $(SRAM_VIEWS)/gds/$(INDEX_RAM).gds $(PLATFORM)/gds/
+	cp $(SRAM_VIEWS)/verilog/$(INDEX_RAM).v $(PLATFORM)/verilog/
+	cp $(SRAM_VIEWS)/lib/$(INDEX_RAM)_*.lib $(PLATFORM)/lib/
+	cp $(SRAM_VIEWS)/lib/$(STORE_RAM)_*.lib $(PLATFORM)/lib/
+	! grep -rlI $(WITHDRAWN) $(PLATFORM)
+	! ls $(PLATFORM)/*/* | grep $(WITHDRAWN)
+	touch $@
+
+# Partition
+synth-evb_group: $(GROUP_DIR)/1_synth.v
+floorplan-evb_group: $(GROUP_DIR)/2_floorplan.odb
+place-evb_group: $(GROUP_DIR)/3_place.odb
+abstract-evb_group: $(GROUP_DIR)/abstract/evb_group.lef
+
+$(GROUP_DIR)/1_synth.v: flow/common/synth.tcl $(GROUP_RTL) | $(PLATFORM)/.done
+	mkdir -p $(GROUP_DIR)/logs
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) FLOW_PAGES=$(PAGES) FLOW_RTL="$(GROUP_RTL)" TMPDIR=/tmp \
+	  $(YOSYS) -q -l $(GROUP_DIR)/logs/1_synth.log -c flow/common/synth.tcl
+	@cat $(GROUP_DIR)/reports/synth_cells.txt
+
+$(GROUP_DIR)/2_floorplan.odb: $(GROUP_DIR)/1_synth.v flow/common/open.tcl flow/evb_group/settings.tcl \
+                              flow/evb_group/floorplan.tcl flow/evb_group/pdn.tcl flow/evb_group/pins.tcl \
+                              constraints/evb_group.func.sdc constraints/evb_group.scan.sdc
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/2_floorplan.log flow/evb_group/floorplan.tcl
+
+$(GROUP_DIR)/3_1_scan.odb: $(GROUP_DIR)/2_floorplan.odb flow/common/scan_place.tcl flow/common/scan_chains.tcl \
+                       flow/evb_group/scan.tcl flow/evb_group/pins.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/3_1_scan.log flow/common/scan_place.tcl
+
+$(GROUP_DIR)/3_2_gpl.odb: $(GROUP_DIR)/3_1_scan.odb flow/common/global_place.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/3_2_gpl.log flow/common/global_place.tcl
+
+$(GROUP_DIR)/3_place.odb: $(GROUP_DIR)/3_2_gpl.odb flow/common/detail_place.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/3_place.log flow/common/detail_place.tcl
+
+# Early abstract for the top, one session a corner
+GROUP_CORNERS := slow fast typ
+$(GROUP_DIR)/abstract/evb_group.lef: $(GROUP_DIR)/3_place.odb flow/evb_group/abstract.tcl
+	mkdir -p $(GROUP_DIR)/abstract
+	for corner in $(GROUP_CORNERS); do \
+	  FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) FLOW_CORNER=$$corner \
+	    $(run_openroad) -log $(GROUP_DIR)/logs/abstract_$$corner.log flow/evb_group/abstract.tcl || exit 1; \
+	done
+
+# Top
+synth-shilka_evb: $(TOP_DIR)/1_synth.v
+floorplan-shilka_evb: $(TOP_DIR)/2_floorplan.odb
+place-shilka_evb: $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/1_synth.v: flow/common/synth.tcl $(TOP_RTL) | $(PLATFORM)/.done
+	mkdir -p $(TOP_DIR)/logs
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) FLOW_PAGES=64 FLOW_RTL="$(TOP_RTL)" TMPDIR=/tmp \
+	  $(YOSYS) -q -l $(TOP_DIR)/logs/1_synth.log -c flow/common/synth.tcl
+	@cat $(TOP_DIR)/reports/synth_cells.txt
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v build/evb_group/abstract/evb_group.lef flow/common/open.tcl \
+                            flow/shilka_evb/pins.tcl \
+                            flow/shilka_evb/settings.tcl flow/shilka_evb/floorplan.tcl flow/shilka_evb/pdn.tcl \
+                            constraints/shilka_evb.func.sdc constraints/shilka_evb.scan.sdc
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/2_floorplan.log flow/shilka_evb/floorplan.tcl
+
+$(TOP_DIR)/3_1_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/common/scan_place.tcl flow/common/scan_chains.tcl \
+                       flow/shilka_evb/scan.tcl flow/shilka_evb/pins.tcl
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/3_1_scan.log flow/common/scan_place.tcl
+
+$(TOP_DIR)/3_2_gpl.odb: $(TOP_DIR)/3_1_scan.odb flow/common/global_place.tcl
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/3_2_gpl.log flow/common/global_place.tcl
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_gpl.odb flow/common/detail_place.tcl
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/3_place.log flow/common/detail_place.tcl
+
+# Floorplan, scan and memory checks
+check-withdrawn-macro:
+	scripts/check_withdrawn_macro.sh
+
+check-floorplan: check-floorplan-evb_group check-floorplan-shilka_evb
+
+check-floorplan-evb_group: $(GROUP_DIR)/3_place.odb
+	FLOW_LEVEL=evb_group CHECK_DATABASE=$< $(run_openroad) scripts/check_floorplan.tcl
+
+check-floorplan-shilka_evb: $(TOP_DIR)/3_place.odb
+	FLOW_LEVEL=shilka_evb CHECK_DATABASE=$< $(run_openroad) scripts/check_floorplan.tcl
+
+# Each check must reject its bad case
+test-check-floorplan: | $(PLATFORM)/.done
+	! FLOW_LEVEL=evb_group CHECK_DATABASE=tests/cases/floorplan/evb_group_bad.def \
+	  $(run_openroad) scripts/check_floorplan.tcl
+
+test-check-withdrawn-macro:
+	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro/evb_store_bank.v
+
+# Continuous integration: the partition through placement, with the stages'
+# own checks (unmatched constraint, unconstrained endpoint, illegal macro,
+# unconnected supply), then the floorplan and memory checks. The top's
+# netlist and the partition's early views let the top's constraints be
+# checked on its netlist as well.
+ci-flow: $(GROUP_DIR)/3_place.odb
+	$(MAKE) -f flow/flow.mk check-withdrawn-macro check-floorplan-evb_group
+	$(MAKE) -f flow/flow.mk abstract-evb_group synth-shilka_evb

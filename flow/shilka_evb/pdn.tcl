@@ -1,0 +1,35 @@
+# Power grid of the top shilka_evb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+# TopMetal2 carries the chip's power and holds the top's supply pins. Its
+# straps stay at 4 um, below the width at which the kit asks for 5 um of
+# spacing between long parallel lines.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+# One pair of TopMetal1 straps runs down the middle of the spine, the
+# narrowest strip of rows.
+lassign $topmetal1_strap width pitch spacing
+set west_box [[[ord::get_db_block] findInst u_group0] getBBox]
+set east_box [[[ord::get_db_block] findInst u_group2] getBBox]
+set spine_middle [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set pair_start [expr {$spine_middle - $width - $spacing / 2.0 - [lindex $core_margin 0]}]
+set offset [expr {$pair_start - floor($pair_start / $pitch) * $pitch}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $width -pitch $pitch -spacing $spacing -offset $offset
+lassign $topmetal2_strap width pitch offset
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# Partitions
+# Each partition's supply pins are its TopMetal1 straps. The top's TopMetal2
+# straps run over them and join them by vias alone.
+define_pdn_grid -name partition_grid -macro -cells evb_group -grid_over_boundary
+add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
+
+pdngen
