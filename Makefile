@@ -5,7 +5,7 @@ LEVELS := evb_group shilka_evb
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants early model cases help
+.PHONY: all ci bench mutants early cases pictures
 
 all: place-evb_group place-shilka_evb
 
@@ -28,10 +28,22 @@ mutants:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants/$$level || exit 1; \
 	done
 
-# Constraints of both levels before routing
-early: $(GROUP_DIR)/3_1_gpl.odb $(TOP_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/evb_group.toml -j $(SIGNOFF_CORES) --early $(GROUP_DIR)/3_1_gpl.odb --out build/signoff-early/evb_group
+# Constraints of both levels before routing: the placed partition and the
+# synthesized top
+early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
+	$(SIGNOFF) run signoff/evb_group.toml -j $(SIGNOFF_CORES) --early $(GROUP_DIR)/3_place.odb --out build/signoff-early/evb_group
 	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) --early $(TOP_DIR)/1_synth.v --out build/signoff-early/shilka_evb
 
-# The landing check
-ci: bench mutants ci-flow early check-floorplan check-withdrawn-macro
+# The landing check, the README's test command
+ci: bench mutants ci-flow early test-check-floorplan test-check-withdrawn-macro
+
+# Layout pictures for the README and runs/
+PICTURE_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
+
+runs/%.png: build/%/3_place.odb
+	mkdir -p build/picture
+	echo "read_db $<; write_def build/picture/$*.def" | $(OPENROAD) -no_init -no_splash -exit
+	klayout -zz -r scripts/layout_picture.py -rd design=build/picture/$*.def \
+	  -rd lefs="$(PICTURE_LEFS) $(wildcard build/evb_group/abstract/evb_group.lef)" -rd out=$@
+
+pictures: runs/evb_group.png runs/shilka_evb.png

@@ -355,8 +355,8 @@ partition port (cycle 0) to the edge at which its first line is registered in
 ``walk_line_data`` with ``walk_line_valid`` high. It is at most six cycles when
 no other request is in progress, ``walk_line_ready`` is high, and no source has
 more than one stale entry ahead of the requested fragment. Stale entries are
-freed in the background, one per index refill slot, so a single duplicated
-count never delays a request. Lines then
+freed in the background, one page a cycle whenever the walk does not need the
+link table, so a single duplicated count never delays a request. Lines then
 follow at one line in every two cycles while ``walk_line_ready`` stays high.
 
 ``walk_busy_event`` reports every admitted fragment for at least two cycles,
@@ -424,7 +424,7 @@ Bits that are not listed read 0.
      - WALK_DELAY
      - RW
      - 0x0000_0040
-     - bits 15:0, core cycles from the fall of the spill gate to the first request
+     - bits 15:0, extra core cycles between the fall of the spill gate and the first request, which reaches the partitions WALK_DELAY + 4 cycles after the fall at the port. Each fall pauses new requests for this time, also when a walk is still running.
    * - 0x0003
      - WALK_TIMEOUT
      - RW
@@ -463,7 +463,7 @@ Bits that are not listed read 0.
      - WINDOW
      - RW
      - 0x0000_0400
-     - bits 13:0, admission window in counts (at most 16,383, so that the counts in flight always span less than half the count space)
+     - bits 13:0, admission window in counts (at most 16,383, so that any two counts in the window of one window base lie within half the count space)
    * - 0x01
      - FLAGS
      - RW1C
@@ -511,7 +511,7 @@ Requests that meet
    * - Append and walk on the store in one cycle
      - Cannot happen: even core cycles belong to appends and odd ones to the walk, counted by a toggle flop that the core reset clears.
    * - Page allocated and page freed in one cycle
-     - Both take effect. A page is freed when its last line is read, and it can be allocated from the second cycle after that read.
+     - Both take effect. A page is freed when its last line is read, or by the background release of a stale fragment, one page a cycle, and it can be allocated from the second cycle after it is freed.
    * - Index write and index refill
      - They use alternate index slots: writes the walk cycles, refills the append cycles. Refills of several sources go one a slot, a source whose first head is empty first, then the lowest source. An entry that is next in its queue, with nothing ahead of it in the macro, also goes straight into the first head, or the second when the first is taken, so a compare never waits for its refill.
    * - Two sources ask for the append slot

@@ -103,7 +103,11 @@ module evb_csr (
   logic [3:0]  part_valid_q;
   logic [3:0]  part_wait_q;
   logic [1:0]  part_q;
-  logic [31:0] part_rdata_q [4];
+  // Partition registers use bits 16:0 only. The partition ties the rest low,
+  // so we register only the live bits and leave no flop without a timing arc.
+  localparam int PART_BITS = 17;
+
+  logic [PART_BITS-1:0] part_rdata_q [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,13 +127,13 @@ module evb_csr (
   // Read data is valid from the second edge after the pulse and is registered once more here.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      part_rdata_q[g] <= csr_rdata[32*g +: 32];
+      part_rdata_q[g] <= csr_rdata[32*g +: PART_BITS];
     end
   end
 
   // Answer
   assign access_done  = (access_valid && !part_hit) || part_wait_q[3];
-  assign access_rdata = part_wait_q[3] ? part_rdata_q[part_q] : (top_hit ? top_rdata : 32'd0);
+  assign access_rdata = part_wait_q[3] ? 32'(part_rdata_q[part_q]) : (top_hit ? top_rdata : 32'd0);
 
   assign walk_enable  = walk_enable_q;
   assign walk_delay   = walk_delay_q;

@@ -196,8 +196,12 @@ proc check_chains {ports expected_count balanced} {
   }
   expect {[llength $lengths] == $expected_count} "$expected_count scan chains"
   if {$balanced && [llength $lengths]} {
-    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    expect {$spread <= 1} "chains balanced within one cell (lengths $lengths)"
+    # Shift time follows the longest chain, so no chain may be longer than an
+    # even share of the flops
+    set total [expr [join $lengths +]]
+    set share [expr {($total + [llength $lengths] - 1) / [llength $lengths]}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    expect {$longest <= $share} "chains balanced: longest $longest, even share $share (lengths $lengths)"
   }
   set flops 0
   foreach inst [[ord::get_db_block] getInsts] {

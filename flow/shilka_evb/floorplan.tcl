@@ -99,7 +99,8 @@ foreach {west east} {u_group0 u_group2 u_group1 u_group3} {
   lassign [instance_box $east] east_x0 east_y0 east_x1 east_y1
   remove_rows_in $core_x0 $west_y0 $west_x0 $west_y1
   remove_rows_in $east_x1 $east_y0 $core_x1 $east_y1
-  if {$west_y0 < $row_y(north)} {
+  # Half a row of slack, since the row origin is a sum of floating-point widths
+  if {$west_y0 < $row_y(north) - 1.89} {
     remove_rows_in $west_x1 $west_y0 $east_x0 $west_y1
     remove_rows_in $core_x0 $core_y0 $core_x1 $west_y0
   } else {

@@ -1,0 +1,65 @@
+Runs
+====
+
+Every run that decided something, newest last. WNS, TNS and hold are
+slow-corner setup and fast-corner hold in ns, with placement parasitics and
+ideal clocks until the clock tree is built. Overflow and DRC counts come with
+routing. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - placement-1
+     - evb_group, PAGES 128
+     - detailed placement
+     - +0.473
+     - 0
+     - -0.543
+     - not routed
+     - not routed
+     - 1,097,630
+   * - placement-2
+     - shilka_evb, on the PAGES 128 abstract
+     - detailed placement
+     - -0.009
+     - -0.009
+     - +0.133
+     - not routed
+     - not routed
+     - 5,077,083
+   * - pages-choice
+     - evb_group at 64, 128, 256
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - placement-3
+     - evb_group, PAGES 64
+     - detailed placement
+     - +0.526
+     - 0
+     - -0.592
+     - not routed
+     - not routed
+     - 997,677
+   * - placement-3
+     - shilka_evb, PAGES 64
+     - detailed placement
+     - -0.011
+     - -0.018
+     - +0.124
+     - not routed
+     - not routed
+     - 4,779,536
