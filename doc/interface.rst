@@ -242,11 +242,13 @@ not as a drop, because its event has already been built. A header that is both
 outside the window and at or below the last compared count is a window drop.
 Any other fragment
 that is not admitted is discarded, and the source's drop flag and drop counter
-are set. Its header waits for its verdict like any other, and the rest of it
-is consumed at one byte per cycle. A stored fragment is never partial.
+are set. It waits for its verdict like any other fragment. The source port
+takes payload bytes while the verdict is open, so the wait can fall on the
+header or on the first payload bytes, and once the verdict is given the rest of
+the fragment is consumed at one byte per cycle. A stored fragment is never partial.
 
 Each admitted fragment starts on a fresh page. A page holds 1,024 / PAGES lines
-(8 at the chosen PAGES of 128). A fragment's index entry is written after its
+(16 at the chosen PAGES of 64). A fragment's index entry is written after its
 last line is in the store, so the walk never sees a fragment that is still
 arriving.
 
@@ -498,7 +500,7 @@ Bits that are not listed read 0.
      - QUEUE_DEPTH k
      - RO
      - 0
-     - bits 7:0, fragments of local source k from admission until their entry leaves the queue, including those not yet indexed (0 to 128)
+     - bits 7:0, fragments of local source k from admission until their entry leaves the queue, including those not yet indexed (0 to 128, and never more than PAGES, since each fragment takes a page)
 
 Requests that meet
 ------------------

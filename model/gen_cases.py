@@ -29,6 +29,14 @@ SAME_EDGE = 2
 RESET_NS = 200
 CSR_RESET_CHECKED = list(range(m.REG_SPACE))
 
+PAGES = m.DEFAULT_PAGES
+PAGE_LINES = m.STORE_LINES // PAGES
+
+
+def page_payload(pages):
+    """Longest payload that fills exactly this many pages."""
+    return pages * PAGE_LINES * 8 - 4
+
 
 def not_above(a, b):
     return a == b or m.below(a, b)
@@ -289,6 +297,7 @@ class Case:
         self.idle(20)
 
     def start(self):
+        self.emit("PG %d" % self.model.pages)
         self.emit("O 0")
         self.emit("Y 0")
         self.idle(20)
@@ -380,30 +389,35 @@ def case_workload():
     c.start()
 
     # latency with no other request in progress, for every head pattern
+    # in two halves, so that each fits in the store
     patterns = ["four", "one", "long", "dup"]
     counts = list(range(10, 34))
-    for i, count in enumerate(counts):
-        pattern = patterns[i % 4]
-        for source in range(m.SOURCES):
-            if pattern == "one" and source != (i // 4) % 4:
-                continue
-            length = 60 if pattern == "long" else c.rng.randrange(5)
-            c.fragment(source, count, c.payload(length))
-            if pattern == "dup":
-                c.fragment(source, count, c.payload(c.rng.randrange(5)))
-    c.sync()
-    for i, count in enumerate(counts):
-        c.request(count, flags=OBEY_BUSY | ISOLATED, delay=i % 4)
+    for half in (counts[:12], counts[12:]):
+        for i, count in enumerate(half, counts.index(half[0])):
+            pattern = patterns[i % 4]
+            for source in range(m.SOURCES):
+                if pattern == "one" and source != (i // 4) % 4:
+                    continue
+                length = 60 if pattern == "long" else c.rng.randrange(5)
+                c.fragment(source, count, c.payload(length))
+                if pattern == "dup":
+                    c.fragment(source, count, c.payload(c.rng.randrange(5)))
+        c.sync()
+        for i, count in enumerate(half, counts.index(half[0])):
+            c.request(count, flags=OBEY_BUSY | ISOLATED, delay=i % 4)
+        c.wait_walk()
     c.request(34, flags=OBEY_BUSY | ISOLATED)
     c.check_latency("workload", figure=True)
     c.checkpoint()
 
-    # long walk of a full store while the next counts are appended
-    for i, count in enumerate(range(100, 132)):
+    # long walk of a full store while the next counts are appended; the
+    # pairs take exactly two pages each
+    walked = range(100, 100 + PAGES // 4)
+    for i, count in enumerate(walked):
         pattern = ["four", "long", "pair", "three"][i % 4]
         for source in range(m.SOURCES):
             if pattern == "pair":
-                length = 124 if source < 2 else None
+                length = page_payload(2) if source < 2 else None
             elif pattern == "three":
                 length = c.rng.randrange(5, 12) if source != i % 4 else None
             else:
@@ -411,8 +425,9 @@ def case_workload():
             if length is not None:
                 c.fragment(source, count, c.payload(length))
     c.sync()
+    assert c.model.free_pages == 4, c.model.free_pages
     c.measure_walk("workload")
-    for count in range(100, 132):
+    for count in walked:
         c.request(count, flags=OBEY_BUSY | RATE_SAMPLE)
     for source in range(m.SOURCES):
         for count in range(200, 206):
@@ -421,7 +436,7 @@ def case_workload():
 
     # sustained appends from all four sources, walk trailing
     c.flush()
-    c.min_free = m.DEFAULT_PAGES
+    c.min_free = PAGES
     lengths = [0, 3, 4, 5, 11, 12, 19, 20, 27, 36, 44, 51, 60, 77, 100, 124, 150]
     plans = lockstep_plans(c.rng, 300, 230, lengths)
     total = sum(m.stored_lines(p) for p in plan_lengths(plans))
@@ -438,74 +453,81 @@ def case_dr6():
     c.start()
 
     # four one-line fragments per event
-    for count in range(100, 128):
+    batch = range(100, 100 + PAGES // 4 - 1)
+    for count in batch:
         for source in range(m.SOURCES):
             c.fragment(source, count, c.payload(c.rng.randrange(5)))
     c.sync()
     c.measure_walk("four_present")
-    for count in range(100, 128):
+    for count in batch:
         c.request(count, flags=OBEY_BUSY | RATE_SAMPLE)
     c.check_walk_rate()
     c.checkpoint()
 
     # one present source per event
-    for count in range(200, 300):
+    batch = range(200, 200 + PAGES - 4)
+    for count in batch:
         c.fragment((count * 3) % 4, count, c.payload(c.rng.randrange(5)))
     c.sync()
     c.measure_walk("one_present")
-    for count in range(200, 300):
+    for count in batch:
         c.request(count, flags=OBEY_BUSY | RATE_SAMPLE)
     c.check_walk_rate()
     c.checkpoint()
 
     # every count sent twice by every source, the copies freed as stale
-    for count in range(400, 414):
+    batch = range(400, 400 + PAGES // 8)
+    for count in batch:
         for source in range(m.SOURCES):
             c.fragment(source, count, c.payload(c.rng.randrange(12, 21)))
             c.fragment(source, count, c.payload(c.rng.randrange(5)))
     c.sync()
     c.measure_walk("duplicated")
-    for count in range(400, 414):
+    for count in batch:
         c.request(count, flags=OBEY_BUSY | RATE_SAMPLE)
     assert c.check_walk_rate() == m.WALK_CYCLES_PER_LINE
-    c.request(414)
+    c.request(batch[-1] + 1)
     c.checkpoint()
 
     # one-line duplicates: two queue entries per line exceed the head refills
-    for count in range(450, 464):
+    batch = range(450, 450 + PAGES // 8)
+    for count in batch:
         for source in range(m.SOURCES):
             c.fragment(source, count, c.payload(c.rng.randrange(5)))
             c.fragment(source, count, c.payload(c.rng.randrange(5)))
     c.sync()
     c.measure_walk("duplicated_one_line")
-    for count in range(450, 464):
+    for count in batch:
         c.request(count, flags=OBEY_BUSY | RATE_SAMPLE)
     c.check_walk_rate(at_most=True)
-    c.request(464)
+    c.request(batch[-1] + 1)
     c.checkpoint()
 
-    # latency behind stale heads and duplicates
-    for count in range(500, 520):
-        for source in range(m.SOURCES):
-            if count % 3 == 0 and source == 1:
-                continue
-            c.fragment(source, count, c.payload(c.rng.randrange(5)))
-            if count % 2 == 0:
+    # latency behind stale heads and duplicates, in two halves
+    for half in (range(500, 510), range(510, 520)):
+        for count in half:
+            for source in range(m.SOURCES):
+                if count % 3 == 0 and source == 1:
+                    continue
                 c.fragment(source, count, c.payload(c.rng.randrange(5)))
-    c.sync()
-    for i, count in enumerate(range(500, 520)):
-        c.request(count, flags=OBEY_BUSY | ISOLATED, delay=(i * 7) % 5)
+                if count % 2 == 0:
+                    c.fragment(source, count, c.payload(c.rng.randrange(5)))
+        c.sync()
+        for count in half:
+            c.request(count, flags=OBEY_BUSY | ISOLATED, delay=((count - 500) * 7) % 5)
+        c.wait_walk()
     c.request(520, flags=OBEY_BUSY | ISOLATED)
     c.check_latency("stale_heads")
     c.checkpoint()
 
-    # the same walk while all four sources append
-    for count in range(600, 622):
+    # the same walk while all four sources append, the two together filling the store
+    batch = range(600, 600 + PAGES // 8)
+    for count in batch:
         for source in range(m.SOURCES):
             c.fragment(source, count, c.payload(c.rng.randrange(5)))
     c.sync()
     c.measure_walk("during_appends")
-    for count in range(600, 622):
+    for count in batch:
         c.request(count, flags=OBEY_BUSY | RATE_SAMPLE)
     for source in range(m.SOURCES):
         for count in range(700, 708):
@@ -547,7 +569,7 @@ def case_dr7():
     saturate("twelve_bytes", [12], 300)
     saturate("odd_lengths", [1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 21, 23, 25, 27, 29, 31], 200)
     saturate("two_sources_header_only", [0], 300, sources=[1, 3])
-    saturate("three_sources_one_page", [60], 40, sources=[0, 1, 2])
+    saturate("three_sources_one_page", [page_payload(1)], 40, sources=[0, 1, 2])
     saturate("one_source_twelve_bytes", [12], 200, sources=[2])
 
     # longest admitted fragment, and one byte more, consumed at full rate
@@ -590,17 +612,20 @@ def case_store():
     for count in (900, 901, 902):
         c.request(count)
     c.checkpoint()
-    assert c.model.free_pages == m.DEFAULT_PAGES
+    assert c.model.free_pages == PAGES
     c.rng.setstate(state)
 
-    # fill the store from source 0, then offer more than is left
-    for count in range(1000, 1063):
-        c.fragment(0, count, c.payload(124), expect=m.STORED)
-    c.fragment(0, 1063, c.payload(60), expect=m.STORED)
+    # fill the store from source 0 with fragments of exactly two pages and
+    # one of exactly one page, then offer one line more than is left
+    fill = PAGES // 2 - 1
+    for count in range(1000, 1000 + fill):
+        c.fragment(0, count, c.payload(page_payload(2)), expect=m.STORED)
+    c.fragment(0, 1000 + fill, c.payload(page_payload(1)), expect=m.STORED)
     c.checkpoint()
-    c.fragment(1, 1064, c.payload(100), expect=m.DROP_SPACE)
+    assert c.model.free_pages == 1
+    c.fragment(1, 1064, c.payload(page_payload(1) + 1), expect=m.DROP_SPACE)
     c.wait_sources()
-    c.fragment(1, 1064, c.payload(60), expect=m.STORED)
+    c.fragment(1, 1064, c.payload(page_payload(1)), expect=m.STORED)
     c.wait_sources()
     c.fragment(2, 1065, c.payload(0), expect=m.DROP_SPACE)
     c.fragment(3, 1070, c.payload(2000), check=FULL_RATE, expect=m.DROP_SPACE)
@@ -611,48 +636,54 @@ def case_store():
         c.request(count)
     c.checkpoint()
 
-    # full index queue on one source
-    for count in range(2000, 2128):
+    # one source as deep as it can go: the index queue, or the store where
+    # one-line fragments fill it first
+    depth = min(PAGES, m.QUEUE_ENTRIES)
+    last = 2000 + depth
+    for count in range(2000, last):
         c.fragment(2, count, c.payload(c.rng.randrange(5)), expect=m.STORED)
     c.checkpoint()
-    c.fragment(2, 2128, c.payload(0), expect=m.DROP_QUEUE)
-    c.fragment(0, 2129, c.payload(0), expect=m.DROP_SPACE)
+    c.fragment(2, last, c.payload(0), expect=m.DROP_QUEUE if depth == m.QUEUE_ENTRIES else m.DROP_SPACE)
+    c.fragment(0, last + 1, c.payload(0), expect=m.DROP_SPACE)
     c.checkpoint()
     for count in range(2000, 2010):
         c.request(count)
     c.checkpoint()
-    c.fragment(2, 2130, c.payload(10), expect=m.STORED)
+    c.fragment(2, last + 2, c.payload(10), expect=m.STORED)
     c.checkpoint()
 
-    # store nearly full with mixed sources, all-or-nothing on each
+    # store nearly full with mixed sources, all-or-nothing on each, in
+    # lengths of exactly one to four pages and one line short of eight
     c.write(m.REG_FLAGS, 0xFFF)
-    for count in range(2010, 2131):
+    for count in range(2010, last + 3):
         c.request(count)
     c.checkpoint()
-    for i, count in enumerate(range(3000, 3040)):
-        c.fragment(i % 4, count, c.payload(c.rng.choice([60, 124, 188])))
+    whole = [page_payload(n) for n in (1, 2, 3)]
+    for i, count in enumerate(range(3000, 3017)):
+        c.fragment(i % 4, count, c.payload(c.rng.choice(whole)))
     c.checkpoint()
-    for i, count in enumerate(range(3040, 3052)):
-        c.fragment(i % 4, count, c.payload(c.rng.choice([60, 124, 188, 250, 500])))
+    for i, count in enumerate(range(3017, 3023)):
+        c.fragment(i % 4, count, c.payload(c.rng.choice(whole + [page_payload(4), page_payload(8) - 8])))
         c.wait_sources()
     c.checkpoint()
-    for count in range(3000, 3053):
+    for count in range(3000, 3024):
         c.request(count)
     c.checkpoint()
 
-    # two free pages and two headers of two pages each in one cycle: either one is stored
-    for i, count in enumerate(range(3100, 3163)):
-        c.fragment(i % 4, count, c.payload(124))
+    # two free pages and two headers of exactly two pages each in one cycle: either one is stored
+    pairs = range(3100, 3100 + PAGES // 2 - 1)
+    for i, count in enumerate(pairs):
+        c.fragment(i % 4, count, c.payload(page_payload(2)))
     c.checkpoint()
     assert c.model.free_pages == 2
-    together = [(source, 3163, c.payload(100)) for source in (0, 1)]
+    together = [(source, pairs[-1] + 1, c.payload(page_payload(2))) for source in (0, 1)]
     assert len(c.judge_together(together)) == 2
-    for count in range(3100, 3163):
+    for count in pairs:
         c.request(count)
-    c.choice_request(3163, {source: payload for source, _, payload in together})
+    c.choice_request(pairs[-1] + 1, {source: payload for source, _, payload in together})
     c.wait_walk()
     c.wait_busy()
-    c.read(m.REG_FREE_PAGES, expect=m.DEFAULT_PAGES)
+    c.read(m.REG_FREE_PAGES, expect=PAGES)
     return c
 
 
@@ -705,7 +736,7 @@ def case_window():
     order = list(range(65526, 65536)) + list(range(0, 12))
     for source in range(m.SOURCES):
         for count in order:
-            if (count + source) % 5 == 0:
+            if (count + source) % 5 < 2:
                 continue
             c.fragment(source, count, c.payload(c.rng.randrange(40)))
             if source == 2 and count == 1:
@@ -754,6 +785,18 @@ def case_window():
         c.request(count)
     c.checkpoint()
 
+    # pauses after the second and the third header byte on every source, with
+    # count bits 9 and 1 set, so that a held count byte must keep them
+    counts = [0x0A02 + 4 * i + j for i in range(6) for j in (0, 1)]
+    for i, count in enumerate(counts):
+        for source in range(m.SOURCES):
+            c.fragment(source, count, c.payload(c.rng.randrange(12)),
+                       pause=(1 + (i + source) % 2, 1 + (3 * i + source) % 9))
+    c.checkpoint()
+    for count in range(counts[0], counts[-1] + 1):
+        c.request(count)
+    c.checkpoint()
+
     # the window base after a reset follows headers of one cycle in source order
     c.reset()
     c.released()
@@ -777,21 +820,22 @@ def case_window():
     # the window base creeps: headers dropped for space, each in the window of
     # the one before, move it past half the count space from a queued fragment
     first = c.model.base + 1
+    fill = PAGES // 2 - 1
     c.fragment(0, first, c.payload(10))
-    for i in range(63):
-        c.fragment(1, first + 1 + i, c.payload(124))
-    c.fragment(1, first + 64, c.payload(60))
+    for i in range(fill):
+        c.fragment(1, first + 1 + i, c.payload(page_payload(2)))
+    c.fragment(1, first + fill + 1, c.payload(page_payload(1)))
     c.checkpoint()
     assert c.model.free_pages == 0
     for i in range(1, 41):
-        count = (first + 64 + 1000 * i) % m.COUNT_MODULUS
+        count = (first + fill + 1 + 1000 * i) % m.COUNT_MODULUS
         late = not m.below(c.model.last_request, count)
         c.fragment(2, count, b"", expect=m.DROP_STALE if late else m.DROP_SPACE)
         c.wait_sources()
         c.idle(16)
         c.check_last()
     c.checkpoint()
-    for count in range(first, first + 65):
+    for count in range(first, first + fill + 2):
         c.request(count)
     c.checkpoint()
     return c
@@ -966,18 +1010,18 @@ def case_backpressure():
     c = Case("backpressure", 9, 300000)
     c.start()
 
-    lengths = [0, 4, 5, 60, 61, 124, 200, 300]
-    for count in range(50, 60):
+    lengths = [0, 4, 5, 60, page_payload(1), page_payload(1) + 1, page_payload(2), 300]
+    for count in range(50, 57):
         for source in range(m.SOURCES):
             if c.rng.random() < 0.8:
                 c.fragment(source, count, c.payload(c.rng.choice(lengths)))
     c.sync()
     c.ready(50)
-    for count in range(50, 60):
+    for count in range(50, 57):
         c.request(count)
-    plans = lockstep_plans(c.rng, 60, 12, [0, 5, 12, 27, 60])
-    c.streams(plans, range(60, 72))
-    assert pages_in_flight(c) <= m.DEFAULT_PAGES
+    plans = lockstep_plans(c.rng, 60, 6, [0, 5, 12, 27, 60])
+    c.streams(plans, range(60, 66))
+    assert pages_in_flight(c) <= PAGES, pages_in_flight(c)
     c.wait_lines(40)
     c.ready(100)
     c.idle(300)
@@ -989,12 +1033,13 @@ def case_backpressure():
     c.checkpoint()
 
     # ready toggling every cycle against one-line fragments
-    for count in range(200, 230):
+    batch = range(200, 200 + PAGES // 4 - 1)
+    for count in batch:
         for source in range(m.SOURCES):
             c.fragment(source, count, c.payload(c.rng.randrange(5)))
     c.sync()
     c.emit("Y 101")
-    for count in range(200, 230):
+    for count in batch:
         c.request(count)
     c.checkpoint()
     c.ready(0)
@@ -1010,7 +1055,7 @@ def pages_in_flight(c):
     return total
 
 
-def traffic_burst(c, first_count, counts, budget=100, max_length=120, gap_max=6):
+def traffic_burst(c, first_count, counts, budget=PAGES * 25 // 32, max_length=2 * PAGE_LINES * 8 - 8, gap_max=6):
     """Random fragments on every source within a page budget. Returns bytes queued per source."""
     queued = [0] * m.SOURCES
     for i in range(counts):
@@ -1198,10 +1243,12 @@ def case_drops():
     c.checkpoint()
 
     # store full: short fragments dropped for space at one byte a cycle
-    for count in range(110, 173):
-        c.fragment(count % 4, count, c.payload(124), expect=m.STORED)
-    c.fragment(1, 173, c.payload(60), expect=m.STORED)
+    fill = PAGES // 2 - 1
+    for count in range(110, 110 + fill):
+        c.fragment(count % 4, count, c.payload(page_payload(2)), expect=m.STORED)
+    c.fragment(1, 173, c.payload(page_payload(1)), expect=m.STORED)
     c.checkpoint()
+    assert c.model.free_pages == 0
     c.fragment(0, 180, c.payload(3), repeat=30, check=FULL_RATE, expect=m.DROP_SPACE)
     c.wait_sources()
     for source in range(m.SOURCES):
@@ -1226,23 +1273,29 @@ def case_drops():
     verdicts("four_links_header_only", range(m.SOURCES), 0, 50)
     verdicts("three_links_header_only", [1, 2, 3], 0, 48)
     verdicts("two_links_header_only", [0, 2], 0, 50)
+    verdicts("two_odd_links_header_only", [1, 3], 0, 50)
+    verdicts("one_link_header_only", [3], 0, 40)
+    verdicts("one_link_one_byte", [3], 1, 40)
+    verdicts("one_link_four_bytes", [2], 4, 40)
 
     # headers that complete in one cycle are judged one at a time, in any order
-    for count in range(200, 325):
-        c.fragment(count % 4, count, c.payload(c.rng.randrange(61)), expect=m.STORED)
+    loaded = range(200, 200 + PAGES - 3)
+    for count in loaded:
+        c.fragment(count % 4, count, c.payload(c.rng.randrange(page_payload(1) + 1)), expect=m.STORED)
     c.checkpoint()
     assert c.model.free_pages == 3
     c.idle(8)
-    together = [(source, 325 + source, c.payload(length)) for source, length in enumerate((124, 20, 20, 0))]
+    together = [(source, loaded[-1] + 1 + source, c.payload(length))
+                for source, length in enumerate((page_payload(2), 20, 20, 0))]
     assert len(c.judge_together(together)) == 4
-    c.emit("L 1 328")
-    for count in range(200, 325):
+    c.emit("L 1 %d" % (loaded[-1] + 4))
+    for count in loaded:
         c.request(count)
     for source, count, payload in together:
         c.choice_request(count, {source: payload})
     c.wait_walk()
     c.wait_busy()
-    c.read(m.REG_FREE_PAGES, expect=m.DEFAULT_PAGES)
+    c.read(m.REG_FREE_PAGES, expect=PAGES)
     for k in range(m.SOURCES):
         c.read(m.REG_QUEUE_DEPTH + k, expect=0)
         c.read(m.REG_STALE_COUNT + k)
@@ -1270,7 +1323,7 @@ def random_bursts(c, bursts):
         c.ready(c.rng.choice([0, 0, 20, 60]))
         counts = c.rng.randrange(8, 20)
         gap_max = c.rng.choice([1, 8])
-        budget = 110
+        budget = PAGES * 55 // 64
         for i in range(counts):
             for source in range(m.SOURCES):
                 r = c.rng.random()

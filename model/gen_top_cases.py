@@ -44,6 +44,7 @@ WAIT_CAL_OUT = 0x16
 MEASURE = 0x17
 LIMIT = 0x18
 RESET_WAIT = 0x19
+PAGES = 0x1A
 
 # Link stream items
 PAUSE = 0x1
@@ -101,6 +102,14 @@ PARTITION_OFFSETS = (
 )
 
 
+PAGE_PAYLOAD = model.STORE_LINES // model.DEFAULT_PAGES * 8 - 4
+
+
+def payload_pages(pages):
+    """Longest payload that fills exactly this many pages."""
+    return pages * (PAGE_PAYLOAD + 4) - 4
+
+
 def partition_address(group, offset):
     return 0x100 + 0x40 * group + offset
 
@@ -138,6 +147,7 @@ class Run:
         self.command(LIMIT, limit_us)
         self.core_reset_model()
         self.top = dict(TOP_RESET)
+        self.command(PAGES, model.DEFAULT_PAGES)
 
     # model state
 
@@ -442,8 +452,10 @@ def run_workload():
     run.settle()
     run.background(True)
     run.measure(False)
-    spills = 10
-    per_spill = 12
+    # Two spills' fragments at most are in each store at once, and they must
+    # fit whatever the walk has freed.
+    spills = 20
+    per_spill = 6
     base = 3000
     ends = []
     for spill in range(spills):
@@ -452,6 +464,7 @@ def run_workload():
             run.wait_events(ends[spill - 2])
         # The walk of the previous spill still runs while this one is appended
         run.spill(full_plan(rng, counts, 8, 60, 0, 6))
+        assert 2 * 4 * per_spill <= model.DEFAULT_PAGES
         run.walk()
         ends.append(len(run.events))
         run.wait_core(150)
@@ -505,12 +518,15 @@ def run_frames():
     run.walk()
     run.wait_events()
 
+    # The two spills fit in the stores together, one page a fragment, so
+    # nothing depends on how far the stalled walk has come.
     run.case("backpressure_stalls_overlap")
     run.ready(READY_STALLS, 70)
-    run.spill(full_plan(rng, range(1050, 1062), 20, 120, 0, 4))
+    overlap = model.DEFAULT_PAGES // 8
+    run.spill(full_plan(rng, range(1050, 1050 + overlap), 20, PAGE_PAYLOAD, 0, 4))
     run.walk()
     run.wait_core(100)
-    run.spill(full_plan(rng, range(1062, 1074), 0, 40, 0, 8))
+    run.spill(full_plan(rng, range(1062, 1062 + overlap), 0, 40, 0, 8))
     run.walk()
     run.wait_events()
     run.ready(READY_RANDOM, 20)
@@ -559,7 +575,7 @@ def run_wrap():
     # Across the wrap, with one corrupted header far outside the window
     run.case("dr3_across_wrap")
     counts = counts_between(65344, 127)
-    plan = sparse_plan(rng, counts, 2, 0, 10)
+    plan = sparse_plan(rng, counts, 1, 0, 10)
     for source in (1, 16):
         plan[source] += fragment(127, random_payload(rng, 0, 6))
     plan[10] = insert_after(plan[10], 10, fragment(42405, random_payload(rng, 3, 3), 2))
@@ -573,11 +589,13 @@ def run_wrap():
     run.reg_write(partition_address(1, model.REG_WINDOW), 40)
     run.gate(1)
     run.wait_core(12)
-    number, arrivals = run.segment(full_plan(rng, range(128, 160), 0, 12, 0, 3))
+    # one-line fragments of every source fill each store exactly
+    last = 128 + model.DEFAULT_PAGES // 4 - 1
+    number, arrivals = run.segment(full_plan(rng, range(128, last + 1), 0, 12, 0, 3))
     run.wait_sources(number)
     for _, source, count, payload in arrivals:
         run.admit(source, count, payload)
-    plan = {6: fragment(159 + 41, b"\x11") + fragment(159 - 41, b"\x22", 4) + fragment(159 + 40, b"\x33\x44")}
+    plan = {6: fragment(last + 41, b"\x11") + fragment(last - 41, b"\x22", 4) + fragment(last + 40, b"\x33\x44")}
     number, arrivals = run.segment(plan)
     run.wait_sources(number)
     for _, source, count, payload in arrivals:
@@ -605,28 +623,33 @@ def run_store():
     run = Run("store", 1100, 14)
     rng = run.rng
 
-    # Full store on every partition: admission is all or nothing, with the walk held off. Two-page
-    # fragments fill 126 pages, then a three-page one is dropped, a two-page one fills the store
-    # and a one-line one right behind it is dropped.
+    # Full store on every partition: admission is all or nothing, with the walk held off. Fragments
+    # of exactly two pages fill all but two pages, then a three-page one is dropped, a two-page one
+    # fills the store and a one-line one right behind it is dropped.
     run.case("full_store")
     run.settle()
     run.reg_write(CONTROL, 0)
+    pairs = model.DEFAULT_PAGES // 2 - 1
+    last = 100 + pairs // 4
     plan = {}
     for source in range(1, 17):
         first = (source - 1) % 4 == 0
         plan[source] = []
-        for count in range(100, 115 if first else 116):
-            plan[source] += fragment(count, random_payload(rng, 124, 124))
+        for count in range(100, last if first else last + 1):
+            plan[source] += fragment(count, random_payload(rng, payload_pages(2), payload_pages(2)))
     run.gate(1)
     run.wait_core(12)
     number, arrivals = run.segment(plan)
     run.wait_sources(number)
     for _, source, count, payload in arrivals:
         run.admit(source, count, payload)
+    assert all(p.free_pages == 2 for p in run.partitions)
+    three = payload_pages(2) + 32
+    two = PAGE_PAYLOAD + 16
     plan = {}
     for source in (1, 5, 9, 13):
-        plan[source] = fragment(115, random_payload(rng, 156, 156), 2) + \
-            fragment(116, random_payload(rng, 70, 70)) + fragment(117, b"", 2)
+        plan[source] = fragment(last, random_payload(rng, three, three), 2) + \
+            fragment(last + 1, random_payload(rng, two, two)) + fragment(last + 2, b"", 2)
     number, arrivals = run.segment(plan)
     run.wait_sources(number)
     for _, source, count, payload in arrivals:
@@ -647,12 +670,13 @@ def run_store():
 
     # Two-page chains again, one page further on, so that every row of each link table is written
     run.case("page_chains_offset")
+    start = last + 3
     plan = {}
     for source in range(1, 17):
         first = (source - 1) % 4 == 0
-        plan[source] = fragment(118, b"\x5C" * 3) if first else []
-        for count in range(119, 134 if first else 135):
-            plan[source] += fragment(count, random_payload(rng, 116, 124))
+        plan[source] = fragment(start, b"\x5C" * 3) if first else []
+        for count in range(start + 1, start + 1 + pairs // 4 if first else start + 2 + pairs // 4):
+            plan[source] += fragment(count, random_payload(rng, payload_pages(2) - 8, payload_pages(2)))
     run.spill(plan)
     run.walk()
     run.wait_events()
@@ -660,7 +684,7 @@ def run_store():
     run.read_partitions(offsets=[model.REG_FREE_PAGES, model.REG_FLAGS])
 
     # Long overflow: one-line fragments of counts 0 to 4,999 in lock-step rounds, so that each
-    # partition's 128 pages run out exactly at a round boundary.
+    # partition's pages run out exactly at a round boundary.
     run.case("overflow_5000")
     run.reset(CORE)
     run.settle()
@@ -675,6 +699,7 @@ def run_store():
             items += fragment(count, payload, 16 - 4 - len(payload))
         plan[source] = items
     run.spill(plan)
+    assert all(p.free_pages == 0 and p.stored_count == [model.DEFAULT_PAGES // 4] * 4 for p in run.partitions)
     first = len(run.events)
     run.walk()
     assert run.events[first][1][0] >> 16 == 0 and len(run.events) - first == 5000
@@ -688,16 +713,20 @@ def run_store():
     run.case("after_overflow")
     run.gate(1)
     run.wait_core(12)
-    number, arrivals = run.segment(full_plan(rng, range(5000, 5024), 0, 60, 0, 6))
+    # one-page fragments leave exactly the pages of the longest one
+    longest = random_payload(rng, model.MAX_PAYLOAD, model.MAX_PAYLOAD)
+    too_long = random_payload(rng, model.MAX_PAYLOAD + 1, model.MAX_PAYLOAD + 1)
+    spare = run.partitions[1].pages_for(model.MAX_FRAGMENT_LINES)
+    last = 5000 + (model.DEFAULT_PAGES - spare) // 4
+    number, arrivals = run.segment(full_plan(rng, range(5000, last), 0, 60, 0, 6))
     run.wait_sources(number)
     for _, source, count, payload in arrivals:
         run.admit(source, count, payload)
-    longest = random_payload(rng, 2036, 2036)
-    too_long = random_payload(rng, 2037, 2037)
-    number, arrivals = run.segment({7: fragment(5005, too_long), 6: fragment(5024, longest)})
+    number, arrivals = run.segment({7: fragment(5005, too_long), 6: fragment(last, longest)})
     run.wait_sources(number)
     assert run.admit(7, 5005, too_long) == model.DROP_LENGTH
-    assert run.admit(6, 5024, longest) == model.STORED
+    assert run.admit(6, last, longest) == model.STORED
+    assert run.partitions[1].free_pages == 0
     run.wait_core(8)
     run.gate(0)
     run.walk()
@@ -716,23 +745,24 @@ def run_stale():
     # Duplicated count, a count sent out of order, and a fragment that arrives after its walk
     run.case("stale_duplicate")
     run.settle()
-    plan = full_plan(rng, range(200, 221), 0, 20, 0, 4)
+    # one-line fragments, fifteen counts and one duplicate on each source of partition 0
+    counts = range(200, 200 + (model.DEFAULT_PAGES - 4) // 4)
+    plan = full_plan(rng, counts, 0, 20, 0, 4)
     plan[3] = []
-    for count in range(200, 221):
+    for count in counts:
         plan[3] += fragment(count, random_payload(rng, 0, 10), 2)
         if count == 205:
             plan[3] += fragment(205, b"\xD0\xD1\xD2", 2)
     plan[5] = []
-    for count in [200, 201, 202, 203, 204, 205, 206, 208, 209, 210, 207, 211, 212, 213, 214, 215, 216, 217,
-                  218, 219, 220]:
+    for count in [200, 201, 202, 203, 204, 205, 206, 208, 209, 210, 207] + list(counts[11:]):
         plan[5] += fragment(count, random_payload(rng, 0, 10), 2)
     run.spill(plan)
     run.walk()
     run.wait_events()
-    plan = {9: fragment(215, b"\x5A" * 9)}
+    plan = {9: fragment(counts[-1] - 5, b"\x5A" * 9)}
     number, arrivals = run.segment(plan)
     run.wait_sources(number)
-    run.admit(9, 215, b"\x5A" * 9)
+    run.admit(9, counts[-1] - 5, b"\x5A" * 9)
     run.wait_core(60)
     run.read_partitions(groups=[0, 1, 2])
     run.reg_write(partition_address(0, model.REG_FLAGS), 0x40)
@@ -803,7 +833,8 @@ def run_stale():
     run.wait_events(timeout=400)
     run.reg_write(WALK_DELAY, model.TOP_WALK_DELAY_RESET)
 
-    # Headers up to 2,000 cycles after the gate falls join the same walk
+    # Headers up to 2,000 cycles after the gate falls join the same walk. Each store holds both
+    # parts at once, since the model admits them all before it walks.
     run.case("headers_after_fall")
     run.gate(1)
     run.wait_core(12)
@@ -813,11 +844,12 @@ def run_stale():
         run.admit(source, count, payload)
     run.wait_core(8)
     run.gate(0)
+    late = range(406, 406 + model.DEFAULT_PAGES // 4 - 6)
     plan = {}
     for source in range(1, 17):
         items = [("pause", 30)]
-        for count in range(406, 426):
-            items += fragment(count, random_payload(rng, 40, 40), 56)
+        for count in late:
+            items += fragment(count, random_payload(rng, 40, 40), 2000 // len(late) - 44)
         plan[source] = items
     number, arrivals = run.segment(plan)
     for _, source, count, payload in arrivals:
@@ -825,11 +857,11 @@ def run_stale():
     run.walk()
     run.wait_events()
     run.wait_sources(number)
-    run.top[WALK_STATUS] = (426 << 16) | 0x3
+    run.top[WALK_STATUS] = ((late[-1] + 1) << 16) | 0x3
     run.read_top(WALK_STATUS)
     run.gate(1)
     run.wait_core(400)
-    run.top[WALK_STATUS] = (426 << 16) | 0x2
+    run.top[WALK_STATUS] = ((late[-1] + 1) << 16) | 0x2
     run.read_top(WALK_STATUS)
     run.gate(0)
     run.wait_core(200)
@@ -891,6 +923,10 @@ def run_registers():
     for group in range(4):
         source = 4 * group + 1 + group
         plan[source] = insert_after(plan[source], 3, fragment(500 + 30000, b"\x77", 1))
+        # a header-only drop right in front of a stored fragment, so that its
+        # verdict lands while the next header is being taken
+        position = [i for i, item in enumerate(plan[source]) if item[0] == "fragment"][6]
+        plan[source] = plan[source][:position] + fragment(500 + 30001, b"") + plan[source][position:]
         twin = 4 * group + 1 + (group + 1) % 4
         plan[twin] = fragment(500, b"\x88" * (group + 1), 1) + plan[twin]
     run.background(True)

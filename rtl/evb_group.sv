@@ -1,6 +1,6 @@
 // Source-group partition: four source links, their fragment store and index
 module evb_group #(
-  parameter  int PAGES     = 128,
+  parameter  int PAGES     = 64,
   localparam int PAGE_BITS = $clog2(PAGES),
   localparam int NEED_BITS = PAGE_BITS - 1,
   localparam int FREE_BITS = PAGE_BITS + 1
