@@ -35,7 +35,7 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) --early $(TOP_DIR)/1_synth.v --out build/signoff-early/shilka_evb
 
 # The landing check, the README's test command
-ci: bench mutants ci-flow early test-check-floorplan test-check-withdrawn-macro
+ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro
 
 # Layout pictures for the README and runs/
 PICTURE_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
