@@ -64,14 +64,26 @@ Front ends must keep these rules:
 - Keep payloads at or below 2,036 bytes. Longer fragments are consumed and
   dropped.
 - Send counts in increasing order (modulo 65,536), and keep every source within
-  the admission window (WINDOW, 1,024 counts after reset) of the others. A
-  header outside the window is dropped.
+  the admission window (WINDOW, 1,024 counts after reset, at most 16,383) of
+  the others. A header outside the window is dropped.
+- Send each fragment before its event is walked. A header whose count the walk
+  has already compared is dropped as stale, and a fragment still arriving when
+  its count is walked (after WALK_TIMEOUT) is stored and then freed as stale.
+  Neither counts as a drop.
 - Send each count at most once per source. A second fragment with the same
   count is freed as stale.
 
 The block throttles each link with ``src_ready`` when a partition's four
-sources together need more than one stored line in two cycles, for example
-with many short fragments. A front end needs enough buffering for that.
+sources together need more than one stored line or more than one header in
+two cycles, for example with many short fragments. A front end needs enough
+buffering for that.
+
+The window only guards against a corrupted header far from the current
+counts. One that lands inside the window still moves the walk end, and a
+series of them can carry the window base away from the walk, as described in
+"Shilka-EVB specification", section "Known limitations". Control software can
+compare WINDOW_BASE of each partition with the next count in WALK_STATUS
+between spills, and give a core reset if they drift apart.
 
 Pins and neighbors
 ------------------
@@ -182,18 +194,23 @@ Reading the memory map
 
 The store can only be read through the walk, so the map is used in a
 simulator, on a netlist or RTL, to see what a partition holds. On silicon the
-registers FREE_PAGES, WINDOW_BASE and QUEUE_DEPTH show the state.
+registers FREE_PAGES, WINDOW_BASE and QUEUE_DEPTH show the state. FREE_PAGES
+leaves out the pages reserved for fragments still arriving, and QUEUE_DEPTH
+counts such fragments before their entry is written.
 
 Source s (1 to 16) belongs to partition g, the integer part of (s - 1) / 4,
 as local source k = (s - 1) mod 4. To find its fragments:
 
 1. Read the queue of local source k in the index macro of ``u_group<g>`` (the
    ``evb_index_ram`` wrapper). Entry j of the queue is at address 128 k + j.
-   The queue's read pointer and depth are flops in ``evb_index``.
+   The queue's read pointer and depth are flops in ``evb_index``. The read
+   pointer has already passed the entries loaded into the two head flops, so
+   the queue begins up to two entries before it. Those entries are still in
+   the macro.
 2. Split each entry into the event count (bits 31:16), the first page
    (bits 15:8) and the line count (bits 7:0).
 3. Line i of page p is at line address a = p L + i, with L = 1,024 / PAGES
-   (8 at 128 pages). Bit 9 of a selects the bank (``evb_store_bank`` of bank 0
+   (16 at the chosen 64 pages). Bit 9 of a selects the bank (``evb_store_bank`` of bank 0
    or bank 1) and bits 8:0 give the macro address.
 4. After L lines, the next page of the chain is in the link table of
    ``evb_page_alloc``, at the entry of the current page.
@@ -202,9 +219,9 @@ Inside each wrapper the kit's macro is the instance ``u_macro``, and the kit's
 simulation model keeps its array in ``u_macro.i_SRAM_1P_behavioral_bm_bist.memory``.
 
 For example, source 7 is local source 2 of ``u_group1``, so its queue starts at
-index address 256. If the entry at address 261 reads 0x04D2_4D03, it is a
-fragment of event 1,234 with three lines starting on page 77 (0x4D). At
-PAGES = 128 those lines are at line addresses 616 to 618, which are addresses
-104 to 106 of bank 1. The first of them holds the fragment's header word in
+index address 256. If the entry at address 261 reads 0x04D2_2603, it is a
+fragment of event 1,234 with three lines starting on page 38 (0x26). At
+PAGES = 64 those lines are at line addresses 608 to 610, which are addresses
+96 to 98 of bank 1. The first of them holds the fragment's header word in
 bits 63:32, with 0x04D2 in bits 63:48 and the payload length in bits 47:32
 (13 to 20 bytes for three lines).
