@@ -63,3 +63,12 @@ routing. Area is the die.
      - not routed
      - not routed
      - 4,779,536
+   * - placement-3
+     - shilka_evb, band 294 um
+     - detailed placement
+     - +0.168
+     - 0
+     - +0.159
+     - not routed
+     - not routed
+     - 4,971,066

@@ -65,6 +65,29 @@ over the core less the macros and their halos; with buffers and ties it is
 
 The partition's width is held by its macros (two banks and the index macro
 side by side need 1,241 um with halos), so at 53% the smaller partition gets
-shorter, not narrower. The top therefore comes out at 1.40:1 against the
-specification's "about 1.3:1". This stays open: a taller band would meet it at
-the cost of longer walk buses, and is judged at the next floorplan step.
+shorter, not narrower. With the planned 220 um band the top came out at
+1.40:1 against the specification's "about 1.3:1". We raised the band to
+294 um, which gives 2,591.04 x 1,918.56 um (1.35:1, the plan's ratio). The
+top logic spreads over more rows, and setup improved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Die (um)
+     - Ratio
+     - WNS placed
+     - TNS placed
+     - Hold placed
+   * - 220.08 um
+     - 2,591.04 x 1,844.64
+     - 1.40:1
+     - -0.011 ns
+     - -0.018 ns
+     - +0.124 ns
+   * - 294.00 um
+     - 2,591.04 x 1,918.56
+     - 1.35:1
+     - +0.168 ns
+     - 0
+     - +0.159 ns

@@ -10,7 +10,7 @@ set core_margin {4.80 3.78}
 set edge_channel 14.88
 set south_inset 14.88
 set spine_width 59.52
-set band_height 220.08
+set band_height 294.00
 set north_channel 14.70
 set south_channel 14.70
 set partition_halo 1.0

@@ -22,7 +22,7 @@ ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition WNS +0.526 ns, top WNS -0.011 ns after placement | runs/placement-3.rst |
+| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition WNS +0.526 ns, top WNS +0.168 ns after placement | runs/placement-3.rst |
 | Output and register clocks | 8.0 ns, 50 ns | met after placement (top) | runs/placement-3.rst |
 | Hold at the fast corner | no violation | not yet judged (before the clock tree) | |
 | Insertion delay, core skew | at most 5.1 ns, 0.7 ns | not built yet | |
@@ -31,7 +31,7 @@ ideal clocks.
 | Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition bench, run workload |
 | Partition utilization | 53% | 52.8% (buffers and ties aside) | runs/placement-3.rst |
 | Plain channels at the top | at most 30 um | 14.70 to 29.76 um | make check-floorplan-shilka_evb |
-| Top aspect ratio | about 1.3:1 | 1.40:1 (2,591.04 x 1,844.64 um) | runs/placement-3.rst |
+| Top aspect ratio | about 1.3:1 | 1.35:1 (2,591.04 x 1,918.56 um) | runs/placement-3.rst |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | not measured yet | |
 | Withdrawn 1024x64 macro | in no netlist | none in 15 netlists | make check-withdrawn-macro |
 | Partition cells | about 16,000 | 16,713 (15,213 without buffers and ties) at PAGES 64 | runs/pages-choice.rst |
@@ -57,7 +57,6 @@ Open, in the order they come:
 - the project's own scripts that run only on the final layouts (scan shift
   simulation, four-state simulation, flat timing, insertion delay and skew,
   TopMetal2 spacing);
-- the top's aspect ratio (1.40:1 against about 1.3:1);
 - a known weakness of the specification: the window base can creep after a
   long run of corrupt in-window headers (specification, Known limitations);
 - the outline is derived from each synthesis and is frozen at RTL freeze.
@@ -67,7 +66,7 @@ Open, in the order they come:
 | Level | Die | Picture |
 |---|---|---|
 | `evb_group` | 1,250.88 x 797.58 um | runs/evb_group.png |
-| `shilka_evb` | 2,591.04 x 1,844.64 um | runs/shilka_evb.png |
+| `shilka_evb` | 2,591.04 x 1,918.56 um | runs/shilka_evb.png |
 
 ## Using the repository
 
