@@ -25,7 +25,7 @@ bench:
 
 mutants:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants/$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff-mutants/$$level || exit 1; \
 	done
 
 # Constraints of both levels before routing: the placed partition and the
