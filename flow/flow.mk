@@ -4,6 +4,7 @@ PYTHON   ?= python3
 YOSYS    ?= yosys
 OPENROAD ?= openroad
 THREADS  ?= 4
+ROUTE_THREADS ?= 8
 PAGES    ?= 64
 
 PLATFORM  := build/platform
@@ -25,8 +26,10 @@ TOP_RTL   ?= $(call design_files,shilka_evb)
 # LENIENT=1 lets a stage go on past unconstrained endpoints, to study a level
 LENIENT ?= 0
 run_openroad = FLOW_LENIENT=$(LENIENT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+run_openroad_route = FLOW_LENIENT=$(LENIENT) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 .PHONY: platform synth-evb_group floorplan-evb_group place-evb_group abstract-evb_group \
+        cts-evb_group route-evb_group final-evb_group views-evb_group \
         synth-shilka_evb floorplan-shilka_evb place-shilka_evb ci-flow \
         check-floorplan check-floorplan-evb_group check-floorplan-shilka_evb check-withdrawn-macro \
         test-check-floorplan test-check-withdrawn-macro
@@ -84,6 +87,42 @@ $(GROUP_DIR)/3_2_gpl.odb: $(GROUP_DIR)/3_1_scan.odb flow/common/global_place.tcl
 $(GROUP_DIR)/3_place.odb: $(GROUP_DIR)/3_2_gpl.odb flow/common/detail_place.tcl
 	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
 	  $(run_openroad) -log $(GROUP_DIR)/logs/3_place.log flow/common/detail_place.tcl
+
+# Clock tree, routing and final layout
+cts-evb_group: $(GROUP_DIR)/4_cts.odb
+route-evb_group: $(GROUP_DIR)/5_2_route.odb
+final-evb_group: $(GROUP_DIR)/6_final.gds
+views-evb_group: $(GROUP_DIR)/views/evb_group.lef
+
+$(GROUP_DIR)/4_cts.odb: $(GROUP_DIR)/3_place.odb flow/common/cts.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/4_cts.log flow/common/cts.tcl
+
+$(GROUP_DIR)/5_1_grt.odb: $(GROUP_DIR)/4_cts.odb flow/common/global_route.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/5_1_grt.log flow/common/global_route.tcl
+
+# The detailed router scales well, so it alone gets eight threads.
+$(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_1_grt.odb flow/common/detail_route.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad_route) -log $(GROUP_DIR)/logs/5_2_route.log flow/common/detail_route.tcl
+
+$(GROUP_DIR)/6_final.odb: $(GROUP_DIR)/5_2_route.odb flow/common/final.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/6_final.log flow/common/final.tcl
+
+$(GROUP_DIR)/6_final.gds: $(GROUP_DIR)/6_final.odb flow/common/stream_gds.py
+	klayout -zz -r flow/common/stream_gds.py -rd design=evb_group -rd folder=$(GROUP_DIR) \
+	  -rd platform=$(PLATFORM) -rd macros="$(STORE_RAM) $(INDEX_RAM)" >$(GROUP_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail $(GROUP_DIR)/logs/6_gds.log; exit 1; }
+
+# Views for the top from the final layout, one session a corner
+$(GROUP_DIR)/views/evb_group.lef: $(GROUP_DIR)/6_final.odb flow/evb_group/views.tcl
+	mkdir -p $(GROUP_DIR)/views
+	for corner in $(GROUP_CORNERS); do \
+	  FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) FLOW_CORNER=$$corner \
+	    $(run_openroad) -log $(GROUP_DIR)/logs/views_$$corner.log flow/evb_group/views.tcl || exit 1; \
+	done
 
 # Early abstract for the top, one session a corner
 GROUP_CORNERS := slow fast typ

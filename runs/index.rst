@@ -72,3 +72,21 @@ routing. Area is the die.
      - not routed
      - not routed
      - 4,971,066
+   * - clock-tree-1
+     - evb_group, PAGES 64
+     - clock tree, repaired
+     - +0.195
+     - 0
+     - +0.059
+     - not routed
+     - not routed
+     - 997,677
+   * - global-route-1
+     - evb_group, PAGES 64
+     - global route, failed
+     - not reached
+     - not reached
+     - not reached
+     - 1,609
+     - not routed
+     - 997,677

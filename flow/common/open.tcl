@@ -119,6 +119,19 @@ proc load_database {stage} {
   set_parasitics
 }
 
+# After the clock tree, the port budgets follow it (at_mean_arrival), so the
+# constraints are read with the tree built and the stage's parasitics already
+# in place, which picks the reference register from real arrivals.
+proc load_clocked_database {stage parasitics} {
+  global out
+  read_libraries
+  read_db $out/$stage.odb
+  set_parasitics
+  estimate_parasitics -$parasitics
+  set ::clock_tree_built 1
+  read_flow_constraints
+}
+
 proc save_stage {stage} {
   global out
   global_connect
@@ -217,6 +230,66 @@ proc report_stage {stage} {
   report_checks -path_delay max -digits 3 -fields {slew cap fanout} >> $file
   puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Clock arrival at every flop and macro clock pin at the slow corner, late and
+# rising, as {pin seconds} pairs. Clock gates are left out, since they are no
+# sinks of the tree.
+proc clock_sink_arrivals {} {
+  set arrivals {}
+  sta::worst_slack_cmd max
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match sg13g2_*lgcp_* [[[$pin instance] cell] name]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ slow } [$path tag]]} continue
+      if {$latest eq "" || [$path arrival] > $latest} {
+        set latest [$path arrival]
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      lappend arrivals $pin [sta::time_sta_ui $latest]
+    }
+  }
+  return $arrivals
+}
+
+proc is_macro_pin {pin} {
+  return [string match RM_IHPSG13_* [[[$pin instance] cell] name]]
+}
+
+proc report_clock_tree {stage} {
+  global out
+  set flops {}
+  set macros {}
+  foreach {pin time} [clock_sink_arrivals] {
+    if {[is_macro_pin $pin]} {
+      lappend macros [sta::get_full_name $pin] $time
+    } else {
+      lappend flops $time
+    }
+  }
+  set times [concat $flops [dict values $macros]]
+  set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set handle [open $out/reports/$stage.clock.rpt w]
+  puts $handle [format "sinks          %d flops, %d macros" [llength $flops] [dict size $macros]]
+  puts $handle [format "insertion      min %.3f  max %.3f  mean %.3f ns (slow, rising, late)" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  puts $handle [format "flop skew      %.3f ns (%.3f to %.3f)" \
+    [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}] \
+    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
+  puts $handle [format "partition skew %.3f ns" [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  dict for {name time} $macros {
+    puts $handle [format "macro          %-32s %.3f ns, leads the flops' mean by %.3f ns" $name $time \
+      [expr {$flop_mean - $time}]]
+  }
+  close $handle
+  puts [exec cat $out/reports/$stage.clock.rpt]
 }
 
 # Area of the union of boxes {x0 y0 x1 y1} clipped to the core, in um2

@@ -41,3 +41,31 @@ set signal_layers {Metal2 Metal5}
 # Scan
 set scan_chains 4
 set scan_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+
+# Clock tree
+# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold
+# at most eight sinks and the root gets a buffer every 100 um.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_macro_cluster_size 8
+set cts_macro_cluster_diameter 100
+# Skew repair after the tree: window below the latest sink and delay cell
+set cts_skew_window 0.28
+set cts_delay_buffer sg13g2_buf_2
+set cts_skew_rounds 8
+set hold_margin 0.07
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Global route
+# Metal2 carries the cells' pins and the macros' pin escapes, so it and Metal3
+# keep the most room.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+
+# Detailed route and fill
+set route_end_iteration 64
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,27 @@
+# Detailed route and antenna repair on the real wires
+source flow/common/open.tcl
+read_libraries
+read_db $out/5_1_grt.odb
+set_routing_layers -signal [join $signal_layers -]
+if {![grt::have_routes]} {
+  flow_fail "5_1_grt.odb holds no global routes"
+}
+
+lassign $signal_layers bottom_layer top_layer
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_end_iteration -output_drc $out/reports/5_2_route_drc.rpt \
+  -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+# Each repair round reroutes only the nets whose diodes it placed.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $out/reports/5_2_antennas.rpt
+
+if {![design_is_routed]} {
+  flow_fail "unrouted nets remain"
+}
+save_stage 5_2_route

@@ -1,0 +1,35 @@
+# Global route, repair on routed parasitics and antenna repair
+source flow/common/open.tcl
+load_clocked_database 4_cts placement
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use_cells
+
+# Routing resources
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_routed
+
+# Repair
+# Cells that repair adds or moves are rerouted incrementally.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+
+# Antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations
+check_placement -verbose
+check_antennas -report_file $out/reports/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_clock_tree 5_1_grt
+check_constrained
+write_guides $out/5_1_grt.guide
+save_stage 5_1_grt
