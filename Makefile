@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 all: place-evb_group place-shilka_evb
 
 include flow/flow.mk
+include scripts/checks.mk
 -include model/protocol/model.mk
 
 # Test inputs written by the reference model
@@ -35,7 +36,8 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) --early $(TOP_DIR)/1_synth.v --out build/signoff-early/shilka_evb
 
 # The landing check, the README's test command
-ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro
+ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
+    check-scan-shift test-check-scan-shift check-xprop test-check-xprop
 
 # Layout pictures for the README and runs/
 PICTURE_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)

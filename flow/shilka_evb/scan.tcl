@@ -63,6 +63,20 @@ while {[set temporary_in [$block findBTerm scan_chain_in_$chain]] ne "NULL"} {
     $bterm connect $net
     odb::dbBTerm_destroy $temporary
   }
+
+  # The netlist writer joins an input port only to a net of its own name, so
+  # each chain's nets take the names of the ports that they now reach.
+  foreach port [list $port_in $port_out] {
+    set net [[$block findBTerm $port] getNet]
+    set old [$block findNet $port]
+    if {$old ne "NULL" && [$old getName] ne [$net getName]} {
+      if {[llength [$old getITerms]] || [llength [$old getBTerms]]} {
+        flow_fail "net $port is still in use after the move"
+      }
+      odb::dbNet_destroy $old
+    }
+    $net rename $port
+  }
   flow_note "chain $chain ($clock) now runs from $port_in to $port_out"
   incr chain
 }

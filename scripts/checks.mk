@@ -1,0 +1,66 @@
+# Scan shift and four-state checks of both levels, included by the root Makefile
+
+PYTHON     ?= python3
+GROUP_DIR  ?= build/evb_group
+TOP_DIR    ?= build/shilka_evb
+CHECKS_DIR := build/checks
+
+.PHONY: check-scan-shift check-scan-shift-evb_group check-scan-shift-shilka_evb test-check-scan-shift \
+        check-xprop check-xprop-evb_group check-xprop-shilka_evb test-check-xprop
+
+# Scan shift on the netlists with stitched chains. SCAN_STAGE=6_final runs it
+# on the final netlists. The top's chains 0 to 15 run through the partition's
+# own netlist of the same stage.
+# These targets read the flow's netlists and never build them, so that they
+# can run beside a flow run in the same folder.
+SCAN_STAGE         ?= 3_place
+SCAN_GROUP_NETLIST ?= $(GROUP_DIR)/$(SCAN_STAGE).v
+SCAN_BLOCK_NETLIST ?= build/evb_group/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST   ?= $(TOP_DIR)/$(SCAN_STAGE).v
+
+check-scan-shift: check-scan-shift-evb_group check-scan-shift-shilka_evb
+
+check-scan-shift-evb_group:
+	$(PYTHON) scripts/check_scan_shift.py --level evb_group --netlist $(SCAN_GROUP_NETLIST) \
+	  --out $(CHECKS_DIR)/scan_shift/evb_group
+
+check-scan-shift-shilka_evb:
+	$(PYTHON) scripts/check_scan_shift.py --level shilka_evb --netlist $(SCAN_TOP_NETLIST) \
+	  --block $(SCAN_BLOCK_NETLIST) --out $(CHECKS_DIR)/scan_shift/shilka_evb
+
+# Four-state simulation on the RTL and on the synthesized netlists
+XPROP_GROUP_NETLIST ?= $(GROUP_DIR)/1_synth.v
+XPROP_BLOCK_NETLIST ?= build/evb_group/1_synth.v
+XPROP_TOP_NETLIST   ?= $(TOP_DIR)/1_synth.v
+
+check-xprop: check-xprop-evb_group check-xprop-shilka_evb
+
+check-xprop-evb_group:
+	$(PYTHON) scripts/check_xprop.py --level evb_group --out $(CHECKS_DIR)/xprop/evb_group_rtl
+	$(PYTHON) scripts/check_xprop.py --level evb_group --design $(XPROP_GROUP_NETLIST) \
+	  --out $(CHECKS_DIR)/xprop/evb_group_synth
+
+check-xprop-shilka_evb:
+	$(PYTHON) scripts/check_xprop.py --level shilka_evb --out $(CHECKS_DIR)/xprop/shilka_evb_rtl
+	$(PYTHON) scripts/check_xprop.py --level shilka_evb --design $(XPROP_TOP_NETLIST) $(XPROP_BLOCK_NETLIST) \
+	  --out $(CHECKS_DIR)/xprop/shilka_evb_synth
+
+# Each check must reject its bad case for the planted fault. In the scan case
+# chain 1 misses a link and a flop of chain 2 has no scan enable, while chains
+# 0 and 3 still shift. In the four-state case walk_busy_valid has no reset.
+test-check-scan-shift:
+	mkdir -p $(CHECKS_DIR)/test
+	set -o pipefail; ! $(PYTHON) scripts/check_scan_shift.py --level evb_group \
+	  --netlist tests/cases/scan_shift/evb_group_bad.v --out $(CHECKS_DIR)/test/scan_shift \
+	  2>&1 | tee $(CHECKS_DIR)/test/scan_shift.log
+	grep -q '^FAIL  chain 1 on core_clk' $(CHECKS_DIR)/test/scan_shift.log
+	grep -q '^FAIL  chain 2 on core_clk' $(CHECKS_DIR)/test/scan_shift.log
+	grep -q '^PASS  chain 0 on core_clk' $(CHECKS_DIR)/test/scan_shift.log
+	grep -q '^PASS  chain 3 on core_clk' $(CHECKS_DIR)/test/scan_shift.log
+
+test-check-xprop:
+	mkdir -p $(CHECKS_DIR)/test
+	set -o pipefail; ! $(PYTHON) scripts/check_xprop.py --level evb_group \
+	  --design tests/cases/xprop/evb_group_unreset.sv --out $(CHECKS_DIR)/test/xprop \
+	  2>&1 | tee $(CHECKS_DIR)/test/xprop.log
+	grep -q '^FAIL  walk_busy_valid unknown' $(CHECKS_DIR)/test/xprop.log
