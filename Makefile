@@ -49,3 +49,20 @@ runs/%.png: build/%/3_place.odb
 	  -rd lefs="$(PICTURE_LEFS) $(wildcard build/evb_group/abstract/evb_group.lef)" -rd out=$@
 
 pictures: runs/evb_group.png runs/shilka_evb.png
+
+# Sign-off of every level from a clean checkout, with the project's own
+# scripts on the final netlists. The top's stages after placement are not
+# written yet, so its part stops at its missing final layout.
+.PHONY: signoff signoff-evb_group signoff-shilka_evb
+
+signoff: signoff-evb_group signoff-shilka_evb
+
+signoff-evb_group: $(GROUP_DIR)/6_final.gds $(GROUP_DIR)/views/evb_group.lef
+	$(SIGNOFF) run signoff/evb_group.toml -j $(SIGNOFF_CORES) --out build/signoff/evb_group
+	$(MAKE) check-scan-shift-evb_group SCAN_STAGE=6_final
+	$(MAKE) check-xprop-evb_group
+
+signoff-shilka_evb: $(TOP_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) --out build/signoff/shilka_evb
+	$(MAKE) check-scan-shift-shilka_evb SCAN_STAGE=6_final
+	$(MAKE) check-xprop-shilka_evb
