@@ -12,6 +12,7 @@ all: place-evb_group place-shilka_evb
 include flow/flow.mk
 include scripts/checks.mk
 -include model/protocol/model.mk
+-include flow/shilka_evb/backend.mk
 
 # Test inputs written by the reference model
 cases:
