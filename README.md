@@ -34,6 +34,8 @@ ideal clocks.
 | Top aspect ratio | about 1.3:1 | 1.35:1 (2,591.04 x 1,918.56 um) | runs/placement-3.rst |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | not measured yet | |
 | Withdrawn 1024x64 macro | in no netlist | none in 15 netlists | make check-withdrawn-macro |
+| Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition; top 2 x 1,718 core, 65 out, 95 reg; all 20 shift through | make check-scan-shift |
+| Partition clock tree | at most 3.2 ns, skew 0.35 ns | 2.11 to 2.39 ns, skew 0.279 ns (before routing) | runs/clock-tree-1.rst |
 | Partition cells | about 16,000 | 16,713 (15,213 without buffers and ties) at PAGES 64 | runs/pages-choice.rst |
 | Top cells | about 14,000 own | 13,024 (12,049 without buffers and ties) | make synth-shilka_evb |
 | Macros | 12 | 12 (3 in each of 4 partitions) | |
@@ -77,9 +79,11 @@ The test command, which CI runs from a clean clone:
 It runs `signoff run --only lock,design,bench` and the mutants at both levels,
 the partition's flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed partition and the
-synthesized top, and the floorplan and withdrawn-macro checks with their bad
-cases.
+unconnected supply), the top's flow through placement, `signoff run --early`
+on the placed partition and the synthesized top, and the project's own checks,
+each with its bad case: floorplan and scan targets, the withdrawn macro, a scan
+shift through all 4 partition chains and all 20 top chains, and a four-state
+simulation in which no control output is unknown after reset.
 
 Other targets:
 
@@ -88,6 +92,9 @@ Other targets:
 | `make place-evb_group`, `make place-shilka_evb` | flow of each level through placement |
 | `make synth-evb_group PAGES=128` | synthesis at another page count, in its own folder |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make check-scan-shift`, `make check-xprop` | scan shift and four-state simulations (`SCAN_STAGE=6_final` for final netlists) |
+| `make cts-evb_group`, `make route-evb_group` | the partition's clock tree and routing |
+| `make signoff` | every level to GDS, the whole sign-off and the own checks (the top stops at its missing final layout for now) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` | rewrites the bench inputs from the reference model |
 | `make pictures` | layout pictures under runs/ |
