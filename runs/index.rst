@@ -90,3 +90,12 @@ routing. Area is the die.
      - 1,609
      - not routed
      - 997,677
+   * - global-route-2
+     - evb_group, PAGES 64, corridor and channel fence
+     - global route, failed
+     - +0.002
+     - 0
+     - +0.045
+     - 4,249
+     - not routed
+     - 1,016,322

@@ -15,7 +15,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
-detailed_placement
+legalize
 
 # Constraints on the built tree
 # The port budgets count from the mean arrival at the registers, which is only
@@ -101,7 +101,7 @@ proc balance_clock_tree {window buffer rounds} {
   }
 }
 balance_clock_tree $cts_skew_window $cts_delay_buffer $cts_skew_rounds
-detailed_placement
+legalize
 estimate_parasitics -placement
 read_flow_constraints
 report_clock_tree 4_cts_balanced
@@ -110,13 +110,13 @@ report_clock_tree 4_cts_balanced
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 
 # Hold buffers crowd the store channel, where legalizing moves cells far
 # enough to lose setup again.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -3,14 +3,14 @@ source flow/common/open.tcl
 load_database 3_2_gpl
 set_routing_layers -signal [join $signal_layers -]
 
-detailed_placement
+legalize
 optimize_mirroring
 
 # Legalizing moves cells off their timed places, so setup is repaired once
 # more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+legalize
 global_connect
 check_placement -verbose
 check_macros

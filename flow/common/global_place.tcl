@@ -9,8 +9,10 @@ report_stage 3_2_global_place
 
 # Repair
 repair_design
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+if {$tie_repair eq "placement"} {
+  repair_tie_fanout sg13g2_tielo/L_LO
+  repair_tie_fanout sg13g2_tiehi/L_HI
+}
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
 report_stage 3_2_repaired

@@ -19,7 +19,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
 
 # Antennas

@@ -4,6 +4,7 @@ set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 set platform build/platform
 file mkdir $out/reports
+set tie_repair placement
 source flow/$level/settings.tcl
 
 # Corners
@@ -130,6 +131,18 @@ proc load_clocked_database {stage parasitics} {
   estimate_parasitics -$parasitics
   set ::clock_tree_built 1
   read_flow_constraints
+}
+
+# Fences of the level, kept up to date before every legalization
+if {[file exists flow/$level/fences.tcl]} {
+  source flow/$level/fences.tcl
+} else {
+  proc update_fences {} {}
+}
+
+proc legalize {args} {
+  update_fences
+  detailed_placement {*}$args
 }
 
 proc save_stage {stage} {
@@ -330,15 +343,16 @@ proc union_area {boxes core} {
   return $area
 }
 
-# Standard-cell area and the core area left beside macros and their halos
-proc placeable_area {halo} {
+# Standard-cell area and the core area left beside macros, their halos and
+# any other keep-out boxes in microns
+proc placeable_area {halo {extra_keepouts {}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_box [list [expr {[$core xMin] / double($units)}] [expr {[$core yMin] / double($units)}] \
                      [expr {[$core xMax] / double($units)}] [expr {[$core yMax] / double($units)}]]
   set cell_area 0.0
-  set keepouts {}
+  set keepouts $extra_keepouts
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
