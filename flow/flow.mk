@@ -70,8 +70,7 @@ $(GROUP_DIR)/1_synth.v: flow/common/synth.tcl $(GROUP_RTL) | $(PLATFORM)/.done
 	@cat $(GROUP_DIR)/reports/synth_cells.txt
 
 $(GROUP_DIR)/2_floorplan.odb: $(GROUP_DIR)/1_synth.v flow/common/open.tcl flow/evb_group/settings.tcl \
-                              flow/evb_group/floorplan.tcl flow/evb_group/fences.tcl \
-                              flow/evb_group/pdn.tcl flow/evb_group/pins.tcl \
+                              flow/evb_group/floorplan.tcl flow/evb_group/pdn.tcl flow/evb_group/pins.tcl \
                               constraints/evb_group.func.sdc constraints/evb_group.scan.sdc
 	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
 	  $(run_openroad) -log $(GROUP_DIR)/logs/2_floorplan.log flow/evb_group/floorplan.tcl

@@ -277,75 +277,13 @@ proc union_area {boxes clip} {
   return $area
 }
 
-# Cells wired to the store banks: drivers of bank inputs with the buffers
-# in front of them, readers of bank outputs, and registers loaded by those
-# readers
-proc bank_wired_cells {banks} {
-  set cells [dict create]
-  foreach bank $banks {
-    foreach iterm [$bank getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {[$iterm isInputSignal] && [$other isOutputSignal]} {
-          dict set cells [$inst getName] driver
-          while {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            set input [$inst findITerm A]
-            if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} break
-            set inst [[[$input getNet] getFirstOutput] getInst]
-            dict set cells [$inst getName] driver
-          }
-        }
-        if {[$iterm isOutputSignal] && [$other isInputSignal]} {
-          dict set cells [$inst getName] reader
-          foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            foreach sink [[$output getNet] getITerms] {
-              if {[[[$sink getInst] getMaster] isSequential]} {
-                dict set cells [[$sink getInst] getName] register
-              }
-            }
-          }
-        }
-      }
-    }
-  }
-  return $cells
-}
-
-proc is_clock_buffer {inst} {
-  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
 if {$level eq "evb_group"} {
-  # Utilization over the rows: the corridor west of the banks is a keep-out
+  # Utilization
   set keepouts {}
   foreach macro $macros {
     lassign [box_um [$macro getBBox]] x0 y0 x1 y1
     lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
                            [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
-  }
-  set bank_boxes {}
-  foreach macro $macros {
-    foreach pattern $bank_patterns {
-      if {[string match $pattern [$macro getName]]} {
-        lappend bank_boxes [box_um [$macro getBBox]]
-      }
-    }
-  }
-  if {[llength $bank_boxes] == 2} {
-    set corridor_y0 [expr {min([lindex $bank_boxes 0 1], [lindex $bank_boxes 1 1]) - $macro_halo}]
-    lappend keepouts [list $core_x0 $corridor_y0 [expr {$core_x0 + $bank_corridor}] $core_y1]
   }
   set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - [union_area $keepouts $core]}]
   set logic_area 0.0
@@ -361,7 +299,7 @@ if {$level eq "evb_group"} {
   }
   set utilization [expr {100.0 * $logic_area / $free}]
   expect {abs($utilization - 100.0 * $target_utilization) <= $utilization_tolerance} \
-    [format "utilization %.1f%% of the core less macros, halos and corridor (buffers and ties aside) within %.1f points of %.0f%%; %.1f%% with them" \
+    [format "utilization %.1f%% (buffers and ties aside) within %.1f points of %.0f%%; %.1f%% with them" \
       $utilization $utilization_tolerance [expr {100.0 * $target_utilization}] [expr {100.0 * $all_area / $free}]]
 
   # Macros: places, orientations and halos
@@ -380,9 +318,8 @@ if {$level eq "evb_group"} {
     lassign [box_um [$found(bank0) getBBox]] b0x0 b0y0 b0x1 b0y1
     lassign [box_um [$found(bank1) getBBox]] b1x0 b1y0 b1x1 b1y1
     lassign [box_um [$found(index) getBBox]] ix0 iy0 ix1 iy1
-    expect {[$found(bank0) getOrient] eq "R0" && abs($b0y1 - $core_y1) < 0.5 && abs($b0x0 - $core_x0 - $bank_corridor) < 0.5} \
-      [format "bank 0 on the north edge %.2f um from the west edge (corridor %.1f um), R0, pins facing south (%s)" \
-        [expr {$b0x0 - $core_x0}] $bank_corridor [$found(bank0) getOrient]]
+    expect {[$found(bank0) getOrient] eq "R0" && abs($b0y1 - $core_y1) < 0.5 && abs($b0x0 - $core_x0) < 0.5} \
+      "bank 0 at the north-west corner, R0, pins facing south ([$found(bank0) getOrient])"
     expect {[$found(bank1) getOrient] eq "MX" && abs($b1x0 - $b0x0) < 0.5} \
       "bank 1 below bank 0, mirrored about x, pins facing north ([$found(bank1) getOrient])"
     expect {abs(($b0y0 - $b1y1) - $bank_channel) < 1.0} \
@@ -402,26 +339,7 @@ if {$level eq "evb_group"} {
       }
     }
   }
-  expect {![llength $intruders]} "no cell inside a macro halo of $macro_halo um or the corridor[expr {[llength $intruders] ? ", not: [lrange $intruders 0 4]" : ""}]"
-
-  # Store channel: only cells wired to the banks, ties and clock-tree buffers
-  if {$found(bank0) ne "" && $found(bank1) ne ""} {
-    set wired [bank_wired_cells [list $found(bank0) $found(bank1)]]
-    set channel_cells 0
-    set strangers {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-      set x [expr {($x0 + $x1) / 2.0}]
-      set y [expr {($y0 + $y1) / 2.0}]
-      if {$x < $b1x0 || $x > $b1x1 || $y < $b1y1 || $y > $b0y0} continue
-      incr channel_cells
-      if {[dict exists $wired [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]] || [is_clock_buffer $inst]} continue
-      lappend strangers [$inst getName]
-    }
-    expect {![llength $strangers]} \
-      "[expr {$channel_cells - [llength $strangers]}] of $channel_cells cells in the store channel wired to the banks, ties or clock-tree buffers[expr {[llength $strangers] ? ", not: [lrange $strangers 0 4]" : ""}]"
-  }
+  expect {![llength $intruders]} "no cell inside a macro halo of $macro_halo um[expr {[llength $intruders] ? ", not: [lrange $intruders 0 4]" : ""}]"
 
   # Pins
   check_sides $west_pins west

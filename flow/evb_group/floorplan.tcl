@@ -49,24 +49,15 @@ set index_height [microns [[$index getMaster] getHeight]]
 
 # Macro boxes in a core of the given size, origin at the core's corner
 # Bank 0 sits on the north edge at the west end, bank 1 below it across the
-# channel, both east of the routing corridor, and the index macro on the north
-# edge at the east end.
+# channel, and the index macro on the north edge at the east end.
 proc macro_boxes {width height} {
-  global bank_width bank_height index_width index_height bank_channel bank_corridor
+  global bank_width bank_height index_width index_height bank_channel
   set bank0_y [expr {$height - $bank_height}]
   set bank1_y [expr {$bank0_y - $bank_channel - $bank_height}]
-  set bank_x1 [expr {$bank_corridor + $bank_width}]
   return [list \
-    [list $bank_corridor $bank0_y $bank_x1 $height] \
-    [list $bank_corridor $bank1_y $bank_x1 [expr {$bank1_y + $bank_height}]] \
+    [list 0.0 $bank0_y $bank_width $height] \
+    [list 0.0 $bank1_y $bank_width [expr {$bank1_y + $bank_height}]] \
     [list [expr {$width - $index_width}] [expr {$height - $index_height}] $width $height]]
-}
-
-# The corridor runs from the core's west edge to the banks, from below bank 1's
-# halo up to the north edge, and holds no rows.
-proc corridor_box {macro_boxes height} {
-  global bank_corridor macro_halo
-  return [list 0.0 [expr {[lindex $macro_boxes 1 1] - $macro_halo}] $bank_corridor $height]
 }
 
 # Outline
@@ -79,13 +70,11 @@ lassign $planned_outline planned_width planned_height
 set aspect [expr {$planned_height / $planned_width}]
 set core_width $planned_width
 set core_height $planned_height
-# The corridor and both north macros with their halos must fit side by side
-# with a routing gap. The corridor holds no cells, so it counts as blocked.
-set minimum_width [expr {$bank_corridor + $bank_width + $index_width + 2 * $macro_halo + $north_gap}]
+# Both north macros and their halos must fit side by side with a routing gap.
+set minimum_width [expr {$bank_width + $index_width + 2 * $macro_halo + $north_gap}]
 for {set pass 0} {$pass < 4} {incr pass} {
-  set boxes [macro_boxes $core_width $core_height]
-  set keepouts [list [corridor_box $boxes $core_height]]
-  foreach box $boxes {
+  set keepouts {}
+  foreach box [macro_boxes $core_width $core_height] {
     lassign $box x0 y0 x1 y1
     lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
                            [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
@@ -140,36 +129,12 @@ foreach {inst box orientation} [list $bank0 $bank0_box R0 $bank1 $bank1_box MX $
 }
 check_macros
 
-# Halos and corridor
+# Halos
 # Rows are cut around each macro, which keeps standard cells out of its halo.
-# The row pieces west of the banks lie in the corridor and go as well.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10.0
-lassign [corridor_box [macro_boxes $core_width $core_height] $core_height] corridor_x0 corridor_y0 corridor_x1 corridor_y1
-set corridor [list $margin_x [expr {$margin_y + $corridor_y0}] [expr {$margin_x + $corridor_x1}] [expr {$margin_y + $corridor_y1}]]
-lassign [lmap value $corridor {expr {round($value * $units)}}] cx0 cy0 cx1 cy1
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] >= $cx1 || [$box yMax] <= $cy0 || [$box yMin] >= $cy1} continue
-  if {[$box xMax] > $cx1} {
-    set site [$row getSite]
-    set step [$row getSpacing]
-    set skipped [expr {($cx1 - [$box xMin] + $step - 1) / $step}]
-    odb::dbRow_create $block [$row getName]_east $site [expr {[$box xMin] + $skipped * $step}] [$box yMin] \
-      [$row getOrient] [$row getDirection] [expr {[$row getSiteCount] - $skipped}] $step
-  }
-  odb::dbRow_destroy $row
-}
-lassign [placeable_area $macro_halo [list $corridor]] cell_area free_area
-flow_note [format "utilization %.1f%% of the core less macros, halos and corridor" \
+lassign [placeable_area $macro_halo] cell_area free_area
+flow_note [format "utilization %.1f%% of the core less macros and halos" \
   [expr {100.0 * $cell_area / $free_area}]]
-
-# Bank ties and store channel fence
-# Every constant pin gets its own tie first, so that no tie net joins the
-# banks to the index macro, and the bank ties are then grouped.
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
-group_bank_ties $bank_tie_pins $bank_tie_span
-create_channel_fence
 
 # Pins
 source flow/$level/pins.tcl

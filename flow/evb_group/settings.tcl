@@ -10,21 +10,6 @@ set core_margin {4.80 3.78}
 set macro_halo 10.0
 set bank_channel 45.0
 set north_gap 20.0
-# Routing corridor between the core's west edge and the banks, through which
-# the append side enters the store channel: 64 write data nets, 19 address
-# nets (append and walk line address and the slot toggle), about 6 enable and
-# write nets and about 7 for reset, scan and clock, or about 96 nets. They run
-# upright on Metal2 and Metal4, which at a 0.48 um pitch and adjustments of
-# 0.65 and 0.15 give (0.35 + 0.85) / 0.48 = 2.5 tracks per um, so 38.4 um
-# would be full. At 80% use the corridor is 96 / 0.8 / 2.5 = 48 um, which
-# includes the banks' west halo. No cell on these nets gains from sitting in
-# the corridor, so it has no rows.
-set bank_corridor 48.0
-# Bank ties: pins sharing one tie, and their largest spread in um. Every tie
-# is repaired at the floorplan, before the channel fence is drawn.
-set bank_tie_pins 4
-set bank_tie_span 18.0
-set tie_repair floorplan
 set bank_patterns {*bank0* *bank1*}
 set index_pattern *index*
 # Die size: empty derives it from each synthesis at 53%. At RTL freeze the
@@ -50,12 +35,7 @@ set sram_metal5_strap {2.0 15.12 4.0}
 
 # Placement
 set place_density 0.65
-# With the channel fence the placer runs two regions and starts its
-# timing-driven rounds on the mean of their overflows. The small channel
-# region spreads early, so the thresholds are lowered to start the rounds when
-# the rest of the core is as spread as without the fence (overflow about 63%
-# and 20%).
-set place_options {-timing_driven_net_reweight_overflow {40 15}}
+set place_options {}
 set signal_layers {Metal2 Metal5}
 
 # Scan
