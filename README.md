@@ -11,8 +11,10 @@ register port on a third clock.
 
 ![Placed top, four partitions around the band of top logic](runs/shilka_evb.png)
 
-The design is **not signed off**. It is placed at both levels at the final
-clock; the clock tree, routing, GDS and the whole sign-off run come next.
+The design is **not signed off**. Both levels are placed at the final clock
+and the partition's clock tree is built. The partition does not route yet
+(runs/global-route-1.rst and global-route-2.rst), so there is no GDS and no
+whole sign-off run of either level.
 
 ## Targets and results
 
@@ -25,7 +27,7 @@ ideal clocks.
 | Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition WNS +0.526 ns, top WNS +0.168 ns after placement | runs/placement-3.rst |
 | Output and register clocks | 8.0 ns, 50 ns | met after placement (top) | runs/placement-3.rst |
 | Hold at the fast corner | no violation | not yet judged (before the clock tree) | |
-| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | not built yet | |
+| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | partition alone 2.11 to 2.39 ns, skew 0.279 ns; flat figure needs the top's tree and routing | runs/clock-tree-1.rst |
 | Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | partition bench, run workload |
 | Append rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition bench, run workload |
 | Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition bench, run workload |
@@ -54,8 +56,15 @@ both levels.
 
 Open, in the order they come:
 
-- clock trees, hold repair, routing, fill, GDS and the hand-off views of both
-  levels, and the whole sign-off run of each level in each mode;
+- the partition's global route overflows (1,609 with the planned floorplan):
+  the store channel between the banks opens only at its east end, no signal
+  layer crosses a bank upright, and the placer parks unrelated logic in the
+  channel. A west corridor with a fence over the channel made it worse
+  (4,249), because the fenced cells' own reset, scan and buffer nets still
+  cross bank 1. The next floorplan must bring every channel net out through
+  the channel's ends or move a bank;
+- routing, fill, GDS and the hand-off views of both levels, the top's clock
+  trees and routing, and the whole sign-off run of each level in each mode;
 - the project's own scripts that run only on the final layouts (scan shift
   simulation, four-state simulation, flat timing, insertion delay and skew,
   TopMetal2 spacing);
