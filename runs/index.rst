@@ -99,3 +99,30 @@ routing. Area is the die.
      - 4,249
      - not routed
      - 1,016,322
+   * - clock-tree-2
+     - shilka_evb, trunk and balance with the partitions
+     - clock tree, repaired
+     - +0.057
+     - 0
+     - +0.070
+     - not routed
+     - not routed
+     - 4,971,066
+   * - global-route-3
+     - shilka_evb, on clock-tree-2
+     - global route, failed
+     - -0.139 (probe)
+     - -0.441 (probe)
+     - -0.002 (probe)
+     - 1,424 (probe)
+     - not routed
+     - 4,971,066
+   * - topmetal2-spacing-1
+     - shilka_evb
+     - floorplan grid
+     -
+     -
+     -
+     -
+     - 0 TM2.bR pairs
+     - 4,971,066

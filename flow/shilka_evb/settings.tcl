@@ -43,3 +43,35 @@ set signal_layers {Metal2 TopMetal1}
 # Scan: the top's own chains, core_clk twice, then out_clk and reg_clk
 set scan_ports {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]}
 set scan_chain_clocks {core_clk core_clk out_clk reg_clk}
+
+# Clock tree
+# The top's tree and its repairs time the partitions by views of the
+# partition with its own tree built, which give its clock insertion as clock
+# tree path arcs.
+set partition_timing_views build/shilka_evb/partition_views
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+# Distance of each partition pair's trunk buffer into the band
+set cts_trunk_inset 10.0
+# Balance with the partitions after the tree: window under the latest
+# partition's flops, delay cell and its delay at the slow corner
+set cts_skew_window 0.2
+set cts_delay_buffer sg13g2_buf_4
+set cts_delay_step 0.12
+set cts_skew_rounds 10
+set hold_margin 0.07
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Global route
+# As in the partition: Metal2 carries the cells' pins, so it and Metal3 keep
+# the most room. TopMetal1 carries a single strap pair, in the spine.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+
+# Detailed route and fill
+set route_end_iteration 64
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,53 @@
+# Clock trees, routing and final layout of the top shilka_evb, included by the root Makefile
+
+# Clocked views of the partition
+# They are read from the partition's database with its tree built, which this
+# file does not make: that database belongs to the partition's own flow.
+TOP_VIEWS := $(TOP_DIR)/partition_views
+PARTITION_CLOCKED ?= $(GROUP_DIR)/4_cts.odb
+
+.PHONY: cts-shilka_evb route-shilka_evb final-shilka_evb partition-views-shilka_evb check-topmetal2-shilka_evb
+
+cts-shilka_evb: $(TOP_DIR)/4_cts.odb
+route-shilka_evb: $(TOP_DIR)/5_2_route.odb
+final-shilka_evb: $(TOP_DIR)/6_final.gds
+partition-views-shilka_evb: $(TOP_VIEWS)/.done
+
+TOP_SCRIPTS := flow/common/open.tcl flow/shilka_evb/settings.tcl flow/shilka_evb/clocks.tcl
+
+$(TOP_VIEWS)/.done: flow/shilka_evb/partition_views.tcl
+	test -f $(PARTITION_CLOCKED) || { echo "$(PARTITION_CLOCKED) is missing: run cts-evb_group first"; exit 1; }
+	mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
+	for corner in $(GROUP_CORNERS); do \
+	  FLOW_LEVEL=evb_group FLOW_OUT=$(dir $(PARTITION_CLOCKED)) FLOW_CORNER=$$corner FLOW_VIEWS=$(TOP_VIEWS) \
+	    $(run_openroad) -log $(TOP_DIR)/logs/partition_views_$$corner.log flow/shilka_evb/partition_views.tcl || exit 1; \
+	done
+	touch $@
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_VIEWS)/.done flow/shilka_evb/cts.tcl $(TOP_SCRIPTS)
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/4_cts.log flow/shilka_evb/cts.tcl
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/shilka_evb/global_route.tcl $(TOP_SCRIPTS)
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/5_1_grt.log flow/shilka_evb/global_route.tcl
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/detail_route.tcl
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad_route) -log $(TOP_DIR)/logs/5_2_route.log flow/common/detail_route.tcl
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/shilka_evb/final.tcl $(TOP_SCRIPTS)
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/6_final.log flow/shilka_evb/final.tcl
+
+# The partitions stay black boxes until their own GDS exists.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/shilka_evb/stream_gds.py
+	klayout -zz -r flow/shilka_evb/stream_gds.py -rd design=shilka_evb -rd folder=$(TOP_DIR) \
+	  -rd platform=$(PLATFORM) -rd partition_lef=build/evb_group/abstract/evb_group.lef \
+	  -rd partition_gds=$(GROUP_DIR)/6_final.gds >$(TOP_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail $(TOP_DIR)/logs/6_gds.log; exit 1; }
+
+# Wide TopMetal2 lines keep their spacing on the final layout (the kit's TM2.bR).
+check-topmetal2-shilka_evb: $(TOP_DIR)/6_final.odb
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) FLOW_DATABASE=$< \
+	  $(run_openroad) flow/shilka_evb/topmetal2_spacing.tcl

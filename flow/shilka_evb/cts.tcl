@@ -1,0 +1,192 @@
+# Clock trees of the top, timing repair on the built trees and legalization
+source flow/common/open.tcl
+source flow/shilka_evb/clocks.tcl
+load_database 3_place
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use_cells
+
+# Clock trees
+# The partition clock pins are taken off the core clock while the tree builder
+# runs, or it would build them a macro tree of their own with the clock gates
+# and balance the top's registers against it in steps of whole buffers.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set partition_pins {}
+foreach load [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[[[$load getInst] getMaster] isBlock]} {
+    lappend partition_pins $load
+  }
+}
+foreach pin $partition_pins {
+  $pin disconnect
+}
+
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets
+
+# Trunk of the core clock
+# The port's wire runs up the south channel, which has no rows, to a root
+# buffer at the centre of the four partition clock pins. The root drives one
+# buffer for each pair of partition pins, north and south of the band, and the
+# top's own tree, so the partitions see a short and even trunk.
+set centre_x 0.0
+set centre_y 0.0
+foreach pin $partition_pins {
+  lassign [$pin getAvgXY] - x y
+  set centre_x [expr {$centre_x + $x / $units / 4.0}]
+  set centre_y [expr {$centre_y + $y / $units / 4.0}]
+}
+set port_loads [lmap load [[[$block findBTerm core_clk] getNet] getITerms] {
+  sta::find_pin [string map {\\ {}} [$load getName]]
+}]
+insert_buffer -buffer_cell $cts_root_buffer -load_pins $port_loads \
+  -buffer_name clock_trunk -net_name clock_trunk_net -location [list $centre_x $centre_y]
+set trunk_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set trunk_net [[$trunk_buffer findITerm X] getNet]
+set buffer_master [[ord::get_db] findMaster $cts_root_buffer]
+foreach side {north south} {
+  set pair {}
+  foreach pin $partition_pins {
+    lassign [$pin getAvgXY] - x y
+    if {($side eq "north") == ($y / $units > $centre_y)} {
+      lappend pair $pin $x $y
+    }
+  }
+  lassign $pair - x0 y0 - x1 y1
+  set inset [expr {round($cts_trunk_inset * $units) * ($side eq "north" ? -1 : 1)}]
+  set buffer [odb::dbInst_create $block $buffer_master clock_$side]
+  $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {$y0 + $inset}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_${side}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm X] connect $net
+  foreach {pin x y} $pair {
+    $pin connect $net
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+report_top_clocks 4_cts_tree
+
+# Balance with the partitions
+# A partition pin counts as a sink at its arrival plus the mean insertion of
+# the partition's view. Every subtree whose sinks all arrive before the window
+# under the latest partition gets a chain of delay buffers in front of its
+# topmost cell, so the top's flops and the earlier partitions move up to the
+# latest partition.
+proc clock_input_pin {inst} {
+  foreach name {A CLK A_CLK core_clk} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc clock_parent {inst} {
+  set input [clock_input_pin $inst]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  set driver [[$input getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+proc balance_with_partitions {clock window buffer step rounds} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [partition_insertion slow] inner_min inner_max
+  set inner [expr {($inner_min + $inner_max) / 2.0}]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals {}
+    set target 0.0
+    dict for {name time} [dict get [top_clock_arrivals] $clock] {
+      if {[is_partition_pin $name]} {
+        set time [expr {$time + $inner}]
+        set target [expr {max($target, $time)}]
+      }
+      dict set arrivals $name $time
+    }
+    set floor [expr {$target - $window}]
+
+    # Latest sink below every sink and tree cell, and the clock input of each
+    set latest_below [dict create]
+    set inputs [dict create]
+    dict for {name time} $arrivals {
+      set node [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
+      dict set inputs [$node getName] [sta::find_pin $name]
+      while {$node ne "NULL"} {
+        set cell [$node getName]
+        if {![dict exists $latest_below $cell] || [dict get $latest_below $cell] < $time} {
+          dict set latest_below $cell $time
+        }
+        set node [clock_parent $node]
+      }
+    }
+
+    set inserted 0
+    dict for {cell time} $latest_below {
+      if {$time >= $floor} continue
+      set node [$block findInst $cell]
+      set parent [clock_parent $node]
+      if {$parent eq "NULL" || [dict get $latest_below [$parent getName]] < $floor} continue
+      if {[dict exists $inputs $cell]} {
+        set load [dict get $inputs $cell]
+      } else {
+        set load [sta::find_pin [string map {\\ {}} $cell]/[[[clock_input_pin $node] getMTerm] getName]]
+      }
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+      set count [expr {int(ceil(($floor - $time) / $step))}]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $buffer -load_pins [list $load] \
+          -buffer_name clock_delay -net_name clock_delay_net \
+          -location [list [expr {$x / $units}] [expr {$y / $units}]]
+      }
+      incr inserted $count
+    }
+    flow_note [format "balance round %d: latest partition %.3f ns, %d delay buffers below %.3f ns" \
+      $round $target $inserted $floor]
+    if {!$inserted} break
+    estimate_parasitics -placement
+  }
+}
+balance_with_partitions core_clk $cts_skew_window $cts_delay_buffer $cts_delay_step $cts_skew_rounds
+detailed_placement
+
+# Constraints on the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+report_stage 4_cts_built
+report_top_clocks 4_cts_built
+
+# Repair
+# The test mode is held by case analysis, so repair leaves its net alone, and
+# that net runs from the south edge to every clock gate and all four
+# partitions. Its case is released for one round of electrical repair.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_top_clocks 4_cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/4_cts_electrical.rpt
+check_constrained
+save_stage 4_cts
