@@ -236,6 +236,30 @@ def link_share(streams):
     return share
 
 
+def link_span(lengths, idle):
+    """Cycles from a link's first byte to its last at one byte a cycle, with idle cycles in between."""
+    return sum(4 + length for length in lengths) + idle
+
+
+def paced_link_share(streams, idle):
+    """link_share for links that pause, idle giving each link's pause cycles over its stream."""
+    line_demand = 0.0
+    entry_demand = 0.0
+    header_demand = 0.0
+    for stream, pause in zip(streams, idle):
+        cycles = sum(4 + length for length, _ in stream) + pause
+        if not cycles:
+            continue
+        line_demand += sum(fragment_line_count(length) for length, stored in stream if stored) / cycles
+        entry_demand += sum(1 for _, stored in stream if stored) / cycles
+        header_demand += len(stream) / cycles
+    share = 1.0
+    for demand in (line_demand, entry_demand, header_demand):
+        if demand > 0:
+            share = min(share, 1.0 / SLOT_CYCLES / demand)
+    return share
+
+
 def append_cycles_per_line(streams):
     """Cycles per stored line for back-to-back fragments on each source's link.
 

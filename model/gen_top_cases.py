@@ -45,6 +45,7 @@ MEASURE = 0x17
 LIMIT = 0x18
 RESET_WAIT = 0x19
 PAGES = 0x1A
+LINK_RATE = 0x1B
 
 # Link stream items
 PAUSE = 0x1
@@ -548,11 +549,71 @@ def run_frames():
     run.walk()
     run.wait_events()
 
+    link_rate_case(run, rng)
+
     run.case("frames_registers")
     run.read_top(EVENT_COUNT)
     run.read_partitions(offsets=[model.REG_FREE_PAGES, model.REG_FLAGS, model.REG_STORED_COUNT])
     run.finish_run()
     return run
+
+
+def link_rate_case(run, rng):
+    """Per-link acceptance rate on all 16 links.
+
+    Every partition carries paced traffic that stays under the store's line
+    rate in the model, with headers on different cycles, so each link must
+    take one byte every cycle from its first byte to its last.
+    """
+    run.case("link_rate")
+    counts = list(range(1124, 1138))
+    plan = {}
+    fragments = []
+    words = []
+    for source in range(1, 17):
+        group, local = divmod(source - 1, 4)
+        items = []
+        if local == 3:
+            lengths = [7, 0, 5]
+            gap = 20
+        elif group % 2:
+            lengths = [30 + 10 * local] * len(counts)
+            gap = 2 + local
+        elif local == 2:
+            lengths = [20] * 10
+            gap = 1
+        else:
+            lengths = [60 + 10 * local] * 6
+            gap = 8
+        items.append(("pause", 3 * local))
+        idle = 0
+        for i, (count, length) in enumerate(zip(counts, lengths)):
+            payload = random_payload(rng, length, length)
+            data = model.fragment_bytes(count, payload)
+            last = i == len(lengths) - 1
+            items.append(("raw", data))
+            if not last:
+                items.append(("pause", gap))
+                idle += gap
+            fragments.append((count, source, payload))
+        plan[source] = items
+        words.append((lengths, idle))
+    shares = [model.paced_link_share([[(l, True) for l in words[4 * g + k][0]] for k in range(4)],
+                                     [words[4 * g + k][1] for k in range(4)]) for g in range(4)]
+    run.command(LINK_RATE, 0)
+    run.spill(plan, admit=False)
+    for count, source, payload in sorted(fragments):
+        run.admit(source, count, payload)
+    expected = []
+    for source in range(1, 17):
+        lengths, idle = words[source - 1]
+        span = model.link_span(lengths, idle)
+        share = shares[(source - 1) // 4]
+        assert share >= 1.0
+        expected += [sum(4 + l for l in lengths), span, span]
+    run.command(LINK_RATE, (1 << 16) | 0xFFFF, *expected)
+    run.walk()
+    run.wait_events()
 
 
 def run_wrap():
