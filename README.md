@@ -12,9 +12,9 @@ register port on a third clock.
 ![Placed top, four partitions around the band of top logic](runs/shilka_evb.png)
 
 The design is **not signed off**. Both levels are placed at the final clock
-and the partition's clock tree is built. The partition does not route yet
-(runs/global-route-1.rst and global-route-2.rst), so there is no GDS and no
-whole sign-off run of either level.
+and both have their clock trees. Neither routes yet (runs/global-route-1.rst
+to global-route-3.rst), so there is no GDS and no whole sign-off run of
+either level.
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ ideal clocks.
 |---|---|---|---|
 | Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition WNS +0.526 ns, top WNS +0.168 ns after placement | runs/placement-3.rst |
 | Output and register clocks | 8.0 ns, 50 ns | met after placement (top) | runs/placement-3.rst |
-| Hold at the fast corner | no violation | not yet judged (before the clock tree) | |
-| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | partition alone 2.11 to 2.39 ns, skew 0.279 ns; flat figure needs the top's tree and routing | runs/clock-tree-1.rst |
+| Hold at the fast corner | no violation | partition +0.059 ns, top +0.070 ns after the tree (placement parasitics) | runs/clock-tree-1.rst, clock-tree-2.rst |
+| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | estimate 2.65 to 2.98 ns over the core domain, skew 0.33 ns (partition pins 0.92 ns, partition alone 2.11 to 2.39 ns); not yet measured flat on a routed layout | runs/clock-tree-1.rst, clock-tree-2.rst |
 | Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | partition bench, run workload |
 | Append rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition bench, run workload |
 | Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition bench, run workload |
@@ -63,8 +63,11 @@ Open, in the order they come:
   (4,249), because the fenced cells' own reset, scan and buffer nets still
   cross bank 1. The next floorplan must bring every channel net out through
   the channel's ends or move a bank;
-- routing, fill, GDS and the hand-off views of both levels, the top's clock
-  trees and routing, and the whole sign-off run of each level in each mode;
+- the top's global route overflows (1,424) where the 118 north-edge nets
+  climb the 59.5 um spine; the spine must widen or the output stage and
+  register port must sit in it near the north edge;
+- routing, fill, GDS and the hand-off views of both levels, and the whole
+  sign-off run of each level in each mode;
 - the project's own scripts that run only on the final layouts (scan shift
   simulation, four-state simulation, flat timing, insertion delay and skew,
   TopMetal2 spacing);
@@ -103,6 +106,7 @@ Other targets:
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make check-scan-shift`, `make check-xprop` | scan shift and four-state simulations (`SCAN_STAGE=6_final` for final netlists) |
 | `make cts-evb_group`, `make route-evb_group` | the partition's clock tree and routing |
+| `make cts-shilka_evb`, `make route-shilka_evb` | the top's clock trees (from clocked partition views) and routing |
 | `make signoff` | every level to GDS, the whole sign-off and the own checks (the top stops at its missing final layout for now) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` | rewrites the bench inputs from the reference model |
