@@ -18,9 +18,11 @@ either level.
 
 ## Targets and results
 
-Figures come from commit `FILLED_AT_LANDING` and the runs named in each row.
-Placement figures are slow-corner estimates with placement parasitics and
-ideal clocks.
+Every figure comes from the RTL and constraints of commit `9d9e579`, which
+are unchanged since, and from the run named in its row (the bench figures
+from `signoff run --only design,bench,coverage,mutants` on commit `813e800`).
+Placement and clock-tree figures are slow-corner setup and fast-corner hold
+estimates with placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
