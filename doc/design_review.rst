@@ -6,6 +6,8 @@ requirements and working a concrete case through it. Rows DR-1 to DR-8 come
 from the review of the first plan. Rows R2-1 to R2-4 come from a second review
 of the plan after those fixes. Every fix is part of "Shilka-EVB specification"
 and "Interfaces and registers". The covering tests are named by bench and run.
+Rows L-1 and L-2 were found by the first routing runs, not by reading, and are
+still open.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +132,26 @@ and "Interfaces and registers". The covering tests are named by bench and run.
      - Each foreign reset passes a two-flop synchronizer for assertion and
        release, and clears its end of the crossing synchronously.
      - top bench, run sweep_fifo and run sweep_register
+   * - L-1
+     - The store channel between the two banks opens only at its east end.
+       No signal layer of the partition crosses a bank upright, so every net
+       between a cell in the channel and the logic south of bank 1 must leave
+       by that end. The first global route overflowed by 1,609, almost all
+       over the banks, and a west corridor with a fence over the channel still
+       overflowed by 4,249, because the fenced cells' own reset, scan and
+       buffer nets cross bank 1.
+     - high
+     - Open. The next floorplan must keep every net of the channel's cells
+       inside the channel up to its ends (fanout buffers and scan order
+       included) or move a bank, and gets the same review.
+     - runs global-route-1 and global-route-2
+   * - L-2
+     - The 118 north-edge signals of the top are driven from logic in the
+       band, so about 150 nets climb the 59.5 um spine between partitions 0
+       and 2, whose neighbours block every layer. The top's global route
+       overflowed by 1,424.
+     - high
+     - Open. The spine widens to about 90 um, or the output stage, FIFO read
+       side and register port are held in the spine near the north edge as
+       the plan intends.
+     - run global-route-3
