@@ -34,7 +34,8 @@ mutants:
 # synthesized top
 early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/evb_group.toml -j $(SIGNOFF_CORES) --early $(GROUP_DIR)/3_place.odb --out build/signoff-early/evb_group
-	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) --early $(TOP_DIR)/1_synth.v --out build/signoff-early/shilka_evb
+	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) -D partition_views=build/evb_group/abstract \
+	  --early $(TOP_DIR)/1_synth.v --out build/signoff-early/shilka_evb
 
 # The landing check, the README's test command
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
@@ -51,19 +52,40 @@ runs/%.png: build/%/3_place.odb
 
 pictures: runs/evb_group.png runs/shilka_evb.png
 
-# Sign-off of every level from a clean checkout, with the project's own
-# scripts on the final netlists. The top's stages after placement are not
-# written yet, so its part stops at its missing final layout.
-.PHONY: signoff signoff-evb_group signoff-shilka_evb
+# Sign-off of every level from a clean checkout, then the project's own
+# checks on the final layouts and netlists. Every step runs even when one
+# before it fails, and the target fails at the end if any did.
+# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+.PHONY: signoff signoff-evb_group signoff-shilka_evb signoff-checks
+SIGNOFF_RECORD ?=
+SIGNOFF_MISSES := build/signoff/misses.txt
 
-signoff: signoff-evb_group signoff-shilka_evb
+signoff: signoff-evb_group signoff-shilka_evb signoff-checks
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "Misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "Every sign-off step passed"
 
 signoff-evb_group: $(GROUP_DIR)/6_final.gds $(GROUP_DIR)/views/evb_group.lef
-	$(SIGNOFF) run signoff/evb_group.toml -j $(SIGNOFF_CORES) --out build/signoff/evb_group
-	$(MAKE) check-scan-shift-evb_group SCAN_STAGE=6_final
-	$(MAKE) check-xprop-evb_group
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/evb_group.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/evb_group \
+	  || echo "signoff run signoff/evb_group.toml" >> $(SIGNOFF_MISSES)
 
-signoff-shilka_evb: $(TOP_DIR)/6_final.gds
-	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) --out build/signoff/shilka_evb
-	$(MAKE) check-scan-shift-shilka_evb SCAN_STAGE=6_final
-	$(MAKE) check-xprop-shilka_evb
+signoff-shilka_evb: $(TOP_DIR)/6_final.gds | signoff-evb_group
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/shilka_evb \
+	  || echo "signoff run signoff/shilka_evb.toml" >> $(SIGNOFF_MISSES)
+
+OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop flat-timing check-floorplan check-topmetal2-shilka_evb \
+                      check-withdrawn-macro-final
+
+signoff-checks: | signoff-evb_group signoff-shilka_evb
+	mkdir -p build/signoff
+	@for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final FLOOR_STAGE=6_final \
+	    || echo "make $$check" >> $(SIGNOFF_MISSES); \
+	done
+
+# The withdrawn macro on both levels' final netlists, the flow's and sign-off's
+check-withdrawn-macro-final:
+	scripts/check_withdrawn_macro.sh $(GROUP_DIR)/6_final.v $(TOP_DIR)/6_final.v \
+	  build/signoff/evb_group/layout/final.v build/signoff/shilka_evb/layout/final.v

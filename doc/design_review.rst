@@ -93,8 +93,10 @@ still open.
        columns leave a 60 um gap between partitions 1 and 3 that holds only
        buffers, against the 30 um limit.
      - medium
-     - Partitions 1 and 3 sit 15 um further in, which makes the south channel
-       and the south row's edge channels 30 um.
+     - Partitions 1 and 3 sat 15 um further in, which made the south channel
+       and the south row's edge channels 30 um. Replaced by the fix of row
+       L-2: the gap between partitions 1 and 3 is now the south spine, which
+       keeps its rows and holds logic, so it is no plain channel.
      - floorplan check (make check-floorplan, in CI)
    * - R2-1
      - After a long overflow the window rejected every later fragment. With
@@ -141,10 +143,11 @@ still open.
        overflowed by 4,249, because the fenced cells' own reset, scan and
        buffer nets cross bank 1.
      - high
-     - Open. The next floorplan must keep every net of the channel's cells
-       inside the channel up to its ends (fanout buffers and scan order
-       included) or move a bank, and gets the same review.
-     - runs global-route-1 and global-route-2
+     - Bank 1 moves to the south edge at the west end, still mirrored about
+       x, so both banks' pins face the logic band between them and no
+       channel is left. The partition then routed globally without overflow
+       at setup +0.017 ns and hold +0.070 ns.
+     - runs global-route-1, global-route-2 and global-route-4
    * - L-2
      - The 118 north-edge signals of the top are driven from logic in the
        band, so about 150 nets climb the 59.5 um spine between partitions 0

@@ -170,10 +170,13 @@ check-withdrawn-macro:
 
 check-floorplan: check-floorplan-evb_group check-floorplan-shilka_evb
 
-check-floorplan-evb_group: $(GROUP_DIR)/3_place.odb
+# FLOOR_STAGE=6_final checks the final layouts
+FLOOR_STAGE ?= 3_place
+
+check-floorplan-evb_group: $(GROUP_DIR)/$(FLOOR_STAGE).odb
 	FLOW_LEVEL=evb_group CHECK_DATABASE=$< $(run_openroad) scripts/check_floorplan.tcl
 
-check-floorplan-shilka_evb: $(TOP_DIR)/3_place.odb
+check-floorplan-shilka_evb: $(TOP_DIR)/$(FLOOR_STAGE).odb
 	FLOW_LEVEL=shilka_evb CHECK_DATABASE=$< $(run_openroad) scripts/check_floorplan.tcl
 
 # Each check must reject its bad case

@@ -320,10 +320,8 @@ if {$level eq "evb_group"} {
     lassign [box_um [$found(index) getBBox]] ix0 iy0 ix1 iy1
     expect {[$found(bank0) getOrient] eq "R0" && abs($b0y1 - $core_y1) < 0.5 && abs($b0x0 - $core_x0) < 0.5} \
       "bank 0 at the north-west corner, R0, pins facing south ([$found(bank0) getOrient])"
-    expect {[$found(bank1) getOrient] eq "MX" && abs($b1x0 - $b0x0) < 0.5} \
-      "bank 1 below bank 0, mirrored about x, pins facing north ([$found(bank1) getOrient])"
-    expect {abs(($b0y0 - $b1y1) - $bank_channel) < 1.0} \
-      [format "bank channel %.2f um against %.1f um" [expr {$b0y0 - $b1y1}] $bank_channel]
+    expect {[$found(bank1) getOrient] eq "MX" && abs($b1y0 - $core_y0) < 0.5 && abs($b1x0 - $core_x0) < 0.5} \
+      "bank 1 at the south-west corner, mirrored about x, pins facing north ([$found(bank1) getOrient])"
     expect {[$found(index) getOrient] eq "R0" && abs($iy1 - $core_y1) < 0.5 && abs($ix1 - $core_x1) < 0.5} \
       "index macro at the north-east corner, R0, pins facing south ([$found(index) getOrient])"
   }
@@ -361,7 +359,7 @@ if {$level eq "evb_group"} {
     expect {$inst ne "NULL" && [$inst getOrient] eq $orientation} "$name is $orientation"
   }
 
-  # Plain channels: die edges, and between the south partitions
+  # Plain channels: the die edges. The spine and the south spine hold logic.
   proc inst_box {name} {
     return [box_um [[[ord::get_db_block] findInst $name] getBBox]]
   }
@@ -370,7 +368,8 @@ if {$level eq "evb_group"} {
     lassign [inst_box $east] ex0 ey0 ex1 ey1
     set channels [list "west of $west" [expr {$wx0 - $die_x0}] "east of $east" [expr {$die_x1 - $ex1}]]
     if {$wy0 < ($die_y0 + $die_y1) / 2.0} {
-      lappend channels "between $west and $east" [expr {$ex0 - $wx1}] "south of the partitions" [expr {$wy0 - $die_y0}]
+      lappend channels "south of the partitions" [expr {$wy0 - $die_y0}]
+      set south_spine [expr {$ex0 - $wx1}]
     } else {
       lappend channels "north of the partitions" [expr {$die_y1 - $wy1}]
       set spine [expr {$ex0 - $wx1}]
@@ -381,7 +380,7 @@ if {$level eq "evb_group"} {
   }
   lassign [inst_box u_group0] n0x0 n0y0 n0x1 n0y1
   lassign [inst_box u_group1] s1x0 s1y0 s1x1 s1y1
-  puts [format "INFO  spine %.2f um, band %.2f um" $spine [expr {$n0y0 - $s1y1}]]
+  puts [format "INFO  spine %.2f um, south spine %.2f um, band %.2f um" $spine $south_spine [expr {$n0y0 - $s1y1}]]
 
   # Pins: sources 1 to 8 west, 9 to 16 east
   foreach {first last side} {0 7 west 8 15 east} {

@@ -64,3 +64,4 @@ test-check-xprop:
 	  --design tests/cases/xprop/evb_group_unreset.sv --out $(CHECKS_DIR)/test/xprop \
 	  2>&1 | tee $(CHECKS_DIR)/test/xprop.log
 	grep -q '^FAIL  walk_busy_valid unknown' $(CHECKS_DIR)/test/xprop.log
+include scripts/flat_timing.mk

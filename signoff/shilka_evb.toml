@@ -1,17 +1,22 @@
 include = "signoff/shilka_evb.limits.toml"
 design = "designs/shilka_evb.json"
 
+# The partition's hand-off views from its final layout. An early run reads
+# the views of the placed partition instead (-D partition_views=build/evb_group/abstract).
+[vars]
+partition_views = "build/evb_group/views"
+
 [files]
 synth = "build/shilka_evb/1_synth.v"
 odb = "build/shilka_evb/6_final.odb"
 gds = "build/shilka_evb/6_final.gds"
 
-# The hardened partition, four copies
+# The hardened partition, four copies, by its hand-off views from the final layout
 [[macro]]
 name = "evb_group"
-lef = "build/evb_group/abstract/evb_group.lef"
+lef = "$partition_views/evb_group.lef"
 gds = "build/evb_group/6_final.gds"
-lib = { slow = "build/evb_group/abstract/evb_group_slow.lib", typical = "build/evb_group/abstract/evb_group_typ.lib", fast = "build/evb_group/abstract/evb_group_fast.lib" }
+lib = { slow = "$partition_views/evb_group_slow.lib", typical = "$partition_views/evb_group_typ.lib", fast = "$partition_views/evb_group_fast.lib" }
 
 # Memories inside the partition, with the same views as at its own level
 [[macro]]

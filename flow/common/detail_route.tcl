@@ -7,9 +7,7 @@ if {![grt::have_routes]} {
   flow_fail "5_1_grt.odb holds no global routes"
 }
 
-lassign $signal_layers bottom_layer top_layer
-set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_end_iteration -output_drc $out/reports/5_2_route_drc.rpt \
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $out/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 

@@ -48,12 +48,14 @@ set index_width [microns [[$index getMaster] getWidth]]
 set index_height [microns [[$index getMaster] getHeight]]
 
 # Macro boxes in a core of the given size, origin at the core's corner
-# Bank 0 sits on the north edge at the west end, bank 1 below it across the
-# channel, and the index macro on the north edge at the east end.
+# Bank 0 sits on the north edge at the west end, bank 1 on the south edge at
+# the west end, and the index macro on the north edge at the east end. The
+# logic fills the band between the banks and the east part of the core, so
+# every macro pin faces open rows.
 proc macro_boxes {width height} {
-  global bank_width bank_height index_width index_height bank_channel
+  global bank_width bank_height index_width index_height
   set bank0_y [expr {$height - $bank_height}]
-  set bank1_y [expr {$bank0_y - $bank_channel - $bank_height}]
+  set bank1_y 0.0
   return [list \
     [list 0.0 $bank0_y $bank_width $height] \
     [list 0.0 $bank1_y $bank_width [expr {$bank1_y + $bank_height}]] \
@@ -110,8 +112,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Macros
 # The macros' pins are on their bottom edge in R0. Bank 0 and the index face
-# south toward the logic, and bank 1 is mirrored about x to face bank 0 across
-# the channel, where each data bit of both banks meets at the same x.
+# south toward the logic, and bank 1 is mirrored about x to face north toward
+# it, so that each data bit of both banks has the same x and its bank
+# multiplexer sits between the two pins.
 # Each origin is rounded inward, x onto the vertical tracks so that the
 # macro's pins line up with them, y onto the manufacturing grid.
 lassign [macro_boxes $core_width $core_height] bank0_box bank1_box index_box
@@ -123,7 +126,11 @@ foreach {inst box orientation} [list $bank0 $bank0_box R0 $bank1 $bank1_box MX $
   } else {
     set x [expr {ceil($x / 0.48) * 0.48}]
   }
-  set y [expr {floor($y * 200.0) / 200.0}]
+  if {[lindex $box 1] > 0.0} {
+    set y [expr {floor($y * 200.0) / 200.0}]
+  } else {
+    set y [expr {round($y * 200.0) / 200.0}]
+  }
   place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y] -exact
   $inst setPlacementStatus FIRM
 }

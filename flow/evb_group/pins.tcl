@@ -8,17 +8,35 @@ proc port_names {patterns} {
   return $names
 }
 
-set die [[ord::get_db_block] getDieArea]
-set die_width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set block [ord::get_db_block]
+set pin_units [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $pin_units}]
 
-# Source links on the west edge; walk pins on the south edge toward the
-# south-east corner, where the index unit and the walk engine sit; control,
-# reset and scan pins on the south edge further west.
-set control_start [expr {$die_width * 0.05}]
-set control_end [expr {$die_width * 0.40}]
-set walk_start [expr {$die_width * 0.42}]
+# Free edge spans beside the banks: the west edge between bank 1 (south) and
+# bank 0 (north), and the south edge east of bank 1.
+set west_low 0.0
+set west_high [expr {[$die dy] / $pin_units}]
+set south_free 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[string match [lindex $bank_patterns 0] [$inst getName]]} {
+    set west_high [expr {[$box yMin] / $pin_units - $macro_halo - 5.0}]
+  } elseif {[string match [lindex $bank_patterns 1] [$inst getName]]} {
+    set west_low [expr {[$box yMax] / $pin_units + $macro_halo + 5.0}]
+    set south_free [expr {[$box xMax] / $pin_units + $macro_halo + 5.0}]
+  }
+}
+
+# Source links on the west edge between the banks; control, reset and scan
+# pins on the south edge east of bank 1, and the walk pins east of them toward
+# the south-east corner, where the index unit and the walk engine sit.
 set walk_end [expr {$die_width - 2 * $clock_pin_inset}]
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
+set control_start $south_free
+set control_end [expr {$south_free + 0.42 * ($walk_end - $south_free)}]
+set walk_start [expr {$control_end + 2.0}]
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names [port_names $south_control_pins] -region bottom:$control_start-$control_end
 set_io_pin_constraint -pin_names [port_names $south_walk_pins] -region bottom:$walk_start-$walk_end
 

@@ -8,7 +8,6 @@ set target_utilization 0.53
 set planned_outline {1240.0 830.0}
 set core_margin {4.80 3.78}
 set macro_halo 10.0
-set bank_channel 45.0
 set north_gap 20.0
 set bank_patterns {*bank0* *bank1*}
 set index_pattern *index*

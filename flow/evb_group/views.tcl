@@ -18,7 +18,7 @@ set views $out/views
 file mkdir $views
 write_timing_model -library_name evb_group_$corner -cell_name evb_group $views/evb_group_$corner.lib
 if {$corner ne "typ"} {
-  return
+  exit
 }
 
 # Abstract, netlist and pin order

@@ -16,9 +16,9 @@ set_dft_config -max_chains 4 -clock_mixing no_mix
 scan_replace
 
 # Outline
-# Two rows of partitions with the band of top logic between them, and the
-# spine between partitions 0 and 2. The south partitions sit one edge channel
-# further in, so every gap that holds no logic stays a plain channel.
+# Two rows of partitions with the band of top logic between them, the spine
+# between partitions 0 and 2 and the south spine between partitions 1 and 3.
+# Every other gap holds no logic and is a plain channel.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set partition [[ord::get_db] findMaster evb_group]
@@ -64,8 +64,8 @@ check_macros
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 5.0
 
 # Plain channels
-# The gaps along the die edges and between partitions 1 and 3 carry wires
-# only, so their rows go. The spine and the band keep theirs.
+# The gaps along the die edges carry wires only, so their rows go. The band,
+# the spine and the south spine between partitions 1 and 3 keep theirs.
 proc remove_rows_in {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -101,8 +101,10 @@ foreach {west east} {u_group0 u_group2 u_group1 u_group3} {
   remove_rows_in $east_x1 $east_y0 $core_x1 $east_y1
   # Half a row of slack, since the row origin is a sum of floating-point widths
   if {$west_y0 < $row_y(north) - 1.89} {
-    remove_rows_in $west_x1 $west_y0 $east_x0 $west_y1
-    remove_rows_in $core_x0 $core_y0 $core_x1 $west_y0
+    remove_rows_in $core_x0 $core_y0 $west_x0 $west_y0
+    remove_rows_in $east_x1 $core_y0 $core_x1 $east_y0
+    remove_rows_in $west_x0 $core_y0 $west_x1 $west_y0
+    remove_rows_in $east_x0 $core_y0 $east_x1 $east_y0
   } else {
     remove_rows_in $core_x0 $west_y1 $west_x1 $core_y1
     remove_rows_in $east_x0 $east_y1 $core_x1 $core_y1

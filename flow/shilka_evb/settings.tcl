@@ -7,10 +7,15 @@ set hardened_blocks {evb_group build/evb_group/abstract}
 # Channel and band widths lie on the track grid: 0.48 um across vertical
 # tracks and 0.42 um across horizontal ones.
 set core_margin {4.80 3.78}
+# The spine between partitions 0 and 2 carries the north-edge signals up from
+# the band beside its own cells, about 150 upright wires at the routing
+# adjustments below, so it is 89.76 um wide. Partitions 1 and 3 sit under 0
+# and 2, and the gap between them is the south spine, which holds the core
+# clock trunk and the logic of the south-edge ports.
 set edge_channel 14.88
-set south_inset 14.88
-set spine_width 59.52
-set band_height 294.00
+set south_inset 0.0
+set spine_width 89.76
+set band_height 336.00
 set north_channel 14.70
 set south_channel 14.70
 set partition_halo 1.0
@@ -33,7 +38,9 @@ set topmetal1_strap {4.0 50.4 8.0}
 set topmetal2_strap {4.0 50.4 20.0}
 
 # Placement
-set place_density 0.70
+# The band's centre takes the clock tree's and repair's buffers after
+# placement, which at 0.70 moved the merge's cells by up to 240 um.
+set place_density 0.55
 # Keeping the timing-driven buffering inside global placement crashes the
 # placer at this level (signal 11 in the wire-length gradient), so it is
 # only used to weight nets, and repair buffers after placement.
