@@ -11,6 +11,7 @@ all: place-evb_group place-shilka_evb
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/topmetal2_spacing.mk
 -include model/protocol/model.mk
 -include flow/shilka_evb/backend.mk
 
@@ -39,7 +40,8 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 
 # The landing check, the README's test command
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
-    check-scan-shift test-check-scan-shift check-xprop test-check-xprop
+    check-scan-shift test-check-scan-shift check-xprop test-check-xprop test-flat-timing \
+    test-check-topmetal2-gds
 
 # Layout pictures for the README and runs/
 PICTURE_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
@@ -75,7 +77,7 @@ signoff-shilka_evb: $(TOP_DIR)/6_final.gds | signoff-evb_group
 	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/shilka_evb \
 	  || echo "signoff run signoff/shilka_evb.toml" >> $(SIGNOFF_MISSES)
 
-OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop flat-timing check-floorplan check-topmetal2-shilka_evb \
+OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop flat-timing check-floorplan check-topmetal2-gds \
                       check-withdrawn-macro-final
 
 signoff-checks: | signoff-evb_group signoff-shilka_evb

@@ -15,7 +15,7 @@ INDEX_RAM := RM_IHPSG13_1P_512x32_c2_bm_bist
 STORE_RAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The planned page count builds in build/evb_group; any other in its own folder
-GROUP_DIR := build/evb_group$(if $(filter-out 64,$(PAGES)),-pages$(PAGES))
+GROUP_DIR ?= build/evb_group$(if $(filter-out 64,$(PAGES)),-pages$(PAGES))
 TOP_DIR   := build/shilka_evb
 
 # RTL file lists come from each level's design description
@@ -156,7 +156,7 @@ $(TOP_DIR)/3_1_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/common/scan_place.tcl f
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad) -log $(TOP_DIR)/logs/3_1_scan.log flow/common/scan_place.tcl
 
-$(TOP_DIR)/3_2_gpl.odb: $(TOP_DIR)/3_1_scan.odb flow/common/global_place.tcl
+$(TOP_DIR)/3_2_gpl.odb: $(TOP_DIR)/3_1_scan.odb flow/common/global_place.tcl flow/shilka_evb/fences.tcl
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad) -log $(TOP_DIR)/logs/3_2_gpl.log flow/common/global_place.tcl
 

@@ -378,6 +378,24 @@ if {$level eq "evb_group"} {
       expect {$width <= $plain_channel_limit + 0.001} [format "plain channel %s %.2f um, at most %.0f um" $label $width $plain_channel_limit]
     }
   }
+  # Plain channels hold only buffers, and fill once it is placed
+  set outer_west [lindex [inst_box u_group0] 0]
+  set outer_east [lindex [inst_box u_group2] 2]
+  set strays {}
+  set channel_buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {$x1 > $outer_west + 0.001 && $x0 < $outer_east - 0.001} continue
+    if {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]]} {
+      incr channel_buffers
+    } else {
+      lappend strays [$inst getName]
+    }
+  }
+  expect {![llength $strays]} [format "edge channels hold only buffers (%d)%s" $channel_buffers \
+    [expr {[llength $strays] ? ", not: [lrange $strays 0 4]" : ""}]]
   lassign [inst_box u_group0] n0x0 n0y0 n0x1 n0y1
   lassign [inst_box u_group1] s1x0 s1y0 s1x1 s1y1
   puts [format "INFO  spine %.2f um, south spine %.2f um, band %.2f um" $spine $south_spine [expr {$n0y0 - $s1y1}]]

@@ -19,6 +19,19 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The register port is 32 bits wide at every level, and the partition's
+# registers use fewer: the widest read field ends at bit 16 (WINDOW_BASE)
+# and the widest written field at bit 13 (WINDOW).
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[17]", "csr_rdata[18]", "csr_rdata[19]", "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[22]", "csr_rdata[23]", "csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
+reason = "register read data above bit 16 is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no partition register field is written above bit 13"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/evb_group.func.sdc"]

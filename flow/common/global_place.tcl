@@ -7,6 +7,16 @@ global_placement -timing_driven -density $place_density {*}$place_options
 estimate_parasitics -placement
 report_stage 3_2_global_place
 
+# Port buffers
+# Each port that switches gets its own buffer next to the pin, so the level
+# above sees one known driver or load there.
+if {$port_buffer ne ""} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  if {[info procs create_fences] ne ""} {
+    create_fences
+  }
+}
+
 # Repair
 repair_design
 if {$tie_repair eq "placement"} {

@@ -34,6 +34,7 @@ set sram_metal5_strap {2.0 15.12 4.0}
 
 # Placement
 set place_density 0.65
+set port_buffer sg13g2_buf_4
 set place_options {}
 set signal_layers {Metal2 Metal5}
 

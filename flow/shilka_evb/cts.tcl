@@ -70,7 +70,7 @@ foreach side {north south} {
   }
 }
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
@@ -160,7 +160,7 @@ proc balance_with_partitions {clock window buffer step rounds} {
   }
 }
 balance_with_partitions core_clk $cts_skew_window $cts_delay_buffer $cts_delay_step $cts_skew_rounds
-detailed_placement
+legalize
 
 # Constraints on the built tree
 estimate_parasitics -placement
@@ -178,10 +178,10 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -64,8 +64,10 @@ check_macros
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 5.0
 
 # Plain channels
-# The gaps along the die edges carry wires only, so their rows go. The band,
-# the spine and the south spine between partitions 1 and 3 keep theirs.
+# The margins at the north and south edges carry wires only, so their rows
+# go. The edge channels keep theirs for the source links' port buffers. A
+# placement blockage keeps the global placer out of them, and once the port
+# buffers exist an exclusive region takes its place.
 proc remove_rows_in {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -97,8 +99,6 @@ lassign $core_box core_x0 core_y0 core_x1 core_y1
 foreach {west east} {u_group0 u_group2 u_group1 u_group3} {
   lassign [instance_box $west] west_x0 west_y0 west_x1 west_y1
   lassign [instance_box $east] east_x0 east_y0 east_x1 east_y1
-  remove_rows_in $core_x0 $west_y0 $west_x0 $west_y1
-  remove_rows_in $east_x1 $east_y0 $core_x1 $east_y1
   # Half a row of slack, since the row origin is a sum of floating-point widths
   if {$west_y0 < $row_y(north) - 1.89} {
     remove_rows_in $core_x0 $core_y0 $west_x0 $west_y0
@@ -112,8 +112,10 @@ foreach {west east} {u_group0 u_group2 u_group1 u_group3} {
 }
 lassign [instance_box u_group0] outer_west
 lassign [instance_box u_group2] - - outer_east
-remove_rows_in $core_x0 $core_y0 $outer_west $core_y1
-remove_rows_in $outer_east $core_y0 $core_x1 $core_y1
+foreach {x0 x1} [list $core_x0 $outer_west $outer_east $core_x1] {
+  odb::dbBlockage_create $block [expr {round($x0 * $units)}] [expr {round($core_y0 * $units)}] \
+    [expr {round($x1 * $units)}] [expr {round($core_y1 * $units)}]
+}
 
 # Pins
 source flow/$level/pins.tcl

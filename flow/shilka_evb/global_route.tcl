@@ -9,8 +9,9 @@ set_dont_use $dont_use_cells
 # The partition's abstract carries no antenna values, so the router can't see
 # a long top wire on a gate inside it, nor one on a top gate that it drives. A
 # diode goes beside the driver of every partition input and beside every gate
-# that a partition output drives. Inputs straight from a port sit in a plain
-# channel without rows, so they get none.
+# that a partition output drives. The source links' port buffers sit in the
+# edge channels about 10 um from their partition pins, so their short wires
+# get none.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna_diode]
 foreach mterm [$diode getMTerms] {
@@ -20,6 +21,7 @@ foreach mterm [$diode getMTerms] {
 }
 set diodes 0
 set port_inputs 0
+set edge_buffers 0
 proc add_diode {net location} {
   global block diode diode_pin diodes
   set inst [odb::dbInst_create $block $diode partition_antenna_$diodes]
@@ -39,19 +41,28 @@ foreach partition [$block getInsts] {
         incr port_inputs
         continue
       }
+      if {[[$driver getInst] getGroup] ne "NULL"} {
+        incr edge_buffers
+        continue
+      }
       add_diode $net [[$driver getInst] getLocation]
     } else {
       foreach load [$net getITerms] {
         if {$load eq $pin || [[$load getInst] getMaster] eq $diode} continue
         if {![$load isInputSignal]} continue
+        if {[[$load getInst] getGroup] ne "NULL"} {
+          incr edge_buffers
+          continue
+        }
         add_diode $net [[$load getInst] getLocation]
       }
     }
   }
 }
-flow_note "$diodes antenna diodes at the partitions, $port_inputs partition inputs straight from ports left without"
+flow_note "$diodes antenna diodes at the partitions; $edge_buffers pins beside an edge channel buffer and\
+  $port_inputs partition inputs straight from ports left without"
 global_connect
-detailed_placement
+legalize
 check_placement -verbose
 
 # Routing resources
@@ -70,7 +81,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
 
 # Antennas

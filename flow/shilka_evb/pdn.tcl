@@ -21,6 +21,14 @@ set spine_middle [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / [[ord::get
 set pair_start [expr {$spine_middle - $width - $spacing / 2.0 - [lindex $core_margin 0]}]
 set offset [expr {$pair_start - floor($pair_start / $pitch) * $pitch}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $width -pitch $pitch -spacing $spacing -offset $offset
+# The edge channels hold rows for the source links' port buffers. A Metal2
+# pair in each joins their rails to the band's, which reach TopMetal1.
+set core_width [expr {[[[ord::get_db_block] getCoreArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach {net offset} $channel_straps {
+  add_pdn_stripe -grid core_grid -layer Metal2 -width $channel_strap_width -pitch $core_width \
+    -offset $offset -nets $net
+}
+add_pdn_connect -grid core_grid -layers {Metal1 Metal2}
 lassign $topmetal2_strap width pitch offset
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}

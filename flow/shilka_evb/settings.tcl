@@ -36,6 +36,10 @@ set rail_width 0.44
 # Width and pitch, then the gap inside a pair for TopMetal1, the offset for TopMetal2
 set topmetal1_strap {4.0 50.4 8.0}
 set topmetal2_strap {4.0 50.4 20.0}
+# Metal2 pair in each edge channel: width, then each strap's net and offset
+# from the core's west edge
+set channel_strap_width 0.6
+set channel_straps {VDD 1.92 VSS 5.76 VSS 2605.44 VDD 2609.28}
 
 # Placement
 # The band's centre takes the clock tree's and repair's buffers after
@@ -44,6 +48,8 @@ set place_density 0.55
 # Keeping the timing-driven buffering inside global placement crashes the
 # placer at this level (signal 11 in the wire-length gradient), so it is
 # only used to weight nets, and repair buffers after placement.
+# The source links' buffers go into the edge channels beside their ports
+set port_buffer sg13g2_buf_4
 set place_options {-keep_resize_below_overflow 0}
 set signal_layers {Metal2 TopMetal1}
 
