@@ -16,7 +16,7 @@ STORE_RAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The planned page count builds in build/evb_group; any other in its own folder
 GROUP_DIR ?= build/evb_group$(if $(filter-out 64,$(PAGES)),-pages$(PAGES))
-TOP_DIR   := build/shilka_evb
+TOP_DIR   ?= build/shilka_evb
 
 # RTL file lists come from each level's design description
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
@@ -117,7 +117,7 @@ $(GROUP_DIR)/6_final.gds: $(GROUP_DIR)/6_final.odb flow/common/stream_gds.py
 	  || { tail $(GROUP_DIR)/logs/6_gds.log; exit 1; }
 
 # Views for the top from the final layout, one session a corner
-$(GROUP_DIR)/views/evb_group.lef: $(GROUP_DIR)/6_final.odb flow/evb_group/views.tcl
+$(GROUP_DIR)/views/evb_group.lef: $(GROUP_DIR)/6_final.odb flow/evb_group/views.tcl flow/evb_group/abstract_lef.tcl
 	mkdir -p $(GROUP_DIR)/views
 	for corner in $(GROUP_CORNERS); do \
 	  FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) FLOW_CORNER=$$corner \
@@ -126,7 +126,7 @@ $(GROUP_DIR)/views/evb_group.lef: $(GROUP_DIR)/6_final.odb flow/evb_group/views.
 
 # Early abstract for the top, one session a corner
 GROUP_CORNERS := slow fast typ
-$(GROUP_DIR)/abstract/evb_group.lef: $(GROUP_DIR)/3_place.odb flow/evb_group/abstract.tcl
+$(GROUP_DIR)/abstract/evb_group.lef: $(GROUP_DIR)/3_place.odb flow/evb_group/abstract.tcl flow/evb_group/abstract_lef.tcl
 	mkdir -p $(GROUP_DIR)/abstract
 	for corner in $(GROUP_CORNERS); do \
 	  FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) FLOW_CORNER=$$corner \

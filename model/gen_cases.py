@@ -25,6 +25,8 @@ TIGHT = 16
 # fragment checks
 FULL_RATE = 1
 SAME_EDGE = 2
+NO_HOLD = 4
+ONE_EDGE_LATER = 8
 
 RESET_NS = 200
 CSR_RESET_CHECKED = list(range(m.REG_SPACE))
@@ -1277,6 +1279,19 @@ def case_drops():
     verdicts("one_link_header_only", [3], 0, 40)
     verdicts("one_link_one_byte", [3], 1, 40)
     verdicts("one_link_four_bytes", [2], 4, 40)
+
+    # Two links of header-only fragments, the second one cycle behind the
+    # first, ask for one verdict in two cycles, which the admission slot just
+    # meets. The first header is picked in the cycle after it completes and
+    # holds the slot for two cycles, so the second is picked a cycle late and
+    # its verdict is registered at the edge before the next header's last
+    # byte arrives. Neither link may be held. The fragments lie outside the
+    # window, because stored ones also wait for line buffers and the append
+    # slot, which the specification bounds only as a rate.
+    for first, second in ((0, 1), (1, 2), (2, 3), (3, 0)):
+        c.fragment(first, 40000, b"", repeat=30, check=NO_HOLD, expect=m.DROP_WINDOW)
+        c.fragment(second, 40000, b"", gap=1, repeat=30, check=NO_HOLD | ONE_EDGE_LATER, expect=m.DROP_WINDOW)
+        c.checkpoint()
 
     # headers that complete in one cycle are judged one at a time, in any order
     loaded = range(200, 200 + PAGES - 3)

@@ -31,9 +31,6 @@ test catches them:
    * - partition 21
      - a header byte register bit held outside the header
      - every header shifts in fresh bytes before they are read; no port difference found
-   * - partition 101
-     - the fourth header byte waits one more cycle for a verdict
-     - only when the previous verdict lands in exactly that cycle; a bound on the verdict wait of back-to-back header-only fragments on one link is the next test to try
    * - top 90
      - ``src_ready`` low for one cycle when a hold starts on an idle link
      - the lost cycle always falls inside the hold that follows, so the byte is taken on the same edge; the new per-link rate check (frames run) does not see it
@@ -41,3 +38,70 @@ test catches them:
 The frames run now checks the byte count and span of every one of the 16
 links under traffic that the store does not throttle; it passes with no held
 cycle on any link.
+
+Verdict wait of the fourth header byte
+--------------------------------------
+
+Partition mutant 101 holds ``!verdict`` at 1 in ``pending && !verdict`` of
+source port 3. The last byte of a header then waits one cycle longer than the
+design for the verdict of the fragment before it, which matters only when the
+verdict arrives in the very cycle in which that byte is waiting. The admission
+pipeline of the specification fixes when that happens. A header is picked in
+the cycle after it completes, the slot stays busy for one more cycle, and the
+verdict is registered at the end of that second cycle. When two links send
+back-to-back header-only fragments and the second link's headers complete one
+edge after the first link's, each header of the second link is picked one
+cycle late, and its verdict is registered at the edge before the next header's
+last byte arrives. The two links ask for one verdict in two cycles, which is
+the partition's bound and not beyond it, so neither link may be held.
+
+The design takes every byte of both links at once. The mutant holds the second
+link for one cycle just after its second header, and the link then runs on
+at full rate in a later phase. The header rates of the drops run average that
+single cycle away, which is why the mutant survived them.
+
+The drops run now sends 30 such fragments on each of two links, outside the
+window, for local sources 0 and 1, 1 and 2, 2 and 3, and 3 and 0, so that
+every source port is the later link once. The testbench fails the run when a
+byte of these fragments is held. It also checks that the later link's first
+header completes exactly one edge after the other link's, because with any
+other spacing the test proves nothing. A scratch copy of the RTL with the
+same change on source port 1 fails the run as well.
+
+We kept the fragments out of the store on purpose. With stored header-only
+fragments at exactly the bound, the design itself holds the later link for one
+cycle in its third fragment, while both line buffers wait for the append slot.
+The specification bounds that path only as a rate, which the workload and dr7
+runs measure.
+
+From the mutants run (``signoff run signoff/evb_group.toml -j 4 --only
+coverage,mutants``):
+
+.. code-block:: text
+
+   101,control,caught,test=drops,"rtl/evb_src_port.sv:127: '!verdict' stuck at 1 in 'pending && !verdict', in the logic of g_source[3].u_port.wait_verdict"
+   ERROR cycle 13940: source 3 count 40000: byte 1 held for 1 cycles on a link that the admission slot keeps at one byte a cycle
+
+.. list-table:: Partition bench before and after
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Mutant 101
+     - survivor
+     - caught by the drops run
+   * - Mutants caught, all
+     - 27 of 30
+     - 27 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 20 of 20
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Walk latency, append and walk cycles per line
+     - 5, 2.00, 2.00
+     - 5, 2.00, 2.00
+
+Gate-level simulation of the extended drops run was not repeated here.

@@ -227,10 +227,13 @@ proc check_layers {top_layer} {
       }
     }
   }
+  set decoder [odb::dbWireDecoder]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
         lappend above [$net getName]
         break
       }
@@ -414,7 +417,30 @@ if {$level eq "evb_group"} {
   check_sides {evt_* reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*} north
   check_sides {*_clk *_rst_n spill_gate scan_*} south
 
-  # Scan: the top's own chains, and the partitions' chains straight to the ports
+  # Scan: the top's own chains, and the partitions' chains straight to the
+  # ports, through port buffers and delay cells only
+  proc port_through_buffers {net} {
+    set names {}
+    set visited {}
+    while {$net ne "NULL" && [lsearch -exact $visited $net] < 0} {
+      lappend visited $net
+      foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+      }
+      set next NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+            set next [$other getNet]
+          }
+        }
+      }
+      set net $next
+    }
+    return $names
+  }
   check_chains $scan_ports [expr {[llength $scan_ports] / 2}] 0
   set straight 1
   foreach {name orientation row column} $partitions {
@@ -422,8 +448,7 @@ if {$level eq "evb_group"} {
     for {set chain 0} {$chain < 4} {incr chain} {
       set port [expr {4 * $group + $chain}]
       foreach {pin direction} [list "scan_in\[$chain\]" in "scan_out\[$chain\]" out] {
-        set net [[[$block findInst $name] findITerm $pin] getNet]
-        set names [expr {$net eq "NULL" ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
+        set names [port_through_buffers [[[$block findInst $name] findITerm $pin] getNet]]
         if {"scan_$direction\[$port\]" ni $names} {
           set straight 0
           fail "$name/$pin is not on scan_$direction\[$port\]"

@@ -11,10 +11,10 @@ set macro_halo 10.0
 set north_gap 20.0
 set bank_patterns {*bank0* *bank1*}
 set index_pattern *index*
-# Die size: empty derives it from each synthesis at 53%. At RTL freeze the
-# derived size is written here, and check_floorplan then holds later netlists
-# to it.
-set die_size {}
+# Die size, derived at 53% from the synthesis of the frozen RTL. Emptied, the
+# floorplan derives it from each synthesis again. On this outline the
+# floorplan check holds later netlists to 53% within its tolerance.
+set die_size {1250.88 790.02}
 
 # Pins
 set pin_layers {Metal3 Metal4}

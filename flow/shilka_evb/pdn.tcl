@@ -22,9 +22,18 @@ set pair_start [expr {$spine_middle - $width - $spacing / 2.0 - [lindex $core_ma
 set offset [expr {$pair_start - floor($pair_start / $pitch) * $pitch}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $width -pitch $pitch -spacing $spacing -offset $offset
 # The edge channels hold rows for the source links' port buffers. A Metal2
-# pair in each joins their rails to the band's, which reach TopMetal1.
-set core_width [expr {[[[ord::get_db_block] getCoreArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-foreach {net offset} $channel_straps {
+# pair along each channel's edges joins their rails to the band's, which
+# reach TopMetal1. A cell can't sit over a strap, so the straps keep to the
+# ends of the rows and leave the middle for the buffers.
+set pdn_units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set pdn_core [[ord::get_db_block] getCoreArea]
+set core_x0 [expr {[$pdn_core xMin] / $pdn_units}]
+set core_x1 [expr {[$pdn_core xMax] / $pdn_units}]
+set west_end [expr {floor(([$west_box xMin] / $pdn_units - $partition_halo - $core_x0) / 0.48) * 0.48}]
+set east_start [expr {ceil(([$east_box xMax] / $pdn_units + $partition_halo - $core_x0) / 0.48) * 0.48}]
+set core_width [expr {$core_x1 - $core_x0}]
+foreach {net offset} [list VDD 0.0 VSS [expr {$west_end - $channel_strap_width}] \
+                           VSS $east_start VDD [expr {$core_width - $channel_strap_width}]] {
   add_pdn_stripe -grid core_grid -layer Metal2 -width $channel_strap_width -pitch $core_width \
     -offset $offset -nets $net
 }
@@ -40,4 +49,19 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition_grid -macro -cells evb_group -grid_over_boundary
 add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
+# The partition's abstract leaves TopMetal1 open for top signals between its
+# straps, so the top's own TopMetal1 straps are kept off the partitions by
+# obstructions that stand only while the grid is built.
+set block [ord::get_db_block]
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set grid_obstructions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend grid_obstructions [odb::dbObstruction_create $block $topmetal1 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 pdngen
+foreach obstruction $grid_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}

@@ -36,10 +36,8 @@ set rail_width 0.44
 # Width and pitch, then the gap inside a pair for TopMetal1, the offset for TopMetal2
 set topmetal1_strap {4.0 50.4 8.0}
 set topmetal2_strap {4.0 50.4 20.0}
-# Metal2 pair in each edge channel: width, then each strap's net and offset
-# from the core's west edge
+# Width of the Metal2 straps along the edge channels
 set channel_strap_width 0.6
-set channel_straps {VDD 1.92 VSS 5.76 VSS 2605.44 VDD 2609.28}
 
 # Placement
 # The band's centre takes the clock tree's and repair's buffers after
