@@ -6,8 +6,7 @@ requirements and working a concrete case through it. Rows DR-1 to DR-8 come
 from the review of the first plan. Rows R2-1 to R2-4 come from a second review
 of the plan after those fixes. Every fix is part of "Shilka-EVB specification"
 and "Interfaces and registers". The covering tests are named by bench and run.
-Rows L-1 and L-2 were found by the first routing runs, not by reading, and are
-still open.
+Rows L-1 and L-2 were found by the first routing runs, not by reading.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +153,10 @@ still open.
        and 2, whose neighbours block every layer. The top's global route
        overflowed by 1,424.
      - high
-     - Open. The spine widens to about 90 um, or the output stage, FIFO read
-       side and register port are held in the spine near the north edge as
-       the plan intends.
-     - run global-route-3
+     - The spine widens to 89.76 um and the north pins keep to its width.
+       Partitions 1 and 3 sit under 0 and 2, with a south spine of logic
+       between them (row DR-8). The top's Metal2 and Metal3 give up less to
+       the cells' pins (0.4 and 0.35, against 0.65 and 0.5 in the
+       partition), since the top's rows are sparser. Global route then
+       converged without overflow.
+     - runs global-route-3 and route-3

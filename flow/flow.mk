@@ -117,7 +117,7 @@ $(GROUP_DIR)/6_final.gds: $(GROUP_DIR)/6_final.odb flow/common/stream_gds.py
 	  || { tail $(GROUP_DIR)/logs/6_gds.log; exit 1; }
 
 # Views for the top from the final layout, one session a corner
-$(GROUP_DIR)/views/evb_group.lef: $(GROUP_DIR)/6_final.odb flow/evb_group/views.tcl flow/evb_group/abstract_lef.tcl
+$(GROUP_DIR)/views/evb_group.lef: $(GROUP_DIR)/6_final.odb flow/evb_group/views.tcl
 	mkdir -p $(GROUP_DIR)/views
 	for corner in $(GROUP_CORNERS); do \
 	  FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) FLOW_CORNER=$$corner \
@@ -126,7 +126,7 @@ $(GROUP_DIR)/views/evb_group.lef: $(GROUP_DIR)/6_final.odb flow/evb_group/views.
 
 # Early abstract for the top, one session a corner
 GROUP_CORNERS := slow fast typ
-$(GROUP_DIR)/abstract/evb_group.lef: $(GROUP_DIR)/3_place.odb flow/evb_group/abstract.tcl flow/evb_group/abstract_lef.tcl
+$(GROUP_DIR)/abstract/evb_group.lef: $(GROUP_DIR)/3_place.odb flow/evb_group/abstract.tcl
 	mkdir -p $(GROUP_DIR)/abstract
 	for corner in $(GROUP_CORNERS); do \
 	  FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) FLOW_CORNER=$$corner \

@@ -126,3 +126,21 @@ routing. Area is the die.
      -
      - 0 TM2.bR pairs
      - 4,971,066
+   * - route-1
+     - evb_group, bank 1 on the south edge
+     - sign-off, FAIL (structure, port buffers)
+     - +0.233
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 988,220
+   * - route-2
+     - evb_group, port buffers
+     - sign-off, PASS
+     - +0.369
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 988,220

@@ -1,6 +1,5 @@
 # Early abstract of the placed partition for the top: LEF once, Liberty one corner a session
 source flow/common/open.tcl
-source flow/evb_group/abstract_lef.tcl
 
 # One corner a session, or every view would take the slow clock-to-output
 set corner $::env(FLOW_CORNER)
@@ -17,5 +16,5 @@ estimate_parasitics -placement
 file mkdir $out/abstract
 write_timing_model -library_name evb_group_$corner -cell_name evb_group $out/abstract/evb_group_$corner.lib
 if {$corner eq "typ"} {
-  write_partition_lef $out/abstract/evb_group.lef
+  write_abstract_lef -bloat_occupied_layers $out/abstract/evb_group.lef
 }

@@ -1,6 +1,5 @@
 # Hand-off views of the routed partition for the top, one corner a session
 source flow/common/open.tcl
-source flow/evb_group/abstract_lef.tcl
 
 # With several corners loaded, every timing view would take the slow
 # clock-to-output.
@@ -23,7 +22,9 @@ if {$corner ne "typ"} {
 }
 
 # Abstract, netlist and pin order
-write_partition_lef $views/evb_group.lef
+# Every occupied layer is obstructed whole, TopMetal1 too, so the top reaches
+# the supply pins only from TopMetal2.
+write_abstract_lef -bloat_occupied_layers $views/evb_group.lef
 write_verilog -remove_cells $fill_cells $views/evb_group.v
 
 set block [ord::get_db_block]

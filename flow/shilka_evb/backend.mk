@@ -28,7 +28,11 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_VIEWS)/.done flow/shilka_evb/
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad) -log $(TOP_DIR)/logs/4_cts.log flow/shilka_evb/cts.tcl
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/shilka_evb/global_route.tcl $(TOP_SCRIPTS)
+$(TOP_DIR)/4_1_diodes.odb: $(TOP_DIR)/4_cts.odb flow/shilka_evb/partition_diodes.tcl $(TOP_SCRIPTS)
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad) -log $(TOP_DIR)/logs/4_1_diodes.log flow/shilka_evb/partition_diodes.tcl
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_diodes.odb flow/shilka_evb/global_route.tcl $(TOP_SCRIPTS)
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad) -log $(TOP_DIR)/logs/5_1_grt.log flow/shilka_evb/global_route.tcl
 

@@ -49,19 +49,4 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition_grid -macro -cells evb_group -grid_over_boundary
 add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
-# The partition's abstract leaves TopMetal1 open for top signals between its
-# straps, so the top's own TopMetal1 straps are kept off the partitions by
-# obstructions that stand only while the grid is built.
-set block [ord::get_db_block]
-set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
-set grid_obstructions {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend grid_obstructions [odb::dbObstruction_create $block $topmetal1 \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 pdngen
-foreach obstruction $grid_obstructions {
-  odb::dbObstruction_destroy $obstruction
-}

@@ -38,7 +38,7 @@ foreach {first last partition side} {1 4 u_group0 left 5 8 u_group1 left 9 12 u_
 lassign [instance_box u_group0] west_x0 west_y0 west_x1 west_y1
 lassign [instance_box u_group2] east_x0 east_y0 east_x1 east_y1
 set_io_pin_constraint -pin_names [port_names {evt_* reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}] \
-  -region top:[expr {$west_x1 - 40.0}]-[expr {$east_x0 + 40.0}]
+  -region top:$west_x1-$east_x0
 
 # Clocks, resets, spill gate and scan enter on the south edge around the
 # south channel, which the core clock runs up to the band.

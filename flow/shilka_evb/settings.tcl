@@ -77,10 +77,13 @@ set hold_margin 0.07
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Global route
-# As in the partition: Metal2 carries the cells' pins, so it and Metal3 keep
-# the most room. TopMetal1 carries a single strap pair, in the spine.
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 and Metal3 keep room for the cells' pins, though less than in the
+# partition: the top's rows are sparser, and at 0.65 and 0.5 its global
+# route overflowed by about 600 at the spine's ends alone.
+set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
+# Buffer that splits the south-edge nets where the south spine meets the band
+set waypoint_buffer sg13g2_buf_4
 set antenna_iterations 5
 
 # Detailed route and fill
