@@ -46,7 +46,9 @@ ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-
 # Layout pictures for the README and runs/
 PICTURE_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
 
-runs/%.png: build/%/3_place.odb
+PICTURE_STAGE ?= 6_final
+
+runs/%.png: build/%/$(PICTURE_STAGE).odb
 	mkdir -p build/picture
 	echo "read_db $<; write_def build/picture/$*.def" | $(OPENROAD) -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_picture.py -rd design=build/picture/$*.def \

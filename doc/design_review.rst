@@ -157,6 +157,7 @@ Rows L-1 and L-2 were found by the first routing runs, not by reading.
        Partitions 1 and 3 sit under 0 and 2, with a south spine of logic
        between them (row DR-8). The top's Metal2 and Metal3 give up less to
        the cells' pins (0.4 and 0.35, against 0.65 and 0.5 in the
-       partition), since the top's rows are sparser. Global route then
-       converged without overflow.
+       partition), since the top's rows are sparser. The edge channels hold
+       the source links' port and hold buffers and are 29.76 um wide. Global
+       route then converged without overflow.
      - runs global-route-3 and route-3

@@ -241,23 +241,61 @@ def link_span(lengths, idle):
     return sum(4 + length for length in lengths) + idle
 
 
-def paced_link_share(streams, idle):
-    """link_share for links that pause, idle giving each link's pause cycles over its stream."""
-    line_demand = 0.0
-    entry_demand = 0.0
-    header_demand = 0.0
-    for stream, pause in zip(streams, idle):
-        cycles = sum(4 + length for length, _ in stream) + pause
-        if not cycles:
-            continue
-        line_demand += sum(fragment_line_count(length) for length, stored in stream if stored) / cycles
-        entry_demand += sum(1 for _, stored in stream if stored) / cycles
-        header_demand += len(stream) / cycles
-    share = 1.0
-    for demand in (line_demand, entry_demand, header_demand):
-        if demand > 0:
-            share = min(share, 1.0 / SLOT_CYCLES / demand)
-    return share
+# Append path bounds. A header that completes with no other header of its
+# partition in the same or the previous cycle is picked at once, and its
+# verdict is given in the third cycle. The packer holds a fragment's lines back
+# until then. Round robin takes a released line within eight cycles, and its
+# buffer takes bytes again from the cycle after.
+HEADER_SPACING = 2
+VERDICT_CYCLES = 3
+ROUND_ROBIN_CYCLES = 8
+
+
+def link_lines(stream):
+    """Cycles of one link at one byte a cycle, counted from the link's start.
+
+    stream holds (pause, payload length) for each fragment, the pause coming
+    before it. Returns the cycle in which each header completes and, for each
+    line, the cycles of its first and last byte and of its fragment's header.
+    """
+    cycle = 0
+    headers = []
+    lines = []
+    for pause, length in stream:
+        cycle += pause
+        header = cycle + 3
+        headers.append(header)
+        size = 4 + length
+        for first in range(0, size, 8):
+            lines.append((cycle + first, cycle + min(first + 8, size) - 1, header))
+        cycle += size
+    return headers, lines
+
+
+def links_never_held(streams):
+    """For each link of one partition, whether the partition must take it at one byte a cycle.
+
+    streams gives each link as in link_lines, all starting in the same cycle. A
+    line fills one of its source's two line buffers from its first byte until
+    the store takes it, so a link is never held when every header is judged at
+    once and every line starts after the line two before it is sure to have
+    left its buffer. Anything else, such as a short last line followed by a
+    short pause while the other sources have lines waiting, may hold a link
+    for a few cycles even under the store's rate.
+    """
+    schedules = [link_lines(stream) for stream in streams]
+    headers = sorted(cycle for link_headers, _ in schedules for cycle in link_headers)
+    judged_at_once = all(later - earlier >= HEADER_SPACING for earlier, later in zip(headers, headers[1:]))
+    unheld = []
+    for _, lines in schedules:
+        in_time = judged_at_once
+        for line in range(2, len(lines)):
+            _, close, header = lines[line - 2]
+            released = max(close, header + VERDICT_CYCLES) + 1
+            if lines[line][0] < released + ROUND_ROBIN_CYCLES:
+                in_time = False
+        unheld.append(in_time)
+    return unheld
 
 
 def append_cycles_per_line(streams):
@@ -513,6 +551,10 @@ if __name__ == "__main__":
     assert below(65535, 0) and not below(0, 65535) and not below(5, 5)
     empty = event_words(7, {})
     assert empty[:2] == [7 << 16, 3] and len(empty) == 3
+    long_fragments = [[(8 * k if i == 0 else 0, 60) for i in range(8)] for k in range(4)]
+    assert all(links_never_held(long_fragments))
+    short_last_lines = [[(2 * k if i == 0 else 2 + k, 30 + 10 * k) for i in range(14)] for k in range(3)]
+    assert not links_never_held(short_last_lines)[0]
     print("walk_latency_cycles %d (favourable slot parity %d)" % (WALK_LATENCY_CYCLES, WALK_LATENCY_FAVOURABLE))
     print("append_cycles_per_line %.2f" % append_cycles_per_line([[60]] * 4))
     print("walk_cycles_per_line %.2f (events of two lines or more), %.2f (one-line events)" % (

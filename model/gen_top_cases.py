@@ -561,56 +561,66 @@ def run_frames():
 def link_rate_case(run, rng):
     """Per-link acceptance rate on all 16 links.
 
-    Every partition carries paced traffic that stays under the store's line
-    rate in the model, with headers on different cycles, so each link must
-    take one byte every cycle from its first byte to its last.
+    Being under the store's line rate on average is not enough for a link to
+    run unheld, since round robin may keep both line buffers of a source busy
+    after a short last line. Every link here therefore pauses long enough after
+    such a line, and the headers of a partition complete at least two cycles
+    apart, so the model finds each link sure to take one byte every cycle from
+    its first byte to its last. The third partition runs at exactly its line
+    rate, where one cycle more in the append path holds a link.
     """
     run.case("link_rate")
     counts = list(range(1124, 1138))
     plan = {}
     fragments = []
-    words = []
+    streams = []
     for source in range(1, 17):
         group, local = divmod(source - 1, 4)
-        items = []
-        if local == 3:
+        lead = (0, 2, 4, 7)[local]
+        if group == 2:
+            # Full lines closing in the same cycle on all four links, exactly the store's line
+            # rate. One common pause halfway moves them to the other slot parity.
+            lengths = [60] * len(counts)
+            gap = 0
+            lead = 8 * local
+        elif local == 3:
             lengths = [7, 0, 5]
             gap = 20
         elif group % 2:
+            # Last lines of 2, 4 and 6 bytes, each followed by the least pause that keeps them unheld
             lengths = [30 + 10 * local] * len(counts)
-            gap = 2 + local
+            gap = 6 - 2 * local
         elif local == 2:
             lengths = [20] * 10
             gap = 1
         else:
             lengths = [60 + 10 * local] * 6
             gap = 8
-        items.append(("pause", 3 * local))
-        idle = 0
+        items = []
+        stream = []
         for i, (count, length) in enumerate(zip(counts, lengths)):
             payload = random_payload(rng, length, length)
-            data = model.fragment_bytes(count, payload)
-            last = i == len(lengths) - 1
-            items.append(("raw", data))
-            if not last:
-                items.append(("pause", gap))
-                idle += gap
+            pause = lead if i == 0 else gap
+            if group == 2 and i == len(counts) // 2:
+                pause += 1
+            if pause:
+                items.append(("pause", pause))
+            items.append(("raw", model.fragment_bytes(count, payload)))
+            stream.append((pause, length))
             fragments.append((count, source, payload))
         plan[source] = items
-        words.append((lengths, idle))
-    shares = [model.paced_link_share([[(l, True) for l in words[4 * g + k][0]] for k in range(4)],
-                                     [words[4 * g + k][1] for k in range(4)]) for g in range(4)]
+        streams.append(stream)
+    for group in range(4):
+        assert all(model.links_never_held(streams[4 * group:4 * group + 4])), group
     run.command(LINK_RATE, 0)
     run.spill(plan, admit=False)
     for count, source, payload in sorted(fragments):
         run.admit(source, count, payload)
     expected = []
-    for source in range(1, 17):
-        lengths, idle = words[source - 1]
-        span = model.link_span(lengths, idle)
-        share = shares[(source - 1) // 4]
-        assert share >= 1.0
-        expected += [sum(4 + l for l in lengths), span, span]
+    for stream in streams:
+        lengths = [length for _, length in stream]
+        span = model.link_span(lengths, sum(pause for pause, _ in stream[1:]))
+        expected += [sum(4 + length for length in lengths), span, span]
     run.command(LINK_RATE, (1 << 16) | 0xFFFF, *expected)
     run.walk()
     run.wait_events()

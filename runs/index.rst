@@ -144,3 +144,30 @@ routing. Area is the die.
      - 0
      - 0
      - 988,220
+   * - route-3
+     - shilka_evb, spine 89.76 um, edge channels 29.76 um
+     - global route, repaired
+     - +0.020
+     - 0
+     - +0.070
+     - 0
+     - not routed
+     - 5,157,439
+   * - signoff-top-1
+     - shilka_evb, detailed route and whole sign-off
+     - sign-off, FAIL (crossings names, electrical, slack, gatesim, IR)
+     - -0.771
+     - -4.241
+     - +0.045 (flat)
+     - 0
+     - 0 router violations
+     - 5,157,439
+   * - frames-1
+     - top bench, per-link rate cases
+     - RTL and gate-level bench
+     -
+     -
+     -
+     -
+     -
+     -

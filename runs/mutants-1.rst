@@ -35,9 +35,9 @@ test catches them:
      - ``src_ready`` low for one cycle when a hold starts on an idle link
      - the lost cycle always falls inside the hold that follows, so the byte is taken on the same edge; the new per-link rate check (frames run) does not see it
 
-The frames run now checks the byte count and span of every one of the 16
-links under traffic that the store does not throttle; it passes with no held
-cycle on any link.
+The frames run checks the byte count and span of every one of the 16 links
+under traffic that the specification's append guarantees keep unheld; it
+passes with no held cycle on any link (runs/frames-1.rst).
 
 Verdict wait of the fourth header byte
 --------------------------------------

@@ -432,8 +432,9 @@ if {$level eq "evb_group"} {
         set inst [$iterm getInst]
         if {![regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} continue
         foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
-            set next [$other getNet]
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [lsearch -exact $visited $other_net] < 0 && [$other_net getSigType] eq "SIGNAL"} {
+            set next $other_net
           }
         }
       }

@@ -73,14 +73,14 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds the r
 # Synchronized signals between the clock domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_event_fifo.write_gray_q", "u_event_fifo.read_gray_q",
+from = ["u_event_fifo.u_write_gray_sync.d", "u_event_fifo.read_gray_q",
         "u_reg_port.request_toggle_q", "u_reg_port.ack_toggle_q",
         "core_up_q", "out_up_q", "reg_up_q"]
-reason = "Gray-coded FIFO pointers, the register bridge's request and acknowledge toggles, and each domain's out-of-reset flag"
+reason = "Gray-coded FIFO pointers, the register bridge's request and acknowledge toggles, and each domain's out-of-reset flag; the final netlist names the write pointer by the synchronizer's input net"
 
 # Held data qualified by those synchronizers
 [[crossing]]
 scheme = "qualified"
-from = ["u_event_fifo.gen_entry*stored_q", "u_reg_port.hold_write_q", "u_reg_port.hold_addr_q",
+from = ["u_event_fifo.entry", "u_reg_port.hold_write_q", "u_reg_port.hold_addr_q",
         "u_reg_port.hold_wdata_q", "u_reg_port.result_q"]
-reason = "FIFO entries read only behind the synchronized write pointer, and register bridge fields held stable across the toggle handshake"
+reason = "FIFO entries (named by their output nets in the final netlist) read only behind the synchronized write pointer, and register bridge fields held stable across the toggle handshake"

@@ -12,7 +12,10 @@ set core_margin {4.80 3.78}
 # adjustments below, so it is 89.76 um wide. Partitions 1 and 3 sit under 0
 # and 2, and the gap between them is the south spine, which holds the core
 # clock trunk and the logic of the south-edge ports.
-set edge_channel 14.88
+# The edge channels hold the source links' port and hold buffers, and at
+# 14.88 um the hold buffers that routing's repair added congested them; at
+# 29.76 um they stay within the 30 um of a plain channel.
+set edge_channel 29.76
 set south_inset 0.0
 set spine_width 89.76
 set band_height 336.00

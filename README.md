@@ -9,80 +9,91 @@ fragments of each event, appends a CRC-32 and sends the event on a 32-bit
 output in its own clock domain. Configuration and status go through a
 register port on a third clock.
 
-![Placed top, four partitions around the band of top logic](runs/shilka_evb.png)
+![Routed partition evb_group](runs/evb_group.png)
 
-The design is **not signed off**. Both levels are placed at the final clock
-and both have their clock trees. Neither routes yet (runs/global-route-1.rst
-to global-route-3.rst), so there is no GDS and no whole sign-off run of
-either level.
+The partition **`evb_group` is signed off**: `signoff run
+signoff/evb_group.toml` gives SIGNOFF PASS on its routed layout and GDS
+(runs/route-2.rst). The top **`shilka_evb` is not signed off**: it is routed with no DRC violation from the router and streamed to GDS, and its whole sign-off run misses on slew and load of a few round-about nets, on setup in the event output's clock and on IR drop (runs/route-3.rst, runs/signoff-top-1.rst). Those misses stand in `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from the RTL and constraints of commit `9d9e579`, which
-are unchanged since, and from the run named in its row (the bench figures
-from `signoff run --only design,bench,coverage,mutants` on commit `813e800`).
-Placement and clock-tree figures are slow-corner setup and fast-corner hold
-estimates with placement parasitics.
+Every figure comes from the run named in its row. The partition's sign-off
+figures come from commit `6d99b0b` (runs/signoff.csv, runs/route-2.rst), the top's from
+commit `fee5d52` with the edge channels widened (runs/signoff-top-1.rst);
+the RTL is frozen at commit `9d9e579`. The top bench's per-link rate cases were
+corrected after the top's run (runs/frames-1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition WNS +0.526 ns, top WNS +0.168 ns after placement | runs/placement-3.rst |
-| Output and register clocks | 8.0 ns, 50 ns | met after placement (top) | runs/placement-3.rst |
-| Hold at the fast corner | no violation | partition +0.059 ns, top +0.070 ns after the tree (placement parasitics) | runs/clock-tree-1.rst, clock-tree-2.rst |
-| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | estimate 2.65 to 2.98 ns over the core domain, skew 0.33 ns (partition pins 0.92 ns, partition alone 2.11 to 2.39 ns); not yet measured flat on a routed layout | runs/clock-tree-1.rst, clock-tree-2.rst |
-| Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | partition bench, run workload |
-| Append rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition bench, run workload |
-| Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition bench, run workload |
-| Partition utilization | 53% | 52.8% (buffers and ties aside) | runs/placement-3.rst |
-| Plain channels at the top | at most 30 um | 14.70 to 29.76 um | make check-floorplan-shilka_evb |
-| Top aspect ratio | about 1.3:1 | 1.35:1 (2,591.04 x 1,918.56 um) | runs/placement-3.rst |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | not measured yet | |
-| Withdrawn 1024x64 macro | in no netlist | none in 15 netlists | make check-withdrawn-macro |
-| Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition; top 2 x 1,718 core, 65 out, 95 reg; all 20 shift through | make check-scan-shift |
-| Partition clock tree | at most 3.2 ns, skew 0.35 ns | 2.11 to 2.39 ns, skew 0.279 ns (before routing) | runs/clock-tree-1.rst |
-| Partition cells | about 16,000 | 16,713 (15,213 without buffers and ties) at PAGES 64 | runs/pages-choice.rst |
-| Top cells | about 14,000 own | 13,024 (12,049 without buffers and ties) | make synth-shilka_evb |
+| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition setup +0.369 ns at sign-off; top -0.771 ns (event FIFO read into the output register, `out_clk`), core clock met; flat across both levels the same -0.771 ns | runs/route-2.rst; runs/signoff-top-1.rst |
+| Output and register clocks | 8.0 ns, 50 ns | `out_clk` -0.771 ns and output setup -0.080 ns (open); `reg_clk` met | runs/signoff-top-1.rst |
+| Hold at the fast corner | no violation | partition +0.046 ns at sign-off; flat across both levels +0.045 ns (fast, both modes) | runs/route-2.rst; runs/signoff-top-1.rst |
+| Partition clock tree | at most 3.2 ns, skew 0.35 ns | 1.673 ns mean insertion, skew 0.262 ns, slew 30.7 ps (sign-off, extracted) | runs/route-2.rst |
+| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | flat over all 15,388 core sinks 1.863 to 2.446 ns, skew 0.387 ns; `out_clk` 1.073 ns, `reg_clk` 0.893 ns at most | runs/signoff-top-1.rst |
+| Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | partition sign-off, bench run workload |
+| Append rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition sign-off, bench run workload |
+| Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition sign-off, bench run workload |
+| Partition utilization | 53% | 53.1% on the final layout (52.9% at the floorplan), buffers and ties aside | make check-floorplan-evb_group FLOOR_STAGE=6_final |
+| Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers in them | make check-floorplan-shilka_evb |
+| Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | make floorplan-shilka_evb |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.049% (ideal supplies at its TopMetal1 pins); top 0.835% on VSS (open, share 0.8%) | runs/route-2.rst; runs/signoff-top-1.rst |
+| DRC, LVS | clean | partition 0 DRC, LVS clean; top LVS clean, router 0 violations; DRC see the record | runs/route-2.rst; runs/signoff-top-1.rst |
+| Withdrawn 1024x64 macro | in no netlist | none | make check-withdrawn-macro |
+| Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition, shift through the final netlist; top 2 x 1,718 core, 65 out, 95 reg | make check-scan-shift |
+| Coverage | 90% of lines and branches | partition 99.4% and 99.7%; top from the bench run | make mutants |
+| Mutants | signoff's bars | partition 27 of 30, control 20 of 20 | runs/mutants-1.rst |
+| Partition cells | about 16,000 | 15,210 logic cells, 19,799 placed | runs/route-2.rst |
 | Macros | 12 | 12 (3 in each of 4 partitions) | |
-| Sign-off | SIGNOFF PASS at both levels | function checks only so far | make ci |
+| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb FAIL, then OPEN with the pending list | runs/route-2.rst; runs/signoff-top-1.rst |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
 
+## RTL freeze
+
+The RTL is frozen at commit `9d9e579`: no run of this step called for an RTL
+change. A later change needs a reason from a report, a review or a failing
+test. The partition's outline is written into its settings at 1,250.88 x
+790.02 um (988,220 um2), the size that gives 53% utilization for this
+netlist; the top's die follows from it at 2,651.04 x 1,945.44 um
+(5,157,439 um2).
+
 ## What is closed and open
 
 Closed: the specification (`doc/`), the protocol models, the reference model,
-the whole RTL at full size, both testbenches (twelve runs at the partition,
-ten at the top) with coverage and mutants, constraints by mode at both levels,
-synthesis, designed floorplans, power grids, scan insertion and placement of
-both levels.
+the whole RTL at full size, both testbenches with coverage and mutants in CI,
+constraints by mode at both levels, and the partition from synthesis to GDS
+with its whole sign-off passing. The two floorplan faults that the first
+routing runs found are fixed (rows L-1 and L-2 of the review table): bank 1
+sits on the partition's south edge, and the top's spine is 89.76 um wide.
 
-Open, in the order they come:
+Open:
 
-- the partition's global route overflows (1,609 with the planned floorplan):
-  the store channel between the banks opens only at its east end, no signal
-  layer crosses a bank upright, and the placer parks unrelated logic in the
-  channel. A west corridor with a fence over the channel made it worse
-  (4,249), because the fenced cells' own reset, scan and buffer nets still
-  cross bank 1. The next floorplan must bring every channel net out through
-  the channel's ends or move a bank;
-- the top's global route overflows (1,424) where the 118 north-edge nets
-  climb the 59.5 um spine; the spine must widen or the output stage and
-  register port must sit in it near the north edge;
-- routing, fill, GDS and the hand-off views of both levels, and the whole
-  sign-off run of each level in each mode;
-- the project's own scripts that run only on the final layouts (scan shift
-  simulation, four-state simulation, flat timing, insertion delay and skew,
-  TopMetal2 spacing);
+- the top's slew and load misses (86 and 32 pins at the slow corner) on nets
+  from the band to the north edge that the router sends round partition 0 or
+  2 through the plain channels; the partitions' control pins, now packed
+  toward the inner corner, pull the register read logic to the band's ends;
+- setup in `out_clk`: the event FIFO's read multiplexer into the output
+  register misses by 0.771 ns, and `evt_data[17]` by 0.080 ns at the port;
+- the top's IR drop on VSS, 0.835% against its 0.8% share;
+- a whole sign-off run of the top on the corrected per-link rate cases
+  (runs/frames-1.rst), and the ECO stage on the routed top;
+- the source links take 101 hold buffers in the edge channels, because the
+  port budgets count from the top's mean clock arrival, about 0.3 ns before
+  the partitions' input registers; budgeting that offset into the
+  partition's source-pin minimum delay would move the delay inside;
+
 - a known weakness of the specification: the window base can creep after a
   long run of corrupt in-window headers (specification, Known limitations);
-- the outline is derived from each synthesis and is frozen at RTL freeze.
+- mutant survivors that no port test separates, with their reasons
+  (runs/mutants-1.rst).
 
 ## Layout
 
 | Level | Die | Picture |
 |---|---|---|
-| `evb_group` | 1,250.88 x 797.58 um | runs/evb_group.png |
-| `shilka_evb` | 2,591.04 x 1,918.56 um | runs/shilka_evb.png |
+| `evb_group` | 1,250.88 x 790.02 um | runs/evb_group.png |
+| `shilka_evb` | 2,651.04 x 1,945.44 um | runs/shilka_evb.png |
 
 ## Using the repository
 
@@ -90,35 +101,37 @@ The test command, which CI runs from a clean clone:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` and the mutants at both levels,
-the partition's flow through placement (which stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the top's flow through placement, `signoff run --early`
-on the placed partition and the synthesized top, and the project's own checks,
-each with its bad case: floorplan and scan targets, the withdrawn macro, a scan
-shift through all 4 partition chains and all 20 top chains, and a four-state
-simulation in which no control output is unknown after reset.
+It runs `signoff run --only lock,design,bench` and the coverage and mutants
+at both levels, the flows of both levels through placement (which stop on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), `signoff run --early` on the
+placed partition and the synthesized top, and the project's own checks, each
+with its bad case: floorplan and scan targets, the withdrawn macro, scan shift
+through every chain of both levels, a four-state simulation in which no
+control output is unknown after reset, flat timing and TopMetal2 spacing.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make place-evb_group`, `make place-shilka_evb` | flow of each level through placement |
+| `make final-evb_group`, `make views-evb_group` | the partition to GDS, and its views for the top, one session a corner |
+| `make cts-shilka_evb`, `make route-shilka_evb`, `make final-shilka_evb` | the top's clock trees, routing and GDS |
+| `make signoff` | every level to GDS, both whole sign-off runs, then the own checks on the final layouts; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
+| `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
+| `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
+| `make flat-timing` | both levels flat in sta, every copy, each mode and corner, with insertion and skew |
+| `make check-topmetal2-gds` | TopMetal2 spacing on the top's GDS |
 | `make synth-evb_group PAGES=128` | synthesis at another page count, in its own folder |
-| `make check-floorplan` | floorplan and scan targets of both placed levels |
-| `make check-scan-shift`, `make check-xprop` | scan shift and four-state simulations (`SCAN_STAGE=6_final` for final netlists) |
-| `make cts-evb_group`, `make route-evb_group` | the partition's clock tree and routing |
-| `make cts-shilka_evb`, `make route-shilka_evb` | the top's clock trees (from clocked partition views) and routing |
-| `make signoff` | every level to GDS, the whole sign-off and the own checks (the top stops at its missing final layout for now) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` | rewrites the bench inputs from the reference model |
 | `make pictures` | layout pictures under runs/ |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Python 3, and rumur for
-the protocol models. The IHP SG13G2 kit and the flow platform are read from
-`$PDK_ROOT` and `$FLOW_HOME`; the flow makes its own copy under `build/`
-without the withdrawn 1024x64 macro.
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3, and rumur for the protocol models. The IHP SG13G2 kit and the flow
+platform are read from `$PDK_ROOT` and `$FLOW_HOME`; the flow makes its own
+copy under `build/` without the withdrawn 1024x64 macro.
 
 ## Documents
 
@@ -127,4 +140,4 @@ without the withdrawn 1024x64 macro.
 - `doc/design_review.rst`: the review table
 - `doc/protocol_models.rst`: the Murphi models and what they settled
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: run records and layout pictures
+- `runs/`: run records, report excerpts and layout pictures
