@@ -27,6 +27,12 @@ TOP_RTL   ?= $(call design_files,shilka_evb)
 LENIENT ?= 0
 run_openroad = FLOW_LENIENT=$(LENIENT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 run_openroad_route = FLOW_LENIENT=$(LENIENT) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+# The top's layout was built at six threads, and ten for detailed routing.
+# Results depend on the thread count, so these stay pinned.
+TOP_THREADS ?= 6
+TOP_ROUTE_THREADS ?= 10
+run_openroad_top = FLOW_LENIENT=$(LENIENT) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
+run_openroad_top_route = FLOW_LENIENT=$(LENIENT) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
 .PHONY: platform synth-evb_group floorplan-evb_group place-evb_group abstract-evb_group \
         cts-evb_group route-evb_group final-evb_group views-evb_group \
@@ -149,20 +155,20 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v build/evb_group/abstract/evb_gr
                             flow/shilka_evb/settings.tcl flow/shilka_evb/floorplan.tcl flow/shilka_evb/pdn.tcl \
                             constraints/shilka_evb.func.sdc constraints/shilka_evb.scan.sdc
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/2_floorplan.log flow/shilka_evb/floorplan.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/2_floorplan.log flow/shilka_evb/floorplan.tcl
 
 $(TOP_DIR)/3_1_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/common/scan_place.tcl flow/common/scan_chains.tcl \
                        flow/shilka_evb/scan.tcl flow/shilka_evb/pins.tcl
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/3_1_scan.log flow/common/scan_place.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/3_1_scan.log flow/common/scan_place.tcl
 
 $(TOP_DIR)/3_2_gpl.odb: $(TOP_DIR)/3_1_scan.odb flow/common/global_place.tcl flow/shilka_evb/fences.tcl
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/3_2_gpl.log flow/common/global_place.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/3_2_gpl.log flow/common/global_place.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_gpl.odb flow/common/detail_place.tcl
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/3_place.log flow/common/detail_place.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/3_place.log flow/common/detail_place.tcl
 
 # Floorplan, scan and memory checks
 check-withdrawn-macro:

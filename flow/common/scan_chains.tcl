@@ -66,7 +66,11 @@ proc move_synchronizer_to_head {chain_index port_in port_out} {
   set head [lindex $cells 0]
   set in_net [net_of_port $port_in]
   set out_port [[ord::get_db_block] findBTerm $port_out]
+  # The synchronizer's output net still bears the port's name, which the
+  # written netlist would read as the port itself, so it is renamed.
+  set old_net [output_net $last]
   $out_port disconnect
+  $old_net rename "[string map {\\ {} [ _ ] {}} [$last getName]]_q"
   $out_port connect [output_net $previous]
   set last_scan_input [$last findITerm SCD]
   $last_scan_input disconnect

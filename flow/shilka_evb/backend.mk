@@ -26,23 +26,23 @@ $(TOP_VIEWS)/.done: flow/shilka_evb/partition_views.tcl
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_VIEWS)/.done flow/shilka_evb/cts.tcl $(TOP_SCRIPTS)
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/4_cts.log flow/shilka_evb/cts.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/4_cts.log flow/shilka_evb/cts.tcl
 
 $(TOP_DIR)/4_1_diodes.odb: $(TOP_DIR)/4_cts.odb flow/shilka_evb/partition_diodes.tcl $(TOP_SCRIPTS)
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/4_1_diodes.log flow/shilka_evb/partition_diodes.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/4_1_diodes.log flow/shilka_evb/partition_diodes.tcl
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_diodes.odb flow/shilka_evb/global_route.tcl $(TOP_SCRIPTS)
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/5_1_grt.log flow/shilka_evb/global_route.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/5_1_grt.log flow/shilka_evb/global_route.tcl
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/detail_route.tcl
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad_route) -log $(TOP_DIR)/logs/5_2_route.log flow/common/detail_route.tcl
+	  $(run_openroad_top_route) -log $(TOP_DIR)/logs/5_2_route.log flow/common/detail_route.tcl
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/shilka_evb/final.tcl $(TOP_SCRIPTS)
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
-	  $(run_openroad) -log $(TOP_DIR)/logs/6_final.log flow/shilka_evb/final.tcl
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/6_final.log flow/shilka_evb/final.tcl
 
 # The partitions stay black boxes until their own GDS exists.
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/shilka_evb/stream_gds.py
