@@ -36,12 +36,21 @@ Its final report on nominal RC gave setup -0.180 ns and hold +0.048 ns.
      - fail: VSS 0.835% against the top's 0.8% share, 10 mV at a clock buffer
        in the band's north-west part; VDD within it
    * - drc
-     - DRC_RESULT
+     - ten of the eleven decks finished with no item; the last one (a flat,
+       single-threaded run of the full rule set) was still running after
+       65 minutes when this record was written
 
 A second run on a clean copy with these misses in ``signoff/pending`` and the
 corrected crossing names gave crossings 6 of 6 and OPEN for electrical,
 slack and gatesim; it was stopped during DRC, and it ran outside the project
 folder, so its lock check had nothing to compare.
+
+A third run from the project folder on commit ``b935814`` (corrected
+crossing names, corrected per-link rate cases, the misses above in
+``signoff/pending``) gave crossings 6 of 6, gatesim 20 of 20, LVS 10 of 10,
+and OPEN for electrical, slack and ir. Every other check passed. Its DRC was
+still running when this record was written, so the run has no verdict
+yet.
 
 Flat timing (``make flat-timing`` on both levels' sign-off netlists and
 parasitics, every partition copy, one sta session a mode and corner):

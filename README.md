@@ -13,7 +13,12 @@ register port on a third clock.
 
 The partition **`evb_group` is signed off**: `signoff run
 signoff/evb_group.toml` gives SIGNOFF PASS on its routed layout and GDS
-(runs/route-2.rst). The top **`shilka_evb` is not signed off**: it is routed with no DRC violation from the router and streamed to GDS, and its whole sign-off run misses on slew and load of a few round-about nets, on setup in the event output's clock and on IR drop (runs/route-3.rst, runs/signoff-top-1.rst). Those misses stand in `signoff/pending`.
+(runs/route-2.rst). The top **`shilka_evb` is not signed off**: it is routed
+with no DRC violation from the router and streamed to GDS, and its whole
+sign-off run misses on slew and load of a few round-about nets, on setup in
+the event output's clock and on IR drop (runs/route-3.rst,
+runs/signoff-top-1.rst). Those misses stand in `signoff/pending`, and the
+run's last DRC deck had not finished at this commit.
 
 ## Targets and results
 
@@ -37,14 +42,14 @@ corrected after the top's run (runs/frames-1.rst).
 | Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers in them | make check-floorplan-shilka_evb |
 | Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | make floorplan-shilka_evb |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.049% (ideal supplies at its TopMetal1 pins); top 0.835% on VSS (open, share 0.8%) | runs/route-2.rst; runs/signoff-top-1.rst |
-| DRC, LVS | clean | partition 0 DRC, LVS clean; top LVS clean, router 0 violations; DRC see the record | runs/route-2.rst; runs/signoff-top-1.rst |
+| DRC, LVS | clean | partition 0 DRC, LVS clean; top LVS clean, router 0 violations, ten of eleven DRC decks clean and the last unfinished | runs/route-2.rst; runs/signoff-top-1.rst |
 | Withdrawn 1024x64 macro | in no netlist | none | make check-withdrawn-macro |
 | Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition, shift through the final netlist; top 2 x 1,718 core, 65 out, 95 reg | make check-scan-shift |
 | Coverage | 90% of lines and branches | partition 99.4% and 99.7%; top from the bench run | make mutants |
 | Mutants | signoff's bars | partition 27 of 30, control 20 of 20 | runs/mutants-1.rst |
 | Partition cells | about 16,000 | 15,210 logic cells, 19,799 placed | runs/route-2.rst |
 | Macros | 12 | 12 (3 in each of 4 partitions) | |
-| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb FAIL, then OPEN with the pending list | runs/route-2.rst; runs/signoff-top-1.rst |
+| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb: every check but DRC has finished on commit `b935814`, with its misses on the pending list; DRC's last deck had not finished, so there is no verdict yet | runs/route-2.rst; runs/signoff-top-1.rst |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
@@ -71,18 +76,17 @@ Open:
 
 - the top's slew and load misses (86 and 32 pins at the slow corner) on nets
   from the band to the north edge that the router sends round partition 0 or
-  2 through the plain channels; the partitions' control pins, now packed
-  toward the inner corner, pull the register read logic to the band's ends;
+  2 through the plain channels; the partitions' register pins, which lie
+  300 um to 450 um from the spine, pull the register read logic away from it;
 - setup in `out_clk`: the event FIFO's read multiplexer into the output
   register misses by 0.771 ns, and `evt_data[17]` by 0.080 ns at the port;
 - the top's IR drop on VSS, 0.835% against its 0.8% share;
-- a whole sign-off run of the top on the corrected per-link rate cases
-  (runs/frames-1.rst), and the ECO stage on the routed top;
-- the source links take 101 hold buffers in the edge channels, because the
+- the top's verdict, since the last DRC deck (over an hour, flat on one
+  thread) had not finished, and a scripted ECO stage on the routed top;
+- the source links take 36 hold buffers in the edge channels, because the
   port budgets count from the top's mean clock arrival, about 0.3 ns before
   the partitions' input registers; budgeting that offset into the
   partition's source-pin minimum delay would move the delay inside;
-
 - a known weakness of the specification: the window base can creep after a
   long run of corrupt in-window headers (specification, Known limitations);
 - mutant survivors that no port test separates, with their reasons
@@ -126,6 +130,11 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` | rewrites the bench inputs from the reference model |
 | `make pictures` | layout pictures under runs/ |
+
+Results depend on the thread count. The partition's stages run at four
+threads and its detailed routing at eight (`THREADS`, `ROUTE_THREADS`), the
+top's at six and ten (`TOP_THREADS`, `TOP_ROUTE_THREADS`), as the layouts
+behind the figures were built.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
