@@ -36,9 +36,12 @@ Its final report on nominal RC gave setup -0.180 ns and hold +0.048 ns.
      - fail: VSS 0.835% against the top's 0.8% share, 10 mV at a clock buffer
        in the band's north-west part; VDD within it
    * - drc
-     - ten of the eleven decks finished with no item; the last one (a flat,
-       single-threaded run of the full rule set) was still running after
-       65 minutes when this record was written
+     - pass, 3 of 3 items in 4,258 s; the partitions are black boxes here,
+       checked in their own run (route-2); density is not checked
+
+The run's verdict was ``SIGNOFF FAIL shilka_evb (not signed off): 24 passed;
+failed: gatesim, crossings, ir, slack, electrical``, and its figures are in
+runs/signoff.csv.
 
 A second run on a clean copy with these misses in ``signoff/pending`` and the
 corrected crossing names gave crossings 6 of 6 and OPEN for electrical,
@@ -48,9 +51,9 @@ folder, so its lock check had nothing to compare.
 A third run from the project folder on commit ``b935814`` (corrected
 crossing names, corrected per-link rate cases, the misses above in
 ``signoff/pending``) gave crossings 6 of 6, gatesim 20 of 20, LVS 10 of 10,
-and OPEN for electrical, slack and ir. Every other check passed. Its DRC was
-still running when this record was written, so the run has no verdict
-yet.
+and OPEN for electrical, slack and ir. Every other check passed. Its DRC,
+on the same GDS as the first run's, was still running when this record was
+written, so this run has no verdict yet.
 
 Flat timing (``make flat-timing`` on both levels' sign-off netlists and
 parasitics, every partition copy, one sta session a mode and corner):

@@ -17,8 +17,10 @@ signoff/evb_group.toml` gives SIGNOFF PASS on its routed layout and GDS
 with no DRC violation from the router and streamed to GDS, and its whole
 sign-off run misses on slew and load of a few round-about nets, on setup in
 the event output's clock and on IR drop (runs/route-3.rst,
-runs/signoff-top-1.rst). Those misses stand in `signoff/pending`, and the
-run's last DRC deck had not finished at this commit.
+runs/signoff-top-1.rst). Those misses stand in `signoff/pending`. A third
+run, with the crossings and bench fixes of commit `b935814`, passed every
+other check but had not finished its DRC at this commit; the first run's DRC
+on the same GDS passed.
 
 ## Targets and results
 
@@ -42,14 +44,14 @@ corrected after the top's run (runs/frames-1.rst).
 | Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers in them | make check-floorplan-shilka_evb |
 | Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | make floorplan-shilka_evb |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.049% (ideal supplies at its TopMetal1 pins); top 0.835% on VSS (open, share 0.8%) | runs/route-2.rst; runs/signoff-top-1.rst |
-| DRC, LVS | clean | partition 0 DRC, LVS clean; top LVS clean, router 0 violations, ten of eleven DRC decks clean and the last unfinished | runs/route-2.rst; runs/signoff-top-1.rst |
+| DRC, LVS | clean | both levels DRC and LVS clean (partitions checked in their own run) | runs/route-2.rst; runs/signoff-top-1.rst |
 | Withdrawn 1024x64 macro | in no netlist | none | make check-withdrawn-macro |
 | Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition, shift through the final netlist; top 2 x 1,718 core, 65 out, 95 reg | make check-scan-shift |
 | Coverage | 90% of lines and branches | partition 99.4% and 99.7%; top from the bench run | make mutants |
 | Mutants | signoff's bars | partition 27 of 30, control 20 of 20 | runs/mutants-1.rst |
 | Partition cells | about 16,000 | 15,210 logic cells, 19,799 placed | runs/route-2.rst |
 | Macros | 12 | 12 (3 in each of 4 partitions) | |
-| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb: every check but DRC has finished on commit `b935814`, with its misses on the pending list; DRC's last deck had not finished, so there is no verdict yet | runs/route-2.rst; runs/signoff-top-1.rst |
+| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb FAIL on its first run (24 passed, DRC clean); on commit `b935814` every check but DRC has rerun, with electrical, slack and IR open on the pending list | runs/route-2.rst; runs/signoff-top-1.rst |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
@@ -81,8 +83,8 @@ Open:
 - setup in `out_clk`: the event FIFO's read multiplexer into the output
   register misses by 0.771 ns, and `evt_data[17]` by 0.080 ns at the port;
 - the top's IR drop on VSS, 0.835% against its 0.8% share;
-- the top's verdict, since the last DRC deck (over an hour, flat on one
-  thread) had not finished, and a scripted ECO stage on the routed top;
+- the top's verdict on commit `b935814`, whose run had not finished its DRC
+  (71 minutes in the first run), and a scripted ECO stage on the routed top;
 - the source links take 36 hold buffers in the edge channels, because the
   port budgets count from the top's mean clock arrival, about 0.3 ns before
   the partitions' input registers; budgeting that offset into the
