@@ -171,3 +171,21 @@ routing. Area is the die.
      -
      -
      -
+   * - signoff-top-1 (fourth run)
+     - shilka_evb, layout of route-3, commit d4f31fb
+     - sign-off, OPEN (electrical, slack, IR on the pending list)
+     - -0.771
+     - -4.239
+     - +0.075
+     - 0
+     - DRC 3 of 3 clean
+     - 5,157,439
+   * - route-4
+     - shilka_evb, ECO on the routed top
+     - ECO repaired and routed globally; detailed route stopped (router crash)
+     - +0.088 (ECO estimate)
+     - 0
+     - +0.070
+     - 0
+     - not routed
+     - 5,157,439

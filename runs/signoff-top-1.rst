@@ -55,6 +55,14 @@ and OPEN for electrical, slack and ir. Every other check passed. Its DRC,
 on the same GDS as the first run's, was still running when this record was
 written, so this run has no verdict yet.
 
+A fourth run from the project folder on commit ``d4f31fb``, the same layout
+and GDS (``signoff run signoff/shilka_evb.toml -j 6``), ran to its verdict:
+``SIGNOFF OPEN shilka_evb (not signed off): 27 passed; open: ir, slack,
+electrical``, with DRC 3 of 3 in 5,246 s, LVS 10 of 10, gatesim 20 of 20,
+crossings 6 of 6, and the record check 22 of 22 against runs/signoff.csv
+(setup -0.771 ns, hold +0.075 ns, 125.96 mW). The three open checks are the
+misses in ``signoff/pending``.
+
 Flat timing (``make flat-timing`` on both levels' sign-off netlists and
 parasitics, every partition copy, one sta session a mode and corner):
 

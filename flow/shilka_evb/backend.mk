@@ -6,14 +6,15 @@
 TOP_VIEWS := $(TOP_DIR)/partition_views
 PARTITION_CLOCKED ?= $(GROUP_DIR)/4_cts.odb
 
-.PHONY: cts-shilka_evb route-shilka_evb final-shilka_evb partition-views-shilka_evb check-topmetal2-shilka_evb
+.PHONY: cts-shilka_evb route-shilka_evb eco-shilka_evb final-shilka_evb partition-views-shilka_evb check-topmetal2-shilka_evb
 
 cts-shilka_evb: $(TOP_DIR)/4_cts.odb
 route-shilka_evb: $(TOP_DIR)/5_2_route.odb
+eco-shilka_evb: $(TOP_DIR)/5_4_eco_route.odb
 final-shilka_evb: $(TOP_DIR)/6_final.gds
 partition-views-shilka_evb: $(TOP_VIEWS)/.done
 
-TOP_SCRIPTS := flow/common/open.tcl flow/shilka_evb/settings.tcl flow/shilka_evb/clocks.tcl
+TOP_SCRIPTS := flow/common/open.tcl flow/shilka_evb/settings.tcl flow/shilka_evb/clocks.tcl flow/shilka_evb/eco_procs.tcl
 
 $(TOP_VIEWS)/.done: flow/shilka_evb/partition_views.tcl
 	test -f $(PARTITION_CLOCKED) || { echo "$(PARTITION_CLOCKED) is missing: run cts-evb_group first"; exit 1; }
@@ -39,6 +40,19 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_diodes.odb flow/shilka_evb/global_route.t
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/detail_route.tcl
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad_top_route) -log $(TOP_DIR)/logs/5_2_route.log flow/common/detail_route.tcl
+
+# ECO on the routed layout: the last slew, load and timing misses, repaired
+# on extracted wires, and the top routed again. It is not yet part of the
+# chain to the final layout: its detailed routing stops with a segmentation
+# fault in the router's connectivity check (runs/route-4.rst), so the final
+# layout still comes from 5_2_route.odb. 'make eco-shilka_evb' runs it.
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/shilka_evb/eco.tcl $(TOP_SCRIPTS)
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad_top) -log $(TOP_DIR)/logs/5_3_eco.log flow/shilka_evb/eco.tcl
+
+$(TOP_DIR)/5_4_eco_route.odb: $(TOP_DIR)/5_3_eco.odb flow/shilka_evb/eco_route.tcl $(TOP_SCRIPTS)
+	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
+	  $(run_openroad_top_route) -log $(TOP_DIR)/logs/5_4_eco_route.log flow/shilka_evb/eco_route.tcl
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/shilka_evb/final.tcl $(TOP_SCRIPTS)
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \

@@ -62,3 +62,23 @@ proc create_fences {} {
   odb::dbGroup_create $region edge_channels
   update_fences
 }
+
+# Hold repair with the fence in place
+# A hold buffer that repair puts on a source link lands in an edge channel
+# before it joins the channel's fence, and the placement inside hold repair
+# finds no site for it outside the fence within 100 rows (DPL-0036, seen at
+# global route on two such buffers). Legalization then lets the new buffers
+# of the links join the fence, and repair goes on from there.
+proc repair_hold_in_fences {margin} {
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![catch {repair_timing -hold -hold_margin $margin} error]} {
+      return
+    }
+    if {![string match *DPL-0036* $error]} {
+      error $error
+    }
+    flow_note "hold repair, round $round: placement failed on new link buffers, which now join the fence"
+    legalize -max_displacement {1300 800}
+  }
+  flow_fail "hold repair failed placement four times"
+}

@@ -17,14 +17,12 @@ write_def $out/6_final.def
 write_verilog -remove_cells $fill_cells $out/6_final.v
 
 # Timing on extracted parasitics
-# The kit's extraction rules hold one nominal corner, so the slow and fast
-# figures here use nominal RC; sign-off extracts each corner itself.
+# The kit's extraction rules hold one nominal corner. Like sign-off, the
+# slow and fast corners scale its capacitance (see the ECO stage).
+source flow/shilka_evb/eco_procs.tcl
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/6_final.spef
-}
+extract_routed 6_final
+file copy -force $out/scratch/6_final.spef $out/6_final.spef
 set ::clock_tree_built 1
 read_flow_constraints
 report_stage 6_final

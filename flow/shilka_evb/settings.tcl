@@ -84,6 +84,15 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # partition: the top's rows are sparser, and at 0.65 and 0.5 its global
 # route overflowed by about 600 at the spine's ends alone.
 set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Setup margin of the ECO on the routed layout, in ns
+set setup_margin 0.1
+# Slew and load margin of the ECO on the routed layout, in percent
+set eco_margin 10
+# The ECO takes the band's rows that end closer than this below a north
+# partition out of use
+set band_top_clearance 3.78
+# Capacitance of the extracted wires by corner, as sign-off scales it
+array set spef_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
 set antenna_diode sg13g2_antennanp
 # Buffer that splits the south-edge nets where the south spine meets the band
 set waypoint_buffer sg13g2_buf_4

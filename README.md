@@ -13,22 +13,23 @@ register port on a third clock.
 
 The partition **`evb_group` is signed off**: `signoff run
 signoff/evb_group.toml` gives SIGNOFF PASS on its routed layout and GDS
-(runs/route-2.rst). The top **`shilka_evb` is not signed off**: it is routed
-with no DRC violation from the router and streamed to GDS, and its whole
-sign-off run misses on slew and load of a few round-about nets, on setup in
-the event output's clock and on IR drop (runs/route-3.rst,
-runs/signoff-top-1.rst). Those misses stand in `signoff/pending`. A third
-run, with the crossings and bench fixes of commit `b935814`, passed every
-other check but had not finished its DRC at this commit; the first run's DRC
-on the same GDS passed.
+(runs/route-2.rst). The top **`shilka_evb` is not signed off**: its whole
+sign-off run on commit `d4f31fb` gives SIGNOFF OPEN, with 27 checks passed
+(DRC, LVS, crossings and gate-level simulation among them) and three open on
+`signoff/pending`: slew and load of a few round-about nets, setup in the
+event output's clock, and IR drop on one rail (runs/signoff-top-1.rst). The
+causes of all three are found (runs/route-4.rst). The ECO stage that repairs
+them on the routed top is written, but the router stops with a segmentation
+fault when it routes the repaired top, so the final layout does not use it
+yet.
 
 ## Targets and results
 
 Every figure comes from the run named in its row. The partition's sign-off
-figures come from commit `6d99b0b` (runs/signoff.csv, runs/route-2.rst), the top's from
-commit `fee5d52` with the edge channels widened (runs/signoff-top-1.rst);
-the RTL is frozen at commit `9d9e579`. The top bench's per-link rate cases were
-corrected after the top's run (runs/frames-1.rst).
+figures come from commit `6d99b0b` (runs/signoff.csv, runs/route-2.rst). The
+top's come from its layout of commit `b935814` (route-3), signed off whole on
+commit `d4f31fb` (runs/signoff-top-1.rst, fourth run), whose figures lie
+within 2% of runs/signoff.csv; the RTL is frozen at commit `9d9e579`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ corrected after the top's run (runs/frames-1.rst).
 | Partition utilization | 53% | 53.1% on the final layout (52.9% at the floorplan), buffers and ties aside | make check-floorplan-evb_group FLOOR_STAGE=6_final |
 | Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers in them | make check-floorplan-shilka_evb |
 | Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | make floorplan-shilka_evb |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.049% (ideal supplies at its TopMetal1 pins); top 0.835% on VSS (open, share 0.8%) | runs/route-2.rst; runs/signoff-top-1.rst |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.049% (ideal supplies at its TopMetal1 pins); top 0.835% on VSS (open, share 0.8%), all on one rail of the band's top row that has no via to the grid | runs/route-2.rst; runs/signoff-top-1.rst; runs/route-4.rst |
 | DRC, LVS | clean | both levels DRC and LVS clean (partitions checked in their own run) | runs/route-2.rst; runs/signoff-top-1.rst |
 | Withdrawn 1024x64 macro | in no netlist | none | make check-withdrawn-macro |
 | Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition, shift through the final netlist; top 2 x 1,718 core, 65 out, 95 reg | make check-scan-shift |
@@ -51,7 +52,7 @@ corrected after the top's run (runs/frames-1.rst).
 | Mutants | signoff's bars | partition 27 of 30, control 20 of 20 | runs/mutants-1.rst |
 | Partition cells | about 16,000 | 15,210 logic cells, 19,799 placed | runs/route-2.rst |
 | Macros | 12 | 12 (3 in each of 4 partitions) | |
-| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb FAIL on its first run (24 passed, DRC clean); on commit `b935814` every check but DRC has rerun, with electrical, slack and IR open on the pending list | runs/route-2.rst; runs/signoff-top-1.rst |
+| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb OPEN on commit `d4f31fb` (27 passed; electrical, slack and IR open on the pending list; DRC 3 of 3 in 5,246 s) | runs/route-2.rst; runs/signoff-top-1.rst |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
@@ -76,15 +77,27 @@ sits on the partition's south edge, and the top's spine is 89.76 um wide.
 
 Open:
 
-- the top's slew and load misses (86 and 32 pins at the slow corner) on nets
-  from the band to the north edge that the router sends round partition 0 or
-  2 through the plain channels; the partitions' register pins, which lie
-  300 um to 450 um from the spine, pull the register read logic away from it;
+- the top's slew and load misses (86 and 32 pins at the slow corner): the
+  spine's mouth above the band runs short of upright tracks, and the global
+  router sends about 300 nets of the register port round partition 0 or 2
+  through the edge channels and the north margin, 3.5 to 4 mm each, which
+  repair at the tree's stage had not seen;
 - setup in `out_clk`: the event FIFO's read multiplexer into the output
-  register misses by 0.771 ns, and `evt_data[17]` by 0.080 ns at the port;
-- the top's IR drop on VSS, 0.835% against its 0.8% share;
-- the top's verdict on commit `b935814`, whose run had not finished its DRC
-  (71 minutes in the first run), and a scripted ECO stage on the routed top;
+  register misses by 0.771 ns, and `evt_data[17]` by 0.080 ns at the port.
+  The flow's final report now scales the extracted capacitance by corner as
+  sign-off does (1.12 slow, 0.88 fast) and reads the same -0.771 ns; before,
+  on nominal wires, it read -0.180 ns;
+- the top's IR drop on VSS, 0.835% against its 0.8% share: the upper rail of
+  the band's top row under partitions 0 and 2 has no via to the TopMetal1
+  straps, which end 3.2 um short of it;
+- the ECO stage (`make eco-shilka_evb`: `flow/shilka_evb/eco.tcl` and
+  `eco_route.tcl`) takes that row out of use and repairs slew, load, setup and
+  hold on the extracted wires (its estimate: setup +0.088 ns, hold +0.070 ns,
+  no slew or load violation), but detailed routing of the repaired top stops
+  with a segmentation fault in the router's connectivity check (a stack
+  overflow while it prints an object), at six, eight, ten and twelve threads
+  and with the row change or the hold repair left out (runs/route-4.rst), so
+  the final layout does not use it yet;
 - the source links take 36 hold buffers in the edge channels, because the
   port budgets count from the top's mean clock arrival, about 0.3 ns before
   the partitions' input registers; budgeting that offset into the
@@ -123,6 +136,7 @@ Other targets:
 | `make place-evb_group`, `make place-shilka_evb` | flow of each level through placement |
 | `make final-evb_group`, `make views-evb_group` | the partition to GDS, and its views for the top, one session a corner |
 | `make cts-shilka_evb`, `make route-shilka_evb`, `make final-shilka_evb` | the top's clock trees, routing and GDS |
+| `make eco-shilka_evb` | the ECO on the routed top and its routing again (stops in detailed routing, see Open) |
 | `make signoff` | every level to GDS, both whole sign-off runs, then the own checks on the final layouts; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
