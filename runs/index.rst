@@ -182,10 +182,10 @@ routing. Area is the die.
      - 5,157,439
    * - route-4
      - shilka_evb, ECO on the routed top
-     - ECO repaired and routed globally; detailed route stopped (router crash)
+     - ECO repaired, routed again from its DEF; detailed route stalled
      - +0.088 (ECO estimate)
      - 0
      - +0.070
      - 0
-     - not routed
+     - 36 router violations
      - 5,157,439

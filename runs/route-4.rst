@@ -75,7 +75,8 @@ ECO stage
 ---------
 
 ``flow/shilka_evb/eco.tcl`` runs on the routed database of route-3
-(``5_2_route.odb``), at the top's pinned ten threads:
+(``5_2_route.odb``) at six threads, and ``eco_route.tcl`` after it at ten,
+the top's pinned counts:
 
 1. extract, and read the extraction at each corner with sign-off's
    capacitance scaling;
@@ -84,16 +85,20 @@ ECO stage
 3. electrical repair with 10% margins, setup repair with a 0.1 ns margin and
    hold repair with the flow's hold margin, on the extracted wires, then
    legalization;
-4. update the global routes of the changed nets, and route the whole top
-   again in detail along the global routes, with antenna repair;
-5. extract again and report.
+4. remove every wire and write the layout as DEF;
+5. in a new database read from that DEF, route the top globally and in
+   detail, with antenna repair, then extract again and report
+   (``eco_route.tcl``).
 
 The router can't take a routed layout back in here. On the first try it
 stopped on the jogs that it had written at the partitions' and ports'
 off-track pins (DRT-1010, a non-orthogonal wire, on 24 nets); with those
 nets' wires removed too, its first pass read 209,164 violations among the
 wires it kept (shorts on Metal3, minimum area on Metal2). So every wire is
-removed and the global routes are kept, as in a routing stage of its own.
+removed. The ECO stage writes its layout as DEF, and the routing stage
+reads it into a database of its own and routes it globally and in detail.
+The stage is not yet part of the chain to the final layout, since its
+routing leaves violations (below).
 
 Results
 -------
@@ -117,13 +122,24 @@ Results
    * - hold repair
      - 44 buffers, +0.070 ns; the source links' new buffers joined the edge
        channels' fence
-   * - global route again
-     - no overflow, 2,132,978 um (route-3: 2,107,130 um)
-   * - detailed route again (``eco_route.tcl``)
-     - stopped with a segmentation fault in its third or fourth pass (after
-       9,367 and 1,981 violations in the first two), at six, eight, ten and
-       twelve threads; gdb shows ``FlexDRConnectivityChecker::check`` calling
-       ``drt::operator<<(ostream, frBlockObject)``, which recursed 261,000
-       frames deep into a stack overflow while printing the object of a
-       connectivity error. Two routing calls in one session (two passes,
-       then the rest) stopped the same way in the second call
+   * - global and detailed route again, in the ECO's database with its
+       wires removed
+     - global route with no overflow, 2,132,978 um (route-3: 2,107,130 um);
+       detailed routing stopped with a segmentation fault in its third or
+       fourth pass (after 9,367 and 1,981 violations in the first two), at
+       six, eight, ten and twelve threads. gdb shows
+       ``FlexDRConnectivityChecker::check`` calling ``drt::operator<<(ostream,
+       frBlockObject)``, which recursed 261,000 frames deep into a stack
+       overflow while printing the object of a connectivity error. Two
+       routing calls in one session (two passes, then the rest) stopped the
+       same way in the second call; so did runs without the row change,
+       without the hold repair, and with no ECO change at all, so the
+       database, not the ECO, sets it off
+   * - the same, in a database read from the ECO's DEF (``eco_route.tcl``)
+     - global route with no overflow, 2,104,200 um; detailed routing ran
+       through without a fault, 10,463, 2,229, 1,718, 87, 41 violations in
+       its first passes, and stalled at 36 from the eighth pass on: Metal2
+       spacing between the clock nets ``reg_clk`` and ``out_clk`` (with
+       their wider rule) and the scan ports beside them on the south edge,
+       minimum area on Metal2 to Metal4 and one Metal5 short on three of the
+       south spine's waypoint nets (``net8265`` to ``net8267``) in the band

@@ -3,8 +3,7 @@
 # Repair at global route works on estimated wires. Detailed routing makes some
 # nets longer, so the remaining slew, load and setup misses are repaired here
 # on the extracted wires of the routed layout, scaled by corner as sign-off
-# scales them. The top is then routed again: globally here, and in detail
-# in the next stage (eco_route.tcl).
+# scales them. The next stage (eco_route.tcl) routes the top again.
 source flow/common/open.tcl
 source flow/shilka_evb/clocks.tcl
 read_libraries
@@ -45,11 +44,10 @@ flow_note "ECO: $changed nets changed"
 # non-orthogonal wire), and with those nets unrouted too, its first pass
 # read 209,164 violations, shorts on Metal3 and minimum area on Metal2 among
 # the wires it kept. So every wire goes, and the top is routed again as at
-# its routing stages. Detailed routing of the repaired top still stops with
-# a segmentation fault in its connectivity check, along global routes
-# updated incrementally for the changed nets and along a whole new global
-# route alike (runs/route-4.rst), so this stage is not yet part of the chain
-# to the final layout.
+# its routing stages, from a database of its own: in this database, with its
+# wires removed, detailed routing stopped with a segmentation fault in its
+# connectivity check, with the ECO's changes and without them
+# (runs/route-4.rst). The next stage reads the layout from DEF instead.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
@@ -57,11 +55,6 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_report_file $out/reports/5_3_congestion.rpt -verbose
-estimate_parasitics -global_routing
 report_stage 5_3_eco
 save_stage 5_3_eco
+write_def $out/5_3_eco.def

@@ -1,14 +1,18 @@
-# Detailed route of the top after the ECO, along its global routes, and the
-# extracted figures that sign-off will read
+# Routing of the top after the ECO, in a database read from the ECO's DEF,
+# and the extracted figures that sign-off will read
 source flow/common/open.tcl
+read_physical
 source flow/shilka_evb/clocks.tcl
 source flow/shilka_evb/eco_procs.tcl
 read_libraries
-read_db $out/5_3_eco.odb
+read_def $out/5_3_eco.def
 set_routing_layers -signal [join $signal_layers -]
-if {![grt::have_routes]} {
-  flow_fail "5_3_eco.odb holds no global routes"
+set_dont_use $dont_use_cells
+
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -congestion_report_file $out/reports/5_4_congestion.rpt -verbose
 
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $out/reports/5_4_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1]
