@@ -27,7 +27,10 @@ Setup, and the flow's optimism
    session of sta on the flow's SPEF with the slow library alone gave
    -0.1796 ns, so the difference is the scaling and nothing else. With the
    scaled copies, the ECO's first report read -0.771 ns (TNS -4.239), 86
-   slew and 32 load violations: the same figures as sign-off.
+   slew and 32 load violations: the same figures as sign-off. The final
+   stage now scales its extraction the same way; run again on route-3's
+   routed database, it reports setup -0.771 ns, TNS -4.239 ns and hold
+   +0.042 ns.
 
 Slew and load
    301 nets without a port of their own have wires in the edge channels or
@@ -141,5 +144,11 @@ Results
        its first passes, and stalled at 36 from the eighth pass on: Metal2
        spacing between the clock nets ``reg_clk`` and ``out_clk`` (with
        their wider rule) and the scan ports beside them on the south edge,
-       minimum area on Metal2 to Metal4 and one Metal5 short on three of the
-       south spine's waypoint nets (``net8265`` to ``net8267``) in the band
+       and minimum area on Metal2 to Metal4 and one Metal5 short on the
+       scan-input nets. Its connectivity check names six nets with a pin
+       never reached: the port nets of ``scan_in[16]``, ``scan_in[18]`` and
+       ``scan_in[19]``, and the nets from their input buffers at the south
+       edge to the first flops of the top's chains, 1.1 to 1.4 mm away in
+       the band and the spine (``net8265``, ``net8267``, ``net8268``). In
+       the other database the segmentation fault came while this same check
+       printed its error, so it likely broke on such nets too (not shown)

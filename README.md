@@ -20,7 +20,8 @@ sign-off run on commit `d4f31fb` gives SIGNOFF OPEN, with 27 checks passed
 event output's clock, and IR drop on one rail (runs/signoff-top-1.rst). The
 causes of all three are found (runs/route-4.rst). The ECO stage that repairs
 them on the routed top is written, but its routing of the repaired top still
-leaves 36 violations, so the final layout does not use it yet.
+leaves 36 violations on six scan-input nets and two clock ports, so the
+final layout does not use it yet.
 
 ## Targets and results
 
@@ -95,9 +96,10 @@ Open:
   no slew or load violation), then routes the top again from its DEF. Routed
   in the ECO's own database, the router stopped with a segmentation fault in
   its connectivity check at every thread count tried, even with no ECO
-  change; from the DEF it runs through but stalls at 36 violations (clock
-  wires beside two south-edge scan ports, and three waypoint nets), so the
-  final layout does not use the stage yet (runs/route-4.rst);
+  change; from the DEF it runs through but stalls at 36 violations, and its
+  connectivity check names six scan-input nets from the south edge whose
+  second pin it never reaches, so the final layout does not use the stage
+  yet (runs/route-4.rst);
 - the source links take 36 hold buffers in the edge channels, because the
   port budgets count from the top's mean clock arrival, about 0.3 ns before
   the partitions' input registers; budgeting that offset into the
