@@ -182,10 +182,10 @@ routing. Area is the die.
      - 5,157,439
    * - route-4
      - shilka_evb, ECO on the routed top
-     - ECO repaired, routed again from its DEF; detailed route stalled
+     - ECO repaired, routed again from its DEF; detailed route stopped
      - +0.088 (ECO estimate)
      - 0
      - +0.070
      - 0
-     - 36 router violations
+     - 36 router violations, 6 nets open
      - 5,157,439

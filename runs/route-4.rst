@@ -139,16 +139,23 @@ Results
        without the hold repair, and with no ECO change at all, so the
        database, not the ECO, sets it off
    * - the same, in a database read from the ECO's DEF (``eco_route.tcl``)
-     - global route with no overflow, 2,104,200 um; detailed routing ran
-       through without a fault, 10,463, 2,229, 1,718, 87, 41 violations in
-       its first passes, and stalled at 36 from the eighth pass on: Metal2
-       spacing between the clock nets ``reg_clk`` and ``out_clk`` (with
-       their wider rule) and the scan ports beside them on the south edge,
-       and minimum area on Metal2 to Metal4 and one Metal5 short on the
-       scan-input nets. Its connectivity check names six nets with a pin
+     - global route with no overflow, 2,104,200 um; detailed routing went
+       without a fault through 10,463, 2,229, 1,718, 87 and 41 violations,
+       stalled at 36 from the eighth pass on (Metal2 spacing between the
+       clock nets ``reg_clk`` and ``out_clk``, with their wider rule, and
+       the scan ports beside them on the south edge; minimum area on Metal2
+       to Metal4 and one Metal5 short on scan-input nets), and then stopped
+       with an error from its connectivity check naming six nets with a pin
        never reached: the port nets of ``scan_in[16]``, ``scan_in[18]`` and
        ``scan_in[19]``, and the nets from their input buffers at the south
        edge to the first flops of the top's chains, 1.1 to 1.4 mm away in
        the band and the spine (``net8265``, ``net8267``, ``net8268``). In
        the other database the segmentation fault came while this same check
        printed its error, so it likely broke on such nets too (not shown)
+   * - the same, with the wider rule taken off the clock ports' own nets
+     - 35 violations after eleven passes; stopped there for time
+   * - the same, and every net from the south spine to the band without a
+       waypoint split again at the spine's mouth (68 nets)
+     - 33 violations from the ninth pass on, all on the nets of
+       ``scan_in[16]`` to ``scan_in[19]`` and of their input buffers at the
+       south edge; stopped there for time

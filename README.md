@@ -19,9 +19,9 @@ sign-off run on commit `d4f31fb` gives SIGNOFF OPEN, with 27 checks passed
 `signoff/pending`: slew and load of a few round-about nets, setup in the
 event output's clock, and IR drop on one rail (runs/signoff-top-1.rst). The
 causes of all three are found (runs/route-4.rst). The ECO stage that repairs
-them on the routed top is written, but its routing of the repaired top still
-leaves 36 violations on six scan-input nets and two clock ports, so the
-final layout does not use it yet.
+them on the routed top is written, but its routing of the repaired top stops
+on six scan-input nets at the south edge whose pins the router never
+reaches, so the final layout does not use it yet.
 
 ## Targets and results
 
@@ -96,10 +96,11 @@ Open:
   no slew or load violation), then routes the top again from its DEF. Routed
   in the ECO's own database, the router stopped with a segmentation fault in
   its connectivity check at every thread count tried, even with no ECO
-  change; from the DEF it runs through but stalls at 36 violations, and its
-  connectivity check names six scan-input nets from the south edge whose
-  second pin it never reaches, so the final layout does not use the stage
-  yet (runs/route-4.rst);
+  change; from the DEF it stalls at 36 violations and then stops on an
+  error of the same check, which names six scan-input nets from the south
+  edge (`scan_in[16]` to `[19]` and their input buffers' nets) with a pin
+  never reached, so the final layout does not use the stage yet
+  (runs/route-4.rst);
 - the source links take 36 hold buffers in the edge channels, because the
   port budgets count from the top's mean clock arrival, about 0.3 ns before
   the partitions' input registers; budgeting that offset into the
@@ -138,7 +139,7 @@ Other targets:
 | `make place-evb_group`, `make place-shilka_evb` | flow of each level through placement |
 | `make final-evb_group`, `make views-evb_group` | the partition to GDS, and its views for the top, one session a corner |
 | `make cts-shilka_evb`, `make route-shilka_evb`, `make final-shilka_evb` | the top's clock trees, routing and GDS |
-| `make eco-shilka_evb` | the ECO on the routed top and its routing again (36 router violations left, see Open) |
+| `make eco-shilka_evb` | the ECO on the routed top and its routing again (stops in detailed routing, see Open) |
 | `make signoff` | every level to GDS, both whole sign-off runs, then the own checks on the final layouts; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
