@@ -16,8 +16,8 @@ signoff/evb_group.toml` gives SIGNOFF PASS on its routed layout and GDS
 (runs/route-2.rst). The top **`shilka_evb` is not signed off**: its whole
 sign-off run on commit `d4f31fb` gives SIGNOFF OPEN, with 27 checks passed
 (DRC, LVS, crossings and gate-level simulation among them) and three open on
-`signoff/pending`: slew and load of a few round-about nets, setup in the
-event output's clock, and IR drop on one rail (runs/signoff-top-1.rst). The
+`signoff/pending`: slew and load of round-about register port nets, setup
+in the event output's clock, and IR drop on one rail (runs/signoff-top-1.rst). The
 causes of all three are found (runs/route-4.rst). The ECO stage that repairs
 them on the routed top is written, but its routing of the repaired top stops
 on six scan-input nets at the south edge whose pins the router never
@@ -71,7 +71,8 @@ netlist; the top's die follows from it at 2,651.04 x 1,945.44 um
 Closed: the specification (`doc/`), the protocol models, the reference model,
 the whole RTL at full size, both testbenches with coverage and mutants in CI,
 constraints by mode at both levels, and the partition from synthesis to GDS
-with its whole sign-off passing. The two floorplan faults that the first
+with its whole sign-off passing; the top to GDS with its whole sign-off run
+to a verdict (OPEN, every miss listed). The two floorplan faults that the first
 routing runs found are fixed (rows L-1 and L-2 of the review table): bank 1
 sits on the partition's south edge, and the top's spine is 89.76 um wide.
 
