@@ -79,7 +79,7 @@ signoff-shilka_evb: $(TOP_DIR)/6_final.gds | signoff-evb_group
 	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/shilka_evb \
 	  || echo "signoff run signoff/shilka_evb.toml" >> $(SIGNOFF_MISSES)
 
-OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop flat-timing check-floorplan check-topmetal2-gds \
+OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop flat-timing check-floorplan check-topmetal2-gds ir-regions \
                       check-withdrawn-macro-final
 
 signoff-checks: | signoff-evb_group signoff-shilka_evb

@@ -18,6 +18,7 @@
     "rtl/evb_merge.sv",
     "rtl/evb_framer.sv",
     "rtl/evb_event_fifo.sv",
+    "rtl/evb_word_stage.sv",
     "rtl/evb_out_stage.sv",
     "rtl/evb_reg_port.sv",
     "rtl/evb_csr.sv",

@@ -58,7 +58,9 @@ Events on the output
 --------------------
 
 Each event is a sequence of 32-bit words on ``evt_data``. A line is sent as
-two words, bits 63:32 first.
+two words, bits 63:32 first. While ``evt_valid`` is low, ``evt_data`` and
+``evt_last`` keep the values of the last word sent (0 after an output reset),
+so the pins do not toggle between words.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +551,7 @@ synchronizer and one more register, before the core side leaves reset, and
    * - ``core_rst_n``
      - Clears the walk sequencer, merge, framer, register file and all four partitions (free list full, queues empty, R unset, counters and flags zero, WINDOW 0x400). ``src_ready`` and ``walk_req_ready`` are low in reset. The write side of the event FIFO and the core side of the register bridge clear. The output side sees the reset through a synchronizer: if it has sent part of an event, it completes the word on the port and then sends one filler word 0x0000_0000 with ``evt_last``, so the receiver's CRC check rejects the event (except with probability 2^-32). ``reg_ack`` falls, even if it was high, and stays low while the core side is in reset.
    * - ``out_rst_n``
-     - Clears the output stage and the read side of the event FIFO; ``evt_valid`` is low in reset. The core side sees the reset through a synchronizer, clears the write side of the FIFO, and the framer discards the rest of the event in progress and resumes with the next event. Complete events still in the FIFO are lost; EVENT_COUNT has already counted them.
+     - Clears the read side of the event FIFO, the word stage and the output stage; ``evt_valid`` is low in reset. The core side sees the reset through a synchronizer, clears the write side of the FIFO, and the framer discards the rest of the event in progress and resumes with the next event. Complete events still in the FIFO are lost; EVENT_COUNT has already counted them.
    * - ``reg_rst_n``
      - Clears the register side of the bridge; ``reg_ack`` is low in reset. The core side sees the reset through a synchronizer and clears its side. An access in flight may or may not take effect. Registers keep their values.
 

@@ -151,7 +151,7 @@ $(TOP_DIR)/1_synth.v: flow/common/synth.tcl $(TOP_RTL) | $(PLATFORM)/.done
 	@cat $(TOP_DIR)/reports/synth_cells.txt
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v build/evb_group/abstract/evb_group.lef flow/common/open.tcl \
-                            flow/shilka_evb/pins.tcl \
+                            flow/shilka_evb/pins.tcl flow/shilka_evb/fences.tcl \
                             flow/shilka_evb/settings.tcl flow/shilka_evb/floorplan.tcl flow/shilka_evb/pdn.tcl \
                             constraints/shilka_evb.func.sdc constraints/shilka_evb.scan.sdc
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
@@ -185,19 +185,31 @@ check-floorplan-evb_group: $(GROUP_DIR)/$(FLOOR_STAGE).odb
 check-floorplan-shilka_evb: $(TOP_DIR)/$(FLOOR_STAGE).odb
 	FLOW_LEVEL=shilka_evb CHECK_DATABASE=$< $(run_openroad) scripts/check_floorplan.tcl
 
-# Each check must reject its bad case
+# Each check must reject its bad case, and must reach its verdict to do so.
+# The top's case must fail on the spine's mouth, both for the cell in it and
+# for the nets across it. It reads the partition's early abstract, which
+# ci-flow builds first.
+FLOOR_CASES := build/checks/floorplan
 test-check-floorplan: | $(PLATFORM)/.done
-	! FLOW_LEVEL=evb_group CHECK_DATABASE=tests/cases/floorplan/evb_group_bad.def \
-	  $(run_openroad) scripts/check_floorplan.tcl
+	mkdir -p $(FLOOR_CASES)
+	for level in evb_group shilka_evb; do \
+	  FLOW_LEVEL=$$level CHECK_DATABASE=tests/cases/floorplan/$${level}_bad.def \
+	    $(run_openroad) scripts/check_floorplan.tcl > $(FLOOR_CASES)/$${level}_bad.log; \
+	  status=$$?; grep -v '^\[INFO' $(FLOOR_CASES)/$${level}_bad.log; \
+	  test $$status -ne 0 || exit 1; \
+	  grep -q '^check_floorplan: FAIL' $(FLOOR_CASES)/$${level}_bad.log || exit 1; \
+	done
+	grep -q "^FAIL  no cell in the spine's mouth" $(FLOOR_CASES)/shilka_evb_bad.log
+	grep -q "^FAIL  [0-9]* nets across the spine's mouth" $(FLOOR_CASES)/shilka_evb_bad.log
 
 test-check-withdrawn-macro:
 	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro/evb_store_bank.v
 
 # Continuous integration: the partition through placement, with the stages'
 # own checks (unmatched constraint, unconstrained endpoint, illegal macro,
-# unconnected supply), then the floorplan and memory checks. The top's
-# netlist and the partition's early views let the top's constraints be
-# checked on its netlist as well.
+# unconnected supply), then the floorplan and memory checks, and the top
+# through placement on the partition's early views, with its own floorplan
+# check (the nets across the spine's mouth among them).
 ci-flow: $(GROUP_DIR)/3_place.odb
 	$(MAKE) -f flow/flow.mk check-withdrawn-macro check-floorplan-evb_group
-	$(MAKE) -f flow/flow.mk abstract-evb_group synth-shilka_evb
+	$(MAKE) -f flow/flow.mk abstract-evb_group place-shilka_evb check-floorplan-shilka_evb

@@ -46,6 +46,7 @@ LIMIT = 0x18
 RESET_WAIT = 0x19
 PAGES = 0x1A
 LINK_RATE = 0x1B
+BURST = 0x1C
 
 # Link stream items
 PAUSE = 0x1
@@ -73,6 +74,7 @@ MINIMUM_RESET_PS = 200_000
 READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_STALLS = 2
+READY_NEVER = 3
 
 # Top registers
 ID = 0x0000
@@ -102,6 +104,9 @@ PARTITION_OFFSETS = (
     + [model.REG_QUEUE_DEPTH + k for k in range(4)]
 )
 
+
+# Event FIFO depth
+FIFO_ENTRIES = 16
 
 PAGE_PAYLOAD = model.STORE_LINES // model.DEFAULT_PAGES * 8 - 4
 
@@ -240,6 +245,11 @@ class Run:
 
     def background(self, on, address=ID, value=model.TOP_ID):
         self.command(BACKGROUND, (int(on) << 16) | address, value)
+
+    def burst(self, words):
+        """Raises evt_ready for good; the first words must follow one an output cycle."""
+        self.ready_mode = READY_ALWAYS
+        self.command(BURST, words)
 
     def quiet(self, cycles):
         self.command(QUIET, cycles)
@@ -550,6 +560,7 @@ def run_frames():
     run.wait_events()
 
     link_rate_case(run, rng)
+    stall_release_case(run, rng)
 
     run.case("frames_registers")
     run.read_top(EVENT_COUNT)
@@ -623,6 +634,21 @@ def link_rate_case(run, rng):
         expected += [sum(4 + length for length in lengths), span, span]
     run.command(LINK_RATE, (1 << 16) | 0xFFFF, *expected)
     run.walk()
+    run.wait_events()
+
+
+def stall_release_case(run, rng):
+    """A long event held by evt_ready low until the event FIFO is full of two-word entries. Once
+    evt_ready rises, at least those 32 words must leave one an output cycle from the first cycle, so
+    a bubble anywhere on the read side shows."""
+    run.case("stall_release")
+    run.ready(READY_NEVER)
+    count = run.next_count
+    run.spill({source: fragment(count, random_payload(rng, 200, 260)) for source in (2, 7, 11)})
+    assert run.walk_preview() == [count]
+    run.walk()
+    run.wait_core(600)
+    run.burst(2 * FIFO_ENTRIES)
     run.wait_events()
 
 

@@ -1,16 +1,17 @@
-// Output stage of the event stream.
-// Each FIFO entry is sent as one or two 32-bit words from the output register, bits 63:32 first,
-// and the entry is popped with its final word. When a core reset is seen while an event is open on
-// the port, the word on the port is completed and one filler word 0x0000_0000 with evt_last follows.
+// Output stage of the event stream, beside the evt_* pins.
+// Words from the word stage go into the output register, which drives evt_valid, evt_data and
+// evt_last, or into one skid entry while the port is stalled. The ready sent back is the skid entry
+// being empty, so it comes from a flop and the stream still runs at one word a cycle. When a core
+// reset is seen while an event is open on the port, the word on the port is completed, one filler
+// word 0x0000_0000 with evt_last follows, and a word of the cut event in the skid entry is dropped.
 module evb_out_stage (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_reset,
-  input  logic        read_valid,
-  input  logic [63:0] read_data,
-  input  logic        read_last,
-  input  logic        read_one_word,
-  output logic        read_pop,
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_last,
+  output logic        word_ready,
   output logic        evt_valid,
   output logic [31:0] evt_data,
   output logic        evt_last,
@@ -20,47 +21,62 @@ module evb_out_stage (
   logic        valid_q;
   logic [31:0] data_q;
   logic        last_q;
-  logic        second_q;
   logic        open_q;
+  logic        skid_valid_q;
+  logic [31:0] skid_data_q;
+  logic        skid_last_q;
   logic        port_free;
   logic        filler;
-  logic        final_word;
-  logic        word_last;
-  logic        send;
+  logic        next_valid;
+  logic [31:0] next_data;
+  logic        next_last;
 
   assign port_free  = !valid_q || evt_ready;
   assign filler     = core_reset && open_q;
-  assign final_word = read_one_word || second_q;
-  assign word_last  = read_last && final_word;
-  assign send       = port_free && !filler && read_valid;
-  assign read_pop   = send && final_word;
+  assign word_ready = !skid_valid_q;
 
+  // The skid entry goes out ahead of the word stage
+  assign next_valid = (skid_valid_q || word_valid) && !core_reset;
+  assign next_data  = skid_valid_q ? skid_data_q : word_data;
+  assign next_last  = skid_valid_q ? skid_last_q : word_last;
+
+  // Skid entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q  <= 1'b0;
-      data_q   <= '0;
-      last_q   <= 1'b0;
-      second_q <= 1'b0;
-      open_q   <= 1'b0;
-    end else begin
-      if (core_reset) begin
-        second_q <= 1'b0;
-      end else if (send) begin
-        second_q <= !final_word;
-      end
-      if (port_free) begin
-        if (filler) begin
-          valid_q <= 1'b1;
-          data_q  <= 32'd0;
-          last_q  <= 1'b1;
-          open_q  <= 1'b0;
-        end else if (read_valid) begin
-          valid_q <= 1'b1;
-          data_q  <= second_q ? read_data[31:0] : read_data[63:32];
-          last_q  <= word_last;
-          open_q  <= !word_last;
-        end else begin
-          valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (core_reset || port_free) begin
+      skid_valid_q <= 1'b0;
+    end else if (word_valid) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_ready) begin
+      skid_data_q <= word_data;
+      skid_last_q <= word_last;
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      data_q  <= '0;
+      last_q  <= 1'b0;
+      open_q  <= 1'b0;
+    end else if (port_free) begin
+      if (filler) begin
+        valid_q <= 1'b1;
+        data_q  <= 32'd0;
+        last_q  <= 1'b1;
+        open_q  <= 1'b0;
+      end else begin
+        valid_q <= next_valid;
+        if (next_valid) begin
+          data_q <= next_data;
+          last_q <= next_last;
+          open_q <= !next_last;
         end
       end
     end

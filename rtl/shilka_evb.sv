@@ -254,12 +254,16 @@ module shilka_evb (
     .event_written  (event_written)
   );
 
-  // Event FIFO and output stage
+  // Event FIFO, word stage and output stage
   logic        read_valid;
   logic [63:0] read_data;
   logic        read_last;
   logic        read_one_word;
   logic        read_pop;
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_last;
+  logic        word_ready;
 
   evb_event_fifo u_event_fifo (
     .test_mode      (test_mode),
@@ -281,7 +285,9 @@ module shilka_evb (
     .read_pop       (read_pop)
   );
 
-  evb_out_stage u_out_stage (
+  // The word stage sits in the band beside the FIFO storage and the output stage beside the north
+  // pins. Every signal between them runs from a flop to a flop.
+  evb_word_stage u_word_stage (
     .clk           (out_clk),
     .rst_n         (out_rst_sync_n),
     .core_reset    (!core_up_out),
@@ -290,10 +296,24 @@ module shilka_evb (
     .read_last     (read_last),
     .read_one_word (read_one_word),
     .read_pop      (read_pop),
-    .evt_valid     (evt_valid),
-    .evt_data      (evt_data),
-    .evt_last      (evt_last),
-    .evt_ready     (evt_ready)
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .word_ready    (word_ready)
+  );
+
+  evb_out_stage u_out_stage (
+    .clk        (out_clk),
+    .rst_n      (out_rst_sync_n),
+    .core_reset (!core_up_out),
+    .word_valid (word_valid),
+    .word_data  (word_data),
+    .word_last  (word_last),
+    .word_ready (word_ready),
+    .evt_valid  (evt_valid),
+    .evt_data   (evt_data),
+    .evt_last   (evt_last),
+    .evt_ready  (evt_ready)
   );
 
   // Register port and register file

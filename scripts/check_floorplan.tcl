@@ -1,7 +1,8 @@
 # Holds a placed database to the floorplan and scan targets of its level.
 # Run: openroad -exit scripts/check_floorplan.tcl with FLOW_LEVEL set, and
-# optionally CHECK_DATABASE (.odb, or .def with the platform's LEFs) and
-# CHECK_SETTINGS (a file read after the level's own settings).
+# optionally CHECK_DATABASE (.odb, or .def with the platform's LEFs and the
+# views of the level's hardened blocks) and CHECK_SETTINGS (a file read after
+# the level's own settings).
 
 set level $::env(FLOW_LEVEL)
 source flow/$level/settings.tcl
@@ -46,6 +47,13 @@ if {[file extension $database] eq ".def"} {
   read_lef build/platform/lef/sg13g2_stdcell.lef
   foreach lef [glob build/platform/lef/RM_IHPSG13_1P_512x*_c2_bm_bist.lef] {
     read_lef $lef
+  }
+  foreach {hardened folder} $hardened_blocks {
+    if {![file exists $folder/$hardened.lef]} {
+      fail "view $folder/$hardened.lef is missing"
+      exit 1
+    }
+    read_lef $folder/$hardened.lef
   }
   read_def $database
 } else {
@@ -280,30 +288,104 @@ proc union_area {boxes clip} {
   return $area
 }
 
+# Cell classes by the names and masters that the flow's stages give them,
+# first match wins. Clock tree cells come from the tree builder and its skew
+# rounds, repair buffers from electrical and setup repair, port buffers from
+# buffer_ports and hold buffers from hold repair.
+set cell_classes {
+  "clock tree"     name   {^(clkbuf_|delaybuf_|clkload|clock_delay)}
+  "clock gates"    master {^sg13g2_s?lgcp_}
+  "repair buffers" name   {^(fanout|load_slew|max_cap|max_length|wire|rebuffer|split|place)[0-9]+$}
+  "hold buffers"   name   {^hold[0-9]+$}
+  "port buffers"   name   {^(input|output)[0-9]+$}
+  "tie cells"      master {^sg13g2_tie}
+  "antenna diodes" type   CORE_ANTENNACELL
+  "taps"           type   CORE_WELLTAP
+}
+# Masters that the utilization target leaves out
+set unplanned_masters {^sg13g2_(buf|tie|dlygate)}
+
+proc cell_class {inst} {
+  global cell_classes unplanned_masters
+  set master [$inst getMaster]
+  foreach {class key pattern} $cell_classes {
+    switch $key {
+      name    { set value [string map {\\ {}} [$inst getName]] }
+      master  { set value [$master getName] }
+      type    { set value [$master getType] }
+    }
+    if {[regexp $pattern $value]} {
+      return $class
+    }
+  }
+  if {[regexp $unplanned_masters [$master getName]]} {
+    return "other buffers"
+  }
+  return logic
+}
+
 if {$level eq "evb_group"} {
   # Utilization
+  # The target counts the logic over the core less the macros and their
+  # halos: buffers, delay cells and ties are left out by master, macros and
+  # fill by type. Everything else counts, including the tree's dummy-load
+  # inverters, antenna diodes and cells that repair has upsized. The full
+  # figure counts every cell but fill over the same area.
   set keepouts {}
+  set macro_area 0.0
   foreach macro $macros {
     lassign [box_um [$macro getBBox]] x0 y0 x1 y1
     lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
                            [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+    set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0)}]
   }
-  set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - [union_area $keepouts $core]}]
+  set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+  set free [expr {$core_area - [union_area $keepouts $core]}]
+  set classes [list logic "clock gates" "clock tree" "repair buffers" "hold buffers" "port buffers" \
+    "tie cells" "antenna diodes" taps "other buffers"]
+  foreach class $classes {
+    set class_cells($class) 0
+    set class_area($class) 0.0
+    set class_planned($class) 0.0
+  }
   set logic_area 0.0
   set all_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set class [cell_class $inst]
+    incr class_cells($class)
+    set class_area($class) [expr {$class_area($class) + $area}]
     set all_area [expr {$all_area + $area}]
-    if {![regexp {^sg13g2_(buf|tie|dlygate)} [$master getName]]} {
+    if {![regexp $unplanned_masters [$master getName]]} {
       set logic_area [expr {$logic_area + $area}]
+      set class_planned($class) [expr {$class_planned($class) + $area}]
     }
   }
-  set utilization [expr {100.0 * $logic_area / $free}]
-  expect {abs($utilization - 100.0 * $target_utilization) <= $utilization_tolerance} \
-    [format "utilization %.1f%% (buffers and ties aside) within %.1f points of %.0f%%; %.1f%% with them" \
-      $utilization $utilization_tolerance [expr {100.0 * $target_utilization}] [expr {100.0 * $all_area / $free}]]
+  if {$free <= 0.0} {
+    fail "utilization: the core less macros and halos is empty"
+  } else {
+    set utilization [expr {100.0 * $logic_area / $free}]
+    set full_utilization [expr {100.0 * $all_area / $free}]
+    expect {abs($utilization - 100.0 * $target_utilization) <= $utilization_tolerance} \
+      [format "utilization %.1f%% (buffers and ties aside) within %.1f points of %.0f%%" \
+        $utilization $utilization_tolerance [expr {100.0 * $target_utilization}]]
+    puts [format "INFO  utilization %.1f%% with every cell but fill, %.0f of %.0f um2 free (core %.0f um2, macros %.0f um2 and their halos)" \
+      $full_utilization $all_area $free $core_area $macro_area]
+    if {$core_area > $macro_area} {
+      puts [format "INFO  over the core less the macros alone: %.1f%% of logic, %.1f%% with every cell but fill" \
+        [expr {100.0 * $logic_area / ($core_area - $macro_area)}] [expr {100.0 * $all_area / ($core_area - $macro_area)}]]
+    }
+    puts [format "INFO  %-15s %7s %11s %11s %11s %7s" class cells "area um2" "in target" "added um2" points]
+    foreach class $classes {
+      set added [expr {$class_area($class) - $class_planned($class)}]
+      puts [format "INFO  %-15s %7d %11.1f %11.1f %11.1f %7.2f" $class $class_cells($class) $class_area($class) \
+        $class_planned($class) $added [expr {100.0 * $added / $free}]]
+    }
+    puts [format "INFO  %-15s %7s %11.1f %11.1f %11.1f %7.2f" total "" $all_area $logic_area \
+      [expr {$all_area - $logic_area}] [expr {$full_utilization - $utilization}]]
+  }
 
   # Macros: places, orientations and halos
   set found(bank0) {}
@@ -402,6 +484,109 @@ if {$level eq "evb_group"} {
   lassign [inst_box u_group0] n0x0 n0y0 n0x1 n0y1
   lassign [inst_box u_group1] s1x0 s1y0 s1x1 s1y1
   puts [format "INFO  spine %.2f um, south spine %.2f um, band %.2f um" $spine $south_spine [expr {$n0y0 - $s1y1}]]
+
+  # Spine's mouth
+  # The lowest rows of the spine hold no cells, and every net between the
+  # band and the north spine or the north pins crosses them upright. Half of
+  # the mouth's upright tracks, after the global router's adjustments, is
+  # left to those nets. The other half carries the spine's own wiring and the
+  # nets that take more than one upright wire.
+  lassign [inst_box u_group2] n2x0 n2y0 n2x1 n2y1
+  set mouth_x0 $n0x1
+  set mouth_x1 $n2x0
+  set mouth_y0 [expr {min($n0y0, $n2y0)}]
+  if {![info exists spine_mouth_height]} {
+    fail "spine_mouth_height is not set"
+    set spine_mouth_height 0.0
+  }
+  set mouth_y1 [expr {$mouth_y0 + $spine_mouth_height}]
+  puts [format "INFO  spine's mouth %.2f to %.2f um across, %.2f to %.2f um up" $mouth_x0 $mouth_x1 $mouth_y0 $mouth_y1]
+
+  set unplaced 0
+  set mouth_cells {}
+  set mouth_fill 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {![$inst isPlaced]} {
+      incr unplaced
+      continue
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 < $mouth_x1 - 0.001 && $x1 > $mouth_x0 + 0.001 && $y0 < $mouth_y1 - 0.001 && $y1 > $mouth_y0 + 0.001} {
+      if {[$master isFiller]} {
+        incr mouth_fill
+      } else {
+        lappend mouth_cells [$inst getName]
+      }
+    }
+  }
+  expect {!$unplaced} "every cell placed for the mouth check ($unplaced unplaced)"
+  expect {![llength $mouth_cells] && !$mouth_fill} [format "no cell in the spine's mouth (%d and %d fill)%s" \
+    [llength $mouth_cells] $mouth_fill [expr {[llength $mouth_cells] ? ", not: [lrange $mouth_cells 0 4]" : ""}]]
+
+  # Upright tracks over the spine's width on the signal layers
+  set tech [ord::get_db_tech]
+  set lowest [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+  set highest [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
+  set usable_tracks 0
+  set track_notes {}
+  foreach layer [$tech getLayers] {
+    set routing_level [$layer getRoutingLevel]
+    if {$routing_level < $lowest || $routing_level > $highest || [$layer getDirection] ne "VERTICAL"} continue
+    set tracks 0
+    set grid [$block findTrackGrid $layer]
+    if {$grid ne "NULL"} {
+      foreach x [$grid getGridX] {
+        if {[um $x] > $mouth_x0 + 0.001 && [um $x] < $mouth_x1 - 0.001} {
+          incr tracks
+        }
+      }
+    }
+    set adjustment 0.0
+    if {[dict exists $routing_adjustments [$layer getName]]} {
+      set adjustment [dict get $routing_adjustments [$layer getName]]
+    }
+    set usable [expr {int(floor($tracks * (1.0 - $adjustment)))}]
+    incr usable_tracks $usable
+    lappend track_notes [format "%s %d less %.2f, %d" [$layer getName] $tracks $adjustment $usable]
+  }
+  set mouth_bound [expr {$usable_tracks / 2}]
+  puts "INFO  upright tracks over the mouth: [join $track_notes {; }]; $usable_tracks in all, bound $mouth_bound"
+  expect {$usable_tracks > 0} "upright tracks found over the mouth"
+
+  # Nets with a terminal above the mouth, in the spine or on the north edge,
+  # and one below it. A pin on a north partition's lower edge counts as below.
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set above 0
+    set below 0
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isPlaced]} continue
+      lappend boxes [box_um [$iterm getBBox]] 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {![llength [$bterm getBPins]]} continue
+      lappend boxes [box_um [$bterm getBBox]] 1
+    }
+    foreach {box port} $boxes {
+      lassign $box x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2.0}]
+      set y [expr {($y0 + $y1) / 2.0}]
+      if {($port && $y1 >= $die_y1 - 0.01) || ($y > $mouth_y1 && $x >= $mouth_x0 && $x <= $mouth_x1)} {
+        set above 1
+      } elseif {$y0 <= $mouth_y0 + 0.001} {
+        set below 1
+      }
+    }
+    if {$above && $below} {
+      lappend crossing [$net getName]
+    }
+  }
+  expect {[llength $crossing] <= $mouth_bound} [format "%d nets across the spine's mouth, at most %d%s" \
+    [llength $crossing] $mouth_bound [expr {[llength $crossing] > $mouth_bound ? ", such as [lrange $crossing 0 4]" : ""}]]
 
   # Pins: sources 1 to 8 west, 9 to 16 east
   foreach {first last side} {0 7 west 8 15 east} {

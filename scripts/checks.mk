@@ -65,3 +65,13 @@ test-check-xprop:
 	  2>&1 | tee $(CHECKS_DIR)/test/xprop.log
 	grep -q '^FAIL  walk_busy_valid unknown' $(CHECKS_DIR)/test/xprop.log
 include scripts/flat_timing.mk
+
+# Worst IR drop of the top by floorplan region, read from the top's sign-off
+# run (band, spines, edge channels, margins, partition pins)
+IR_SIGNOFF ?= build/signoff/shilka_evb
+.PHONY: ir-regions
+ir-regions:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; FLOW_LEVEL=shilka_evb FLOW_OUT=$(CHECKS_DIR) CHECK_DATABASE=$(TOP_DIR)/6_final.odb \
+	  IR_FOLDER=$(IR_SIGNOFF)/ir $(OPENROAD) -no_init -no_splash -exit scripts/ir_regions.tcl \
+	  | grep -v '^\[INFO' | tee $(CHECKS_DIR)/ir_regions.txt

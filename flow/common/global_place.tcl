@@ -3,7 +3,15 @@ source flow/common/open.tcl
 load_database 3_1_scan
 set_routing_layers -signal [join $signal_layers -]
 
+# Nets that the level keeps from the placer's own buffering
+set held_nets [held_in_global_placement]
+if {[llength $held_nets]} {
+  set_dont_touch $held_nets
+}
 global_placement -timing_driven -density $place_density {*}$place_options
+if {[llength $held_nets]} {
+  unset_dont_touch $held_nets
+}
 estimate_parasitics -placement
 report_stage 3_2_global_place
 

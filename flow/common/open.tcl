@@ -139,6 +139,11 @@ if {[file exists flow/$level/fences.tcl]} {
 } else {
   proc update_fences {} {}
 }
+if {[info procs held_in_global_placement] eq ""} {
+  proc held_in_global_placement {} {
+    return {}
+  }
+}
 
 proc legalize {args} {
   update_fences

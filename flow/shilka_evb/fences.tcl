@@ -1,5 +1,6 @@
-# Edge channel fence of the top shilka_evb
-#
+# Fences of the top shilka_evb
+
+# Edge channel fence
 # The source links run from the die edge straight to the partitions' pins
 # across the edge channels. Their port buffers, and any buffer or delay cell
 # that repair puts on them, join the exclusive region over the channels before
@@ -29,7 +30,7 @@ proc link_cells {bterm} {
   return $cells
 }
 
-proc update_fences {} {
+proc update_edge_channel_fence {} {
   set block [ord::get_db_block]
   set group [$block findGroup edge_channels]
   if {$group eq "NULL"} {
@@ -47,20 +48,215 @@ proc update_fences {} {
   flow_note "edge channel fence: [llength [$group getInsts]] cells, $added added"
 }
 
-# The region replaces the floorplan's blockages over the channels once the
-# port buffers exist, since the global placer diverges on an empty region and
-# the legalizer rejects cells under a blockage.
+proc update_fences {} {
+  update_edge_channel_fence
+  update_north_spine_fence
+}
+
+# North spine fence
+# The register side of the register port and the output stage sit in the
+# north spine beside their pins, and every other cell stays out of it. A
+# logic cell goes with its loads: one that feeds only the spine's cells and
+# north pins joins them, which takes in their input logic, port buffers,
+# repair buffers and clock tree leaves before each legalization.
+proc is_north_port {bterm} {
+  global north_port_names north_ports
+  if {![info exists north_port_names]} {
+    set north_port_names [lmap port [get_ports $north_ports] {get_full_name $port}]
+  }
+  return [expr {[lsearch -exact $north_port_names [$bterm getName]] >= 0}]
+}
+
+proc is_plain_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && ![$master isFiller]
+                && [$master getName] ne $::antenna_diode}]
+}
+
+proc feeds_only {inst members} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      if {![dict exists $members [$load getInst]]} {
+        return 0
+      }
+      incr loads
+    }
+    foreach bterm [$net getBTerms] {
+      if {![is_north_port $bterm]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+proc grow_north_spine {members} {
+  set queue [dict keys $members]
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      # Unbuffered global nets such as the resets and scan enable
+      if {[llength [$net getITerms]] > 64} continue
+      foreach other [$net getITerms] {
+        lappend neighbours [$other getInst]
+      }
+    }
+    foreach other $neighbours {
+      if {[dict exists $members $other] || [$other getGroup] ne "NULL" || ![is_plain_logic $other]} continue
+      if {[feeds_only $other $members]} {
+        dict set members $other 1
+        lappend queue $other
+      }
+    }
+  }
+  return $members
+}
+
+proc north_spine_seeds {} {
+  global north_spine_registers north_port_names north_ports
+  set block [ord::get_db_block]
+  set north_port_names [lmap port [get_ports $north_ports] {get_full_name $port}]
+  set seeds [dict create]
+  foreach {clock pattern} $north_spine_registers {
+    foreach register [all_registers -cells -clock $clock -edge_triggered] {
+      if {[string match $pattern [get_full_name $register]]} {
+        dict set seeds [sta::sta_to_db_inst $register] 1
+      }
+    }
+  }
+  # Registers that drive a north pin are named after it.
+  foreach name $north_port_names {
+    set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+      dict set seeds [$driver getInst] 1
+    }
+  }
+  return $seeds
+}
+
+proc update_north_spine_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup north_spine]
+  if {$group eq "NULL"} {
+    return
+  }
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members $inst 1
+  }
+  set before [dict size $members]
+  set members [grow_north_spine $members]
+  foreach inst [dict keys $members] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+
+  # The global placer and repair may leave other cells in the spine or its
+  # mouth, where the legalizer finds no site within reach, since the
+  # partitions flank the spine. They go down to the band's top rows below.
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set spine_x0 [$box xMin]
+  set spine_x1 [$box xMax]
+  set band_y1 [[[$block findInst u_group0] getBBox] yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $spine_x0 || $x >= $spine_x1 || $y < $band_y1} continue
+    $inst setLocation $x [expr {$band_y1 - 3 * $row_height}]
+    incr moved
+  }
+  flow_note "north spine fence: [dict size $members] cells, [expr {[dict size $members] - $before}] added, $moved others moved to the band"
+}
+
+# The timing-driven global placer's own buffering stops on the net from the
+# output stage's skid entry, which fans out to the output register's
+# multiplexers and runs down to the word stage (RSZ-2008, wire step options
+# empty). Every net between the north spine and the rest is held from it,
+# and repair after placement buffers these nets.
+proc held_in_global_placement {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup north_spine]
+  if {$group eq "NULL"} {
+    return {}
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set inside 0
+    set outside 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getGroup] eq $group} {
+        set inside 1
+      } else {
+        set outside 1
+      }
+    }
+    if {$inside && $outside} {
+      lappend held [get_nets [string map {\\ {}} [$net getName]]]
+    }
+  }
+  flow_note "[llength $held] nets across the north spine's fence held from the placer's buffering"
+  return $held
+}
+
+proc create_north_spine_fence {box} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block north_spine]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region north_spine]
+  set seeds [north_spine_seeds]
+  foreach inst [dict keys $seeds] {
+    $group addInst $inst
+  }
+  flow_note "north spine fence: [dict size $seeds] registers"
+  update_north_spine_fence
+}
+
+# The channels' rows come back once the port buffers exist, with an
+# exclusive region over them, since the global placer diverges on an empty
+# region.
 proc create_fences {} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set rows [odb::dbStringProperty_find $block edge_channel_rows]
+  foreach row [$rows getValue] {
+    lassign $row name site x y orientation count spacing
+    set site_object ""
+    foreach library [[ord::get_db] getLibs] {
+      set found [$library findSite $site]
+      if {$found ne "NULL"} {
+        set site_object $found
+      }
+    }
+    odb::dbRow_create $block $name $site_object $x $y $orientation HORIZONTAL $count $spacing
+  }
+  odb::dbProperty_destroy $rows
   set region [odb::dbRegion_create $block edge_channels]
   $region setRegionType EXCLUSIVE
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    odb::dbBlockage_destroy $blockage
+  set channels [odb::dbStringProperty_find $block edge_channels]
+  foreach box [$channels getValue] {
+    lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
   }
+  odb::dbProperty_destroy $channels
   odb::dbGroup_create $region edge_channels
-  update_fences
+  update_edge_channel_fence
 }
 
 # Hold repair with the fence in place

@@ -65,9 +65,7 @@ cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_wi
 
 # Plain channels
 # The margins at the north and south edges carry wires only, so their rows
-# go. The edge channels keep theirs for the source links' port buffers. A
-# placement blockage keeps the global placer out of them, and once the port
-# buffers exist an exclusive region takes its place.
+# go. The edge channels keep theirs for the source links' port buffers.
 proc remove_rows_in {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -110,12 +108,30 @@ foreach {west east} {u_group0 u_group2 u_group1 u_group3} {
     remove_rows_in $east_x0 $east_y1 $core_x1 $core_y1
   }
 }
-lassign [instance_box u_group0] outer_west
-lassign [instance_box u_group2] - - outer_east
-foreach {x0 x1} [list $core_x0 $outer_west $outer_east $core_x1] {
-  odb::dbBlockage_create $block [expr {round($x0 * $units)}] [expr {round($core_y0 * $units)}] \
-    [expr {round($x1 * $units)}] [expr {round($core_y1 * $units)}]
+
+# Spine
+# The mouth, the spine's lowest rows above the band, keeps no rows. Above it
+# the north spine takes the register port's register side and the output
+# stage, and nothing else.
+lassign [instance_box u_group0] outer_west north_y0 spine_x0
+lassign [instance_box u_group2] spine_x1 - outer_east
+set mouth_y1 [expr {$north_y0 + $spine_mouth_height}]
+remove_rows_in $spine_x0 $north_y0 $spine_x1 $mouth_y1
+# The fence takes the rows' own extent, since the global placer fills what
+# else lies in its box with dummy cells.
+set fence_box {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+  lassign $row_box x0 y0 x1 y1
+  if {$x0 < $spine_x0 || $x1 > $spine_x1 || $y0 < $mouth_y1} continue
+  if {$fence_box eq ""} {
+    set fence_box $row_box
+  }
+  lassign $fence_box fx0 fy0 fx1 fy1
+  set fence_box [list [expr {min($fx0, $x0)}] [expr {min($fy0, $y0)}] [expr {max($fx1, $x1)}] [expr {max($fy1, $y1)}]]
 }
+create_north_spine_fence $fence_box
 
 # Pins
 source flow/$level/pins.tcl
@@ -123,6 +139,24 @@ source flow/$level/pins.tcl
 # Power grid
 source flow/$level/pdn.tcl
 check_supplies
+
+# Edge channel rows
+# The global placer counts every placement blockage against each fence as if
+# it lay inside, so no blockage keeps it out of the edge channels. Their rows
+# are set aside instead, once the grid has drawn their rails, and come back
+# with the channels' fence when the port buffers exist (create_fences).
+set aside {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > round($outer_west * $units) && [$box xMin] < round($outer_east * $units)} continue
+  lassign [$row getOrigin] x y
+  lappend aside [list [$row getName] [[$row getSite] getName] $x $y [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+  odb::dbRow_destroy $row
+}
+odb::dbStringProperty_create $block edge_channel_rows $aside
+odb::dbStringProperty_create $block edge_channels [list \
+  [list $core_x0 $core_y0 $outer_west $core_y1] [list $outer_east $core_y0 $core_x1 $core_y1]]
+flow_note "edge channels: [llength $aside] rows set aside"
 
 save_stage 2_floorplan
 report_design_area

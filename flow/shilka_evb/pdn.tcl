@@ -50,3 +50,101 @@ define_pdn_grid -name partition_grid -macro -cells evb_group -grid_over_boundary
 add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Rails beyond the straps
+# The band's top row ends 2.94 um below each north partition, and the
+# TopMetal1 straps keep their spacing to the partition's own, so they stop
+# short of that row's upper rail. Under each strap that misses a rail of its
+# net by less than the given reach, a Metal2 jumper joins the rail to the
+# nearest rail of the net that the strap's via stack lands on, and a
+# placement blockage keeps cells from under the jumper.
+proc join_stranded_rails {width reach spacing} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set metal1 [$tech findLayer Metal1]
+  set metal2 [$tech findLayer Metal2]
+  set via [$tech findVia Via1_YY]
+  set half [expr {round($width * $units / 2.0)}]
+  set reach [expr {round($reach * $units)}]
+  set spacing [expr {round($spacing * $units)}]
+  set cut_pitch [expr {round(0.48 * $units)}]
+  set jumpers 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set straps {}
+    set landings {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via_master [$box getTechVia]
+          if {$via_master eq "NULL"} {
+            set via_master [$box getBlockVia]
+          }
+          if {[[$via_master getBottomLayer] getName] eq "Metal1"} {
+            lappend landings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "Metal1" && [$box getDX] > [$box getDY]} {
+          lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {$layer eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set swire [lindex [$net getSWires] 0]
+    foreach strap $straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      set centre [expr {($sx0 + $sx1) / 2}]
+      foreach rail $rails {
+        lassign $rail rx0 ry0 rx1 ry1
+        if {$centre - $half < $rx0 || $centre + $half > $rx1} continue
+        if {$ry0 >= $sy0 && $ry1 <= $sy1} continue
+        if {$ry0 > $sy1 + $reach || $ry1 < $sy0 - $reach} continue
+        # Rails that another strap feeds nearby need no jumper.
+        set fed 0
+        foreach landing $landings {
+          lassign $landing lx0 ly0 lx1 ly1
+          if {$ly1 < $ry0 || $ly0 > $ry1} continue
+          if {abs(($lx0 + $lx1) / 2 - $centre) <= $spacing} {
+            set fed 1
+            break
+          }
+        }
+        if {$fed} continue
+        # Nearest landing of this strap on a rail between it and the strap's end
+        set best ""
+        foreach landing $landings {
+          lassign $landing lx0 ly0 lx1 ly1
+          if {$lx0 > $centre || $lx1 < $centre} continue
+          set distance [expr {abs(($ly0 + $ly1) / 2 - ($ry0 + $ry1) / 2)}]
+          if {$distance > $reach} continue
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $ly0 $ly1]
+          }
+        }
+        if {$best eq ""} {
+          flow_fail "$net_name rail at [expr {$ry0 / double($units)}] um misses the strap at [expr {$centre / double($units)}] um and has no landing within reach"
+        }
+        lassign $best - ly0 ly1
+        set jy0 [expr {min($ly0, $ry0)}]
+        set jy1 [expr {max($ly1, $ry1)}]
+        odb::dbSBox_create $swire $metal2 [expr {$centre - $half}] $jy0 [expr {$centre + $half}] $jy1 STRIPE
+        set rail_y [expr {($ry0 + $ry1) / 2}]
+        foreach offset [list [expr {-$cut_pitch}] 0 $cut_pitch] {
+          odb::dbSBox_create $swire $via [expr {$centre + $offset}] $rail_y STRIPE
+        }
+        set site [expr {round(0.48 * $units)}]
+        set landing_y [expr {($ly0 + $ly1) / 2}]
+        odb::dbBlockage_create $block [expr {$centre - $half - $site}] [expr {min($landing_y, $rail_y)}] \
+          [expr {$centre + $half + $site}] [expr {max($landing_y, $rail_y)}]
+        incr jumpers
+      }
+    }
+  }
+  flow_note "rails beyond the straps: $jumpers Metal2 jumpers"
+}
+join_stranded_rails $rail_jumper_width $rail_jumper_reach [lindex $topmetal1_strap 1]

@@ -37,17 +37,26 @@ foreach {first last partition side} {1 4 u_group0 left 5 8 u_group1 left 9 12 u_
 # spine, where their logic sits.
 lassign [instance_box u_group0] west_x0 west_y0 west_x1 west_y1
 lassign [instance_box u_group2] east_x0 east_y0 east_x1 east_y1
-set_io_pin_constraint -pin_names [port_names {evt_* reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}] \
+set_io_pin_constraint -pin_names [port_names $north_ports] \
   -region top:$west_x1-$east_x0
 
-# Clocks, resets, spill gate and scan enter on the south edge around the
-# south channel, which the core clock runs up to the band.
-lassign [instance_box u_group1] south_west_x0 south_west_y0 south_west_x1 south_west_y1
-lassign [instance_box u_group3] south_east_x0 south_east_y0 south_east_x1 south_east_y1
-set channel_middle [expr {($south_west_x1 + $south_east_x0) / 2.0}]
-set_io_pin_constraint -pin_names core_clk -region bottom:[expr {$channel_middle - 2.0}]-[expr {$channel_middle + 2.0}]
-set_io_pin_constraint -pin_names [port_names {out_clk reg_clk *_rst_n spill_gate scan_en test_mode scan_in[*] scan_out[*]}] \
-  -region bottom:[expr {$channel_middle - 150.0}]-[expr {$channel_middle + 150.0}]
+# Clocks, resets, spill gate and scan enter on the south edge across the
+# south spine, which the core clock runs up to the band. The clock pins are
+# placed first, on track, and the other pins keep a clearance from each,
+# since the clock nets carry the tree's wider rule.
+lassign [instance_box u_group1] - - south_spine_x0
+lassign [instance_box u_group3] south_spine_x1
+set south_middle [expr {($south_spine_x0 + $south_spine_x1) / 2.0}]
+set exclusions {}
+foreach {clock offset} $south_clock_pins {
+  set x [expr {round(($south_middle + $offset) / $south_pin_pitch) * $south_pin_pitch}]
+  place_pin -pin_name $clock -layer [lindex $pin_layers 1 0] -location [list $x 0.0] \
+    -pin_size $south_pin_size -force_to_die_boundary
+  lappend exclusions -exclude bottom:[expr {$x - $clock_pin_clearance}]-[expr {$x + $clock_pin_clearance}]
+}
+set south_margin 2.0
+set_io_pin_constraint -pin_names [port_names {*_rst_n spill_gate scan_en test_mode scan_in[*] scan_out[*]}] \
+  -region bottom:[expr {$south_spine_x0 + $south_margin}]-[expr {$south_spine_x1 - $south_margin}]
 
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
-  -min_distance 1 -min_distance_in_tracks
+  -min_distance 2 -min_distance_in_tracks {*}$exclusions

@@ -85,3 +85,100 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
+
+# Chain order
+# execute_dft_plan starts the top's chains 1.1 to 1.4 mm from their pins. Each
+# chain is stitched again from the register nearest its scan input pin, always
+# on to the nearest register left, and the two core chains share the core
+# registers west and east of their median. The database's own chain records
+# keep the order of execute_dft_plan, so the DEF's SCANCHAINS section does too.
+proc location_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_first {start cells} {
+  global first_stages
+  set remaining [dict create]
+  foreach cell $cells {
+    dict set remaining $cell [location_of $cell]
+  }
+  lassign $start x y
+  set order {}
+  while {[dict size $remaining]} {
+    set best ""
+    set best_distance 0
+    dict for {cell location} $remaining {
+      lassign $location cell_x cell_y
+      set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $cell
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    lassign [dict get $remaining $best] x y
+    dict unset remaining $best
+  }
+  # The tail drives the scan output, so it must be neither a synchronizer's
+  # first stage nor a register that drives a port of its own.
+  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+    set cell [lindex $order $index]
+    if {[string map {\\ {}} [$cell getName]] ni $first_stages && ![llength [[output_net $cell] getBTerms]]} break
+  }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
+proc stitch_chain {port_in port_out order} {
+  set block [ord::get_db_block]
+  set in_net [[$block findBTerm $port_in] getNet]
+  set out_port [$block findBTerm $port_out]
+  foreach cell $order {
+    [$cell findITerm SCD] disconnect
+  }
+  set net $in_net
+  foreach cell $order {
+    [$cell findITerm SCD] connect $net
+    set net [output_net $cell]
+  }
+  $out_port connect $net
+  $net rename $port_out
+}
+
+set handle [open $out/reports/synchronizer_first_stages.txt]
+set first_stages [split [string trim [read $handle]] "\n"]
+close $handle
+set chains_by_clock [dict create]
+foreach {port_in port_out} $scan_ports clock $scan_chain_clocks {
+  dict lappend chains_by_clock $clock [list $port_in $port_out]
+}
+dict for {clock chains} $chains_by_clock {
+  set cells {}
+  foreach chain $chains {
+    lassign $chain port_in port_out
+    lappend cells {*}[trace_chain $port_in]
+    set out_port [$block findBTerm $port_out]
+    set old_net [$out_port getNet]
+    $out_port disconnect
+    if {[$old_net getName] eq $port_out} {
+      $old_net rename "scan_tail_[string map {[ _ ] {}} $port_out]"
+    }
+  }
+  set chains [lsort -command {apply {{a b} {
+    expr {[lindex [location_of [[ord::get_db_block] findBTerm [lindex $a 0]]] 0] -
+          [lindex [location_of [[ord::get_db_block] findBTerm [lindex $b 0]]] 0]}
+  }}} $chains]
+  set by_x [lsort -integer -index 1 [lmap cell $cells {list $cell [lindex [location_of $cell] 0]}]]
+  set share [expr {int(ceil([llength $by_x] / double([llength $chains])))}]
+  set index 0
+  foreach chain $chains {
+    lassign $chain port_in port_out
+    set part [lmap entry [lrange $by_x $index [expr {$index + $share - 1}]] {lindex $entry 0}]
+    incr index $share
+    set order [nearest_first [location_of [[ord::get_db_block] findBTerm $port_in]] $part]
+    stitch_chain $port_in $port_out $order
+    lassign [location_of [lindex $order 0]] head_x head_y
+    flow_note [format "chain %s: %d registers, head %s at %.1f, %.1f um" $port_in [llength $order] \
+      [[lindex $order 0] getName] [expr {$head_x / 1000.0}] [expr {$head_y / 1000.0}]]
+  }
+}

@@ -23,6 +23,9 @@ set north_channel 14.70
 set south_channel 14.70
 set partition_halo 1.0
 set plain_channel_limit 30.0
+# The spine's lowest rows above the band hold no cells, so that their upright
+# tracks carry only the nets between the band and the north spine.
+set spine_mouth_height 60.48
 # Instance, orientation and place: row and column
 set partitions {
   u_group0 R0   north west
@@ -33,6 +36,21 @@ set partitions {
 
 # Pins
 set pin_layers {Metal3 {Metal2 Metal4}}
+set north_ports {evt_* reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+# South clock pins by offset from the south spine's middle, on the Metal2
+# track pitch, with a clearance either side that no other pin takes
+set south_clock_pins {reg_clk -30.0 core_clk 0.0 out_clk 30.0}
+set south_pin_pitch 0.48
+set south_pin_size {0.2 0.72}
+set clock_pin_clearance 3.84
+
+# North spine
+# Registers by clock and name that sit beside the north pins: the register
+# side of the register port and the event output stage's own, besides the
+# registers that drive a north pin. Synthesis names a register after the net
+# it drives, so the word stage's output registers read u_out_stage.word_*
+# and stay out of this list.
+set north_spine_registers {reg_clk u_reg_port.* out_clk u_out_stage.skid_* out_clk u_out_stage.open_q}
 
 # Power grid
 set rail_width 0.44
@@ -41,6 +59,10 @@ set topmetal1_strap {4.0 50.4 8.0}
 set topmetal2_strap {4.0 50.4 20.0}
 # Width of the Metal2 straps along the edge channels
 set channel_strap_width 0.6
+# Metal2 jumpers from a rail that the straps miss to the nearest rail of its
+# net that they reach: width for three Via1 cuts, and reach of two rows
+set rail_jumper_width 1.3
+set rail_jumper_reach 7.56
 
 # Placement
 # The band's centre takes the clock tree's and repair's buffers after
