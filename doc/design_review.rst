@@ -6,7 +6,10 @@ requirements and working a concrete case through it. Rows DR-1 to DR-8 come
 from the review of the first plan. Rows R2-1 to R2-4 come from a second review
 of the plan after those fixes. Every fix is part of "Shilka-EVB specification"
 and "Interfaces and registers". The covering tests are named by bench and run.
-Rows L-1 and L-2 were found by the first routing runs, not by reading.
+Rows L-1 to L-6 were found by routing runs and sign-off, not by reading.
+Rows R3-1 to R3-7 come from a review of the top's placement by clock domain
+and of the word stage (rows L-3 to L-6), which read only the requirements and
+the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +164,117 @@ Rows L-1 and L-2 were found by the first routing runs, not by reading.
        the source links' port and hold buffers and are 29.76 um wide. Global
        route then converged without overflow.
      - runs global-route-3 and route-3
+   * - L-3
+     - The spine above the band held 1,275 cells, the core side of the
+       register port and about 200 event FIFO flops among them, so the
+       register file's write data to the four partitions and their read
+       results climbed the spine and came back down. At the band's edge 216
+       upright wires crossed a mouth of about 300 tracks, and the global
+       router sent 301 nets 3.5 to 4 mm round partition 0 or 2 through the
+       edge channels and the north margin (86 slew and 32 load misses at
+       sign-off).
+     - high
+     - The top is placed by clock domain and function. An exclusive north
+       spine region holds only the register port's register side and the
+       output stage, with the logic that feeds only them, and every
+       core-domain register lies in the band. The spine's lowest 60.48 um
+       has no rows.
+     - floorplan check in CI (nets across the mouth at most half its upright
+       tracks, no cell in it), run global-route-4
+   * - L-4
+     - The event FIFO's read pointer, its 16-to-1 multiplexer and the
+       ``evt_data`` register shared one ``out_clk`` cycle across the 800 um
+       from the band to the north pins, and ``evt_ready`` reached back into
+       the FIFO's pop in the same cycle. Sign-off read -0.771 ns.
+     - high
+     - A word stage beside the storage registers each word, and the output
+       stage at the pins takes it into its output register or one skid
+       entry, behind a ready that comes from a flop. The read latency rises
+       from one to two ``out_clk`` cycles.
+     - top bench, runs frames (case stall_release) and workload, run
+       global-route-4
+   * - L-5
+     - The band's top row under partitions 0 and 2 ends 2.94 um below the
+       partition, and the TopMetal1 straps keep their spacing to the
+       partition's own, so that row's upper VSS rail had no via between the
+       edge channel and the spine and dropped 10.0 mV (0.835%, against the
+       top's 0.8%).
+     - medium
+     - Under each strap that misses a rail by less than two rows, with no
+       other via on the rail within a strap pitch, a Metal2 jumper joins the
+       rail to the next rail of its net that the strap reaches (45 jumpers).
+     - sign-off IR drop of the top, ``make ir-regions``
+   * - L-6
+     - The south pins clustered at the ends of a 300 um span over
+       partitions 1 and 3, with ``scan_in[16]`` to ``[19]`` one track from
+       the ``reg_clk`` and ``out_clk`` pins, whose nets carry the tree's
+       wider rule, and the top's chains started 1.1 to 1.4 mm from their
+       pins. Detailed routing of the repaired top stalled on those nets and
+       stopped with six pins never reached.
+     - medium
+     - The south pins lie within the south spine, the clock pins on track
+       with 3.84 um clear on either side and the others two tracks apart.
+       Each top chain is stitched from the register nearest its scan input.
+     - floorplan check (pin sides, chains), run route-5
+   * - R3-1
+     - A filler owed to a stalled port was lost. With the output register on
+       a word of event k that is not its last, ``evt_ready`` low from before
+       ``core_rst_n`` falls until the next event's first word has reached the
+       output side, the filler condition ended with the core reset, and the
+       next event's words followed event k's word with no ``evt_last``.
+     - medium
+     - The output stage keeps the filler owed until the port takes it, and
+       the skid entry empties into the output register only when no filler
+       takes the port.
+     - top bench, run reset_alone (stalled port across a core reset)
+   * - R3-2
+     - The band's bottom row under partitions 1 and 3 would lie 0.42 um from
+       the partitions, with its VSS rail beyond the straps and no jumper on
+       that side.
+     - none
+     - Not a fault of the layout: rows within 1 um of a partition are cut,
+       so the band's lowest row starts 4.20 um above partitions 1 and 3 and
+       both its rails lie on straps. The specification now says so.
+     - ``make ir-regions`` on the top's sign-off run
+   * - R3-3
+     - A spine's mouth without rows is a gap of 89.76 um between partitions
+       0 and 2 that holds no logic, so a plain channel wider than the 30 um
+       limit.
+     - high
+     - The mouth keeps its rows inside the north spine's fence, so it holds
+       only the spine's own cells. The nets across the band's edge stay
+       counted against half the mouth's upright tracks.
+     - floorplan check in CI
+   * - R3-4
+     - The core-reset row of the interface said only that the write side
+       clears, and "has sent part of an event" left open whether a word shown
+       but not taken counts. A bench written from it could expect the wrong
+       words.
+     - medium
+     - The row gives which events and words are lost and when the filler
+       follows.
+     - top bench, run reset_alone
+   * - R3-5
+     - Nearest-first stitching from the south edge could end the out_clk
+       chain on an ``evt_*`` register or the register chain on a
+       ``reg_rdata`` register, each of which drives a port of its own.
+     - medium
+     - The stitch takes the chain's last register first: the one nearest the
+       scan output pin that drives no port and is no synchronizer's first
+       stage.
+     - floorplan check in CI (chain end rule, with its bad case)
+   * - R3-6
+     - The edge channels may get no TopMetal1 strap at a 50.4 um pitch, so
+       their rails would have no guaranteed feed.
+     - none
+     - Not a fault of the layout: a Metal2 pair along each channel's edges
+       joins the channel's rails to the band's, and the west channel also
+       carries a strap of each net.
+     - ``make ir-regions`` on the top's sign-off run
+   * - R3-7
+     - Off-by-one wording: the skid entry leaves at the second edge after
+       ``evt_ready`` rises, not the first; the words held back while the port
+       stalls; the clock pins' positions on the track grid.
+     - low
+     - Reworded, and the clock pins' x positions given.
+     - review of the text

@@ -186,8 +186,9 @@ check-floorplan-shilka_evb: $(TOP_DIR)/$(FLOOR_STAGE).odb
 	FLOW_LEVEL=shilka_evb CHECK_DATABASE=$< $(run_openroad) scripts/check_floorplan.tcl
 
 # Each check must reject its bad case, and must reach its verdict to do so.
-# The top's case must fail on the spine's mouth, both for the cell in it and
-# for the nets across it. It reads the partition's early abstract, which
+# The top's case must fail on the spine's mouth, both for the cell in it from
+# outside the north spine and for the nets across it, and on a top chain
+# whose last register drives a port of its own. It reads the partition's early abstract, which
 # ci-flow builds first.
 FLOOR_CASES := build/checks/floorplan
 test-check-floorplan: | $(PLATFORM)/.done
@@ -199,8 +200,9 @@ test-check-floorplan: | $(PLATFORM)/.done
 	  test $$status -ne 0 || exit 1; \
 	  grep -q '^check_floorplan: FAIL' $(FLOOR_CASES)/$${level}_bad.log || exit 1; \
 	done
-	grep -q "^FAIL  no cell in the spine's mouth" $(FLOOR_CASES)/shilka_evb_bad.log
+	grep -q "^FAIL  no cell but the north spine's in the spine's mouth" $(FLOOR_CASES)/shilka_evb_bad.log
 	grep -q "^FAIL  [0-9]* nets across the spine's mouth" $(FLOOR_CASES)/shilka_evb_bad.log
+	grep -q '^FAIL  scan chain scan_in\[16\] ends on a register that drives only scan_out\[16\]' $(FLOOR_CASES)/shilka_evb_bad.log
 
 test-check-withdrawn-macro:
 	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro/evb_store_bank.v

@@ -2,8 +2,9 @@
 // Words from the word stage go into the output register, which drives evt_valid, evt_data and
 // evt_last, or into one skid entry while the port is stalled. The ready sent back is the skid entry
 // being empty, so it comes from a flop and the stream still runs at one word a cycle. When a core
-// reset is seen while an event is open on the port, the word on the port is completed, one filler
-// word 0x0000_0000 with evt_last follows, and a word of the cut event in the skid entry is dropped.
+// reset is seen while an event is open on the port, the word on the port is completed and one filler
+// word 0x0000_0000 with evt_last follows, however long the port stalls, and no later word goes out
+// before it. A word of the cut event in the skid entry is dropped.
 module evb_out_stage (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +23,7 @@ module evb_out_stage (
   logic [31:0] data_q;
   logic        last_q;
   logic        open_q;
+  logic        cut_q;
   logic        skid_valid_q;
   logic [31:0] skid_data_q;
   logic        skid_last_q;
@@ -32,7 +34,7 @@ module evb_out_stage (
   logic        next_last;
 
   assign port_free  = !valid_q || evt_ready;
-  assign filler     = core_reset && open_q;
+  assign filler     = (core_reset || cut_q) && open_q;
   assign word_ready = !skid_valid_q;
 
   // The skid entry goes out ahead of the word stage
@@ -40,13 +42,27 @@ module evb_out_stage (
   assign next_data  = skid_valid_q ? skid_data_q : word_data;
   assign next_last  = skid_valid_q ? skid_last_q : word_last;
 
+  // A filler owed to a stalled port stays owed after the core reset ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_q <= 1'b0;
+    end else if (port_free) begin
+      cut_q <= 1'b0;
+    end else if (filler) begin
+      cut_q <= 1'b1;
+    end
+  end
+
   // Skid entry
+  // It empties into the output register only when no filler takes the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid_q <= 1'b0;
-    end else if (core_reset || port_free) begin
+    end else if (core_reset) begin
       skid_valid_q <= 1'b0;
-    end else if (word_valid) begin
+    end else if (port_free && !filler) begin
+      skid_valid_q <= 1'b0;
+    end else if (word_valid && word_ready) begin
       skid_valid_q <= 1'b1;
     end
   end

@@ -200,6 +200,12 @@ proc check_chains {ports expected_count balanced} {
     if {[llength $cells]} {
       set last [string map {\\ {}} [[lindex $cells end] getName]]
       expect {$last ni $first_stages} "scan chain $port_in does not end on a synchronizer's first stage"
+      # The top stitches its own chains, and their last register must drive
+      # no port but the scan output.
+      if {$level eq "shilka_evb"} {
+        set reached [lindex [buffered_loads [[[lindex $cells end] findITerm Q] getNet]] 1]
+        expect {$reached eq [list $port_out]} "scan chain $port_in ends on a register that drives only $port_out (drives: $reached)"
+      }
     }
   }
   expect {[llength $lengths] == $expected_count} "$expected_count scan chains"
@@ -486,11 +492,12 @@ if {$level eq "evb_group"} {
   puts [format "INFO  spine %.2f um, south spine %.2f um, band %.2f um" $spine $south_spine [expr {$n0y0 - $s1y1}]]
 
   # Spine's mouth
-  # The lowest rows of the spine hold no cells, and every net between the
-  # band and the north spine or the north pins crosses them upright. Half of
-  # the mouth's upright tracks, after the global router's adjustments, is
-  # left to those nets. The other half carries the spine's own wiring and the
-  # nets that take more than one upright wire.
+  # The lowest rows of the spine hold only the north spine's own cells, and
+  # every net between the band and the north spine or the north pins crosses
+  # the band's edge there upright. Half of the mouth's upright tracks, after
+  # the global router's adjustments, is left to those nets. The other half
+  # carries the spine's own wiring and the nets that take more than one
+  # upright wire.
   lassign [inst_box u_group2] n2x0 n2y0 n2x1 n2y1
   set mouth_x0 $n0x1
   set mouth_x1 $n2x0
@@ -512,8 +519,14 @@ if {$level eq "evb_group"} {
       incr unplaced
       continue
     }
+    # The band's top row reaches 0.84 um above the partitions' edge, so a
+    # cell counts by its centre.
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    if {$x0 < $mouth_x1 - 0.001 && $x1 > $mouth_x0 + 0.001 && $y0 < $mouth_y1 - 0.001 && $y1 > $mouth_y0 + 0.001} {
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    if {$x > $mouth_x0 && $x < $mouth_x1 && $y > $mouth_y0 && $y < $mouth_y1} {
+      set group [$inst getGroup]
+      if {$group ne "NULL" && [$group getName] eq "north_spine"} continue
       if {[$master isFiller]} {
         incr mouth_fill
       } else {
@@ -522,7 +535,7 @@ if {$level eq "evb_group"} {
     }
   }
   expect {!$unplaced} "every cell placed for the mouth check ($unplaced unplaced)"
-  expect {![llength $mouth_cells] && !$mouth_fill} [format "no cell in the spine's mouth (%d and %d fill)%s" \
+  expect {![llength $mouth_cells]} [format "no cell but the north spine's in the spine's mouth (%d, and %d fill)%s" \
     [llength $mouth_cells] $mouth_fill [expr {[llength $mouth_cells] ? ", not: [lrange $mouth_cells 0 4]" : ""}]]
 
   # Upright tracks over the spine's width on the signal layers
@@ -555,8 +568,9 @@ if {$level eq "evb_group"} {
   puts "INFO  upright tracks over the mouth: [join $track_notes {; }]; $usable_tracks in all, bound $mouth_bound"
   expect {$usable_tracks > 0} "upright tracks found over the mouth"
 
-  # Nets with a terminal above the mouth, in the spine or on the north edge,
-  # and one below it. A pin on a north partition's lower edge counts as below.
+  # Nets with a terminal in the spine above the band or on the north edge,
+  # and one below the band's edge. A pin on a north partition's lower edge
+  # counts as below.
   set crossing {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -575,7 +589,7 @@ if {$level eq "evb_group"} {
       lassign $box x0 y0 x1 y1
       set x [expr {($x0 + $x1) / 2.0}]
       set y [expr {($y0 + $y1) / 2.0}]
-      if {($port && $y1 >= $die_y1 - 0.01) || ($y > $mouth_y1 && $x >= $mouth_x0 && $x <= $mouth_x1)} {
+      if {($port && $y1 >= $die_y1 - 0.01) || ($y > $mouth_y0 + 0.001 && $x >= $mouth_x0 && $x <= $mouth_x1)} {
         set above 1
       } elseif {$y0 <= $mouth_y0 + 0.001} {
         set below 1

@@ -23,8 +23,6 @@ eco_report 5_3_before
 set before [net_signatures]
 
 # Repair on the extracted wires
-band_top_rows_out_of_use
-legalize -max_displacement {1300 800}
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold_in_fences $hold_margin

@@ -110,13 +110,10 @@ foreach {west east} {u_group0 u_group2 u_group1 u_group3} {
 }
 
 # Spine
-# The mouth, the spine's lowest rows above the band, keeps no rows. Above it
-# the north spine takes the register port's register side and the output
-# stage, and nothing else.
+# The north spine takes the register port's register side and the output
+# stage, and nothing else, down to the band's edge.
 lassign [instance_box u_group0] outer_west north_y0 spine_x0
 lassign [instance_box u_group2] spine_x1 - outer_east
-set mouth_y1 [expr {$north_y0 + $spine_mouth_height}]
-remove_rows_in $spine_x0 $north_y0 $spine_x1 $mouth_y1
 # The fence takes the rows' own extent, since the global placer fills what
 # else lies in its box with dummy cells.
 set fence_box {}
@@ -124,7 +121,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
   lassign $row_box x0 y0 x1 y1
-  if {$x0 < $spine_x0 || $x1 > $spine_x1 || $y0 < $mouth_y1} continue
+  if {$x0 < $spine_x0 || $x1 > $spine_x1 || $y0 < $north_y0} continue
   if {$fence_box eq ""} {
     set fence_box $row_box
   }

@@ -89,19 +89,41 @@ foreach net [$block getNets] {
 # Chain order
 # execute_dft_plan starts the top's chains 1.1 to 1.4 mm from their pins. Each
 # chain is stitched again from the register nearest its scan input pin, always
-# on to the nearest register left, and the two core chains share the core
-# registers west and east of their median. The database's own chain records
+# on to the nearest register left, and ends on the register nearest its scan
+# output pin. The two core chains share the core registers west and east of
+# their median. The database's own chain records
 # keep the order of execute_dft_plan, so the DEF's SCANCHAINS section does too.
 proc location_of {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc nearest_first {start cells} {
+proc nearest_first {start finish cells} {
   global first_stages
+  # The tail drives the scan output, so it is the register nearest the scan
+  # output pin that is neither a synchronizer's first stage nor a register
+  # driving a port of its own.
+  lassign $finish x y
+  set tail ""
+  set tail_distance 0
+  foreach cell $cells {
+    if {[string map {\\ {}} [$cell getName]] in $first_stages || [llength [[output_net $cell] getBTerms]]} continue
+    lassign [location_of $cell] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$tail eq "" || $distance < $tail_distance} {
+      set tail $cell
+      set tail_distance $distance
+    }
+  }
+  if {$tail eq ""} {
+    flow_fail "no register can end the chain"
+  }
+
   set remaining [dict create]
   foreach cell $cells {
-    dict set remaining $cell [location_of $cell]
+    if {$cell ne $tail} {
+      dict set remaining $cell [location_of $cell]
+    }
   }
   lassign $start x y
   set order {}
@@ -120,13 +142,8 @@ proc nearest_first {start cells} {
     lassign [dict get $remaining $best] x y
     dict unset remaining $best
   }
-  # The tail drives the scan output, so it must be neither a synchronizer's
-  # first stage nor a register that drives a port of its own.
-  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
-    set cell [lindex $order $index]
-    if {[string map {\\ {}} [$cell getName]] ni $first_stages && ![llength [[output_net $cell] getBTerms]]} break
-  }
-  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  lappend order $tail
+  return $order
 }
 
 proc stitch_chain {port_in port_out order} {
@@ -175,7 +192,8 @@ dict for {clock chains} $chains_by_clock {
     lassign $chain port_in port_out
     set part [lmap entry [lrange $by_x $index [expr {$index + $share - 1}]] {lindex $entry 0}]
     incr index $share
-    set order [nearest_first [location_of [[ord::get_db_block] findBTerm $port_in]] $part]
+    set order [nearest_first [location_of [[ord::get_db_block] findBTerm $port_in]] \
+      [location_of [[ord::get_db_block] findBTerm $port_out]] $part]
     stitch_chain $port_in $port_out $order
     lassign [location_of [lindex $order 0]] head_x head_y
     flow_note [format "chain %s: %d registers, head %s at %.1f, %.1f um" $port_in [llength $order] \

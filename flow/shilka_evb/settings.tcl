@@ -23,8 +23,9 @@ set north_channel 14.70
 set south_channel 14.70
 set partition_halo 1.0
 set plain_channel_limit 30.0
-# The spine's lowest rows above the band hold no cells, so that their upright
-# tracks carry only the nets between the band and the north spine.
+# The spine's lowest rows above the band, its mouth, hold only the north
+# spine's own cells, so that their upright tracks carry the nets between the
+# band and the north spine. The floorplan check counts those nets.
 set spine_mouth_height 60.48
 # Instance, orientation and place: row and column
 set partitions {
@@ -110,9 +111,6 @@ set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal
 set setup_margin 0.1
 # Slew and load margin of the ECO on the routed layout, in percent
 set eco_margin 10
-# The ECO takes the band's rows that end closer than this below a north
-# partition out of use
-set band_top_clearance 3.78
 # Capacitance of the extracted wires by corner, as sign-off scales it
 array set spef_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
 set antenna_diode sg13g2_antennanp

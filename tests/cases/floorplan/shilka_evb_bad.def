@@ -19,7 +19,7 @@ TRACKS X 1460 DO 1163 STEP 2280 LAYER TopMetal1 ;
 TRACKS Y 1460 DO 853 STEP 2280 LAYER TopMetal1 ;
 TRACKS X 2000 DO 663 STEP 4000 LAYER TopMetal2 ;
 TRACKS Y 2000 DO 486 STEP 4000 LAYER TopMetal2 ;
-COMPONENTS 373 ;
+COMPONENTS 374 ;
 - u_group0 evb_group + FIXED ( 29760 1140720 ) N ;
 - u_group1 evb_group + FIXED ( 29760 14700 ) FS ;
 - u_group2 evb_group + FIXED ( 1370400 1140720 ) FN ;
@@ -393,8 +393,9 @@ COMPONENTS 373 ;
 - spine_buffer_166 sg13g2_buf_1 + PLACED ( 1347840 1300320 ) N ;
 - spine_buffer_167 sg13g2_buf_1 + PLACED ( 1349760 1300320 ) N ;
 - mouth_buffer sg13g2_buf_1 + PLACED ( 1325760 1160460 ) N ;
+- chain_tail sg13g2_sdfrbpq_1 + PLACED ( 1290240 990360 ) N ;
 END COMPONENTS
-PINS 32 ;
+PINS 35 ;
 - evt_data[0] + NET evt_data[0] + DIRECTION OUTPUT + USE SIGNAL
   + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 1290720 1945080 ) N ;
 - evt_data[1] + NET evt_data[1] + DIRECTION OUTPUT + USE SIGNAL
@@ -459,8 +460,16 @@ PINS 32 ;
   + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 1319520 1945080 ) N ;
 - evt_data[31] + NET evt_data[31] + DIRECTION OUTPUT + USE SIGNAL
   + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 1320480 1945080 ) N ;
+- scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
+  + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 1300800 360 ) N ;
+- scan_out[16] + NET chain_tail_q + DIRECTION OUTPUT + USE SIGNAL
+  + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 1302720 360 ) N ;
+- spill_gate + NET chain_tail_q + DIRECTION OUTPUT + USE SIGNAL
+  + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 1304640 360 ) N ;
 END PINS
-NETS 200 ;
+NETS 202 ;
+- scan_in[16] ( PIN scan_in[16] ) ( chain_tail SCD ) ;
+- chain_tail_q ( chain_tail Q ) ( PIN scan_out[16] ) ( PIN spill_gate ) ;
 - evt_data[0] ( PIN evt_data[0] ) ( band_buffer_0 X ) ;
 - evt_data[1] ( PIN evt_data[1] ) ( band_buffer_1 X ) ;
 - evt_data[2] ( PIN evt_data[2] ) ( band_buffer_2 X ) ;

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes shilka_evb_bad.def, a placed top that fails the spine's mouth check."""
+"""Writes shilka_evb_bad.def, a placed top that fails the spine's mouth check and the top
+chains' end rule."""
 
 from pathlib import Path
 
@@ -84,21 +85,34 @@ def main():
     components.append(("mouth_buffer", "sg13g2_buf_1", round(0.5 * (spine_x[0] + spine_x[1]) / SITE) * SITE,
                        on_row(north_y + 5 * ROW), "N", "PLACED"))
 
+    # A top chain whose last register also drives a functional port
+    components.append(("chain_tail", "sg13g2_sdfrbpq_1", round(spine_x[0] / SITE) * SITE + 20 * SITE,
+                       on_row(north_y - 40 * ROW), "N", "PLACED"))
+
     lines.append(f"COMPONENTS {len(components)} ;")
     for name, master, x, y, orientation, status in components:
         lines.append(f"- {name} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orientation} ;")
     lines.append("END COMPONENTS")
 
     # North pins over the spine, each driven from the band
-    lines.append(f"PINS {north_pins} ;")
+    lines.append(f"PINS {north_pins + 3} ;")
     pin_left = round((spine_x[0] + 10.0) / SITE) * SITE
     for bit in range(north_pins):
         x = pin_left + 2 * SITE * bit
         lines.append(f"- evt_data[{bit}] + NET evt_data[{bit}] + DIRECTION OUTPUT + USE SIGNAL")
         lines.append(f"  + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( {dbu(x)} {dbu(die[1]) - 360} ) N ;")
+    south_x = round((spine_x[0] + 20.0) / SITE) * SITE
+    for index, (name, net, direction) in enumerate([("scan_in[16]", "scan_in[16]", "INPUT"),
+                                                    ("scan_out[16]", "chain_tail_q", "OUTPUT"),
+                                                    ("spill_gate", "chain_tail_q", "OUTPUT")]):
+        x = south_x + 4 * SITE * index
+        lines.append(f"- {name} + NET {net} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"  + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( {dbu(x)} 360 ) N ;")
     lines.append("END PINS")
 
-    lines.append(f"NETS {north_pins + spine_cells} ;")
+    lines.append(f"NETS {north_pins + spine_cells + 2} ;")
+    lines.append("- scan_in[16] ( PIN scan_in[16] ) ( chain_tail SCD ) ;")
+    lines.append("- chain_tail_q ( chain_tail Q ) ( PIN scan_out[16] ) ( PIN spill_gate ) ;")
     for bit in range(north_pins):
         lines.append(f"- evt_data[{bit}] ( PIN evt_data[{bit}] ) ( band_buffer_{bit} X ) ;")
     for index in range(spine_cells):
