@@ -159,6 +159,47 @@ proc balance_with_partitions {clock window buffer step rounds} {
     estimate_parasitics -placement
   }
 }
+# The tree builder's own latency balancing can delay the register tree's root
+# to match the clock gates' subtrees by more than the partitions allow: on one
+# build its six delay buffers there put the top's registers 0.48 ns behind the
+# latest partition. While the latest register arrives more than one delay
+# step after the latest partition, one of them goes, nearest the root first,
+# and the balance below then delays what arrives early.
+proc trim_register_root {clock step} {
+  set block [ord::get_db_block]
+  lassign [partition_insertion slow] inner_min inner_max
+  set inner [expr {($inner_min + $inner_max) / 2.0}]
+  set removed 0
+  while {1} {
+    set target 0.0
+    set latest 0.0
+    dict for {name time} [dict get [top_clock_arrivals] $clock] {
+      if {[is_partition_pin $name]} {
+        set target [expr {max($target, $time + $inner)}]
+      } else {
+        set latest [expr {max($latest, $time)}]
+      }
+    }
+    set root [$block findInst clkbuf_regs_0_$clock]
+    set delay [expr {$root eq "NULL" ? "NULL" : [clock_parent $root]}]
+    if {$latest - $target < $step || $delay eq "NULL" || ![string match delaybuf_* [$delay getName]]} break
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    incr removed
+    estimate_parasitics -placement
+  }
+  flow_note [format "register tree root: %d delay buffers removed, latest register %.3f ns, latest partition %.3f ns" \
+    $removed $latest $target]
+}
+trim_register_root core_clk $cts_delay_step
 balance_with_partitions core_clk $cts_skew_window $cts_delay_buffer $cts_delay_step $cts_skew_rounds
 legalize
 
