@@ -47,6 +47,8 @@ RESET_WAIT = 0x19
 PAGES = 0x1A
 LINK_RATE = 0x1B
 BURST = 0x1C
+HOLD_WORD = 0x1D
+CUT_RELEASE = 0x1E
 
 # Link stream items
 PAUSE = 0x1
@@ -55,10 +57,11 @@ SLOW = 0x3
 BARRIER = 0x4
 STREAM_END = 0x5
 
-# Expected event kinds
+# Expected event kinds; a lost event is built and counted but never expected on the port
 EXACT = 0
 MAY = 1
 CUT = 2
+LOST = None
 
 # Reset domains and where the assertion lands
 CORE = 1
@@ -68,7 +71,7 @@ NOW = 0
 BEFORE_OUT = 1
 BEFORE_REG = 2
 BEFORE_CORE = 3
-MINIMUM_RESET_PS = 200_000
+MINIMUM_RESET_PS = 400_000
 
 # evt_ready modes
 READY_ALWAYS = 0
@@ -105,8 +108,11 @@ PARTITION_OFFSETS = (
 )
 
 
-# Event FIFO depth
+# Event FIFO depth, and the fewest words held back behind a stalled port once the FIFO is full of
+# two-word entries. The FIFO holds 31 of them while the word register has the high half of the
+# entry at the read pointer, and the word register, the skid entry and the output register hold three.
 FIFO_ENTRIES = 16
+HELD_WORDS = 2 * FIFO_ENTRIES - 1 + 3
 
 PAGE_PAYLOAD = model.STORE_LINES // model.DEFAULT_PAGES * 8 - 4
 
@@ -198,6 +204,8 @@ class Run:
                     position += number
         self.built += 1
         self.next_count = count_after(count)
+        if kind is LOST:
+            return None
         return self.expect(model.event_words_from_lines(count, lines), kind)
 
     def walk_preview(self):
@@ -250,6 +258,15 @@ class Run:
         """Raises evt_ready for good; the first words must follow one an output cycle."""
         self.ready_mode = READY_ALWAYS
         self.command(BURST, words)
+
+    def hold_word(self):
+        """Takes note of the word that a low evt_ready holds on the port, which must not be a last word."""
+        self.command(HOLD_WORD)
+
+    def cut_release(self):
+        """Raises evt_ready for good; the held word and then the filler must come next."""
+        self.ready_mode = READY_ALWAYS
+        self.command(CUT_RELEASE)
 
     def quiet(self, cycles):
         self.command(QUIET, cycles)
@@ -639,8 +656,8 @@ def link_rate_case(run, rng):
 
 def stall_release_case(run, rng):
     """A long event held by evt_ready low until the event FIFO is full of two-word entries. Once
-    evt_ready rises, at least those 32 words must leave one an output cycle from the first cycle, so
-    a bubble anywhere on the read side shows."""
+    evt_ready rises, at least the HELD_WORDS words must leave one an output cycle from the first
+    cycle, so a bubble anywhere on the read side shows."""
     run.case("stall_release")
     run.ready(READY_NEVER)
     count = run.next_count
@@ -648,7 +665,7 @@ def stall_release_case(run, rng):
     assert run.walk_preview() == [count]
     run.walk()
     run.wait_core(600)
-    run.burst(2 * FIFO_ENTRIES)
+    run.burst(HELD_WORDS)
     run.wait_events()
 
 
@@ -1199,8 +1216,48 @@ def run_reset_alone():
     run.wait_core(40)
     run.read_partitions()
     run.read_top(EVENT_COUNT)
+
+    stalled_port_case(run, rng)
     run.finish_run()
     return run
+
+
+def stalled_port_case(run, rng):
+    """Core reset while evt_ready holds a word of an open event on the port.
+
+    Event k (six lines) is stalled a few words in, and the two short events
+    behind it enter the event FIFO, as EVENT_COUNT shows. evt_ready stays low
+    through the whole reset and until the first event after it has been built
+    and has crossed to the output side. Once evt_ready rises, the port must
+    give the stalled word, the filler and then the new event, so the rest of
+    event k and both complete events are lost.
+    """
+    run.case("core_reset_stalled_port")
+    count = run.next_count
+    plan = {source: fragment(count, random_payload(rng, 12, 12)) for source in (3, 8, 14)}
+    plan[6] = fragment(count_after(count), random_payload(rng, 4, 4))
+    plan[11] = fragment(count_after(count, 2), b"")
+    run.spill(plan)
+    walked = run.walk_preview()
+    assert walked == counts_between(count, count_after(count, 2))
+    cut = run.build(walked[0], CUT)
+    run.build(walked[1], LOST)
+    run.build(walked[2], LOST)
+    assert len(run.events[cut][1]) == 15
+    run.wait_words(cut, 3)
+    run.ready(READY_NEVER)
+    run.wait_core(200)
+    run.read_top(EVENT_COUNT)
+    run.hold_word()
+    run.reset(CORE)
+    run.settle()
+    after = count_after(count, 40)
+    run.spill({source: fragment(after, random_payload(rng, 0, 20)) for source in (1, 9, 16)})
+    run.walk()
+    run.wait_core(300)
+    run.read_top(EVENT_COUNT)
+    run.cut_release()
+    run.wait_events()
 
 
 def sweep_event(run, rng, count, source):
