@@ -43,10 +43,9 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/detail_route.tcl
 
 # ECO on the routed layout: the last slew, load and timing misses, repaired
 # on extracted wires, and the top routed again from the ECO's DEF. It is not
-# yet part of the chain to the final layout: its detailed routing stops on
-# six scan-input nets at the south edge with a pin unreached
-# (runs/route-4.rst), so the final layout comes from
-# 5_2_route.odb. 'make eco-shilka_evb' runs it.
+# part of the chain to the final layout: routed from the DEF, the detailed
+# router stops on the four scan-input nets and their port buffers' nets
+# (runs/route-5.rst). 'make eco-shilka_evb' runs it.
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/shilka_evb/eco.tcl $(TOP_SCRIPTS)
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad_top) -log $(TOP_DIR)/logs/5_3_eco.log flow/shilka_evb/eco.tcl

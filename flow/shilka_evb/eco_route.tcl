@@ -9,6 +9,12 @@ read_def $out/5_3_eco.def
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
+# With the constraints read, the global router finds the clock nets and
+# routes them first, as at the routing stage.
+set_parasitics
+set ::clock_tree_built 1
+read_flow_constraints
+
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -17,11 +17,15 @@ report_stage 5_1_routed
 report_top_clocks 5_1_routed
 
 # Repair
-# Cells that repair adds or moves are rerouted incrementally. A few nets from
-# the band to the north edge run round partition 0 or 2 through the edge
-# channel and the north margin, where no row is near. Electrical repair would
-# buffer them along those wires and fail to place the buffers, so it stays
-# with the tree's stage, and only timing is repaired here.
+# Cells that repair adds or moves are rerouted incrementally. With the top
+# placed by clock domain, no net but the source links runs round a partition,
+# so electrical repair works on the routed estimates here too. The estimates
+# put some long nets well inside the limits that the extraction finds over
+# them: single gates driving 770 to 930 um in the band read 2.8 to 3.3 ns of
+# slew once routed, at 20% and at 40% margins alike. So every wire longer
+# than the given length is buffered as well.
+repair_design -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin \
+  -max_wire_length $grt_max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

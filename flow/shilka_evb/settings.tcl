@@ -107,6 +107,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # partition: the top's rows are sparser, and at 0.65 and 0.5 its global
 # route overflowed by about 600 at the spine's ends alone.
 set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Slew and load margin of electrical repair at global route, in percent, and
+# the longest wire it leaves unbuffered, in um
+set grt_repair_margin 40
+set grt_max_wire_length 600
 # Setup margin of the ECO on the routed layout, in ns
 set setup_margin 0.1
 # Slew and load margin of the ECO on the routed layout, in percent
