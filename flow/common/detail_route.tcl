@@ -13,8 +13,13 @@ detailed_route {*}$route_args
 
 # Antennas
 # Each repair round reroutes only the nets whose diodes it placed.
+# A level may give the repair a ratio margin (antenna_ratio_margin, percent).
+set antenna_options {}
+if {[info exists antenna_ratio_margin]} {
+  lappend antenna_options -ratio_margin $antenna_ratio_margin
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode
+  repair_antennas $antenna_diode {*}$antenna_options
   detailed_route {*}$route_args
 }
 check_antennas -report_file $out/reports/5_2_antennas.rpt

@@ -110,7 +110,9 @@ set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal
 # Slew and load margin of electrical repair at global route, in percent, and
 # the longest wire it leaves unbuffered, in um
 set grt_repair_margin 40
-set grt_max_wire_length 600
+set grt_max_wire_length 500
+# Setup margin of timing repair at global route, in ns
+set grt_setup_margin 0.25
 # Setup margin of the ECO on the routed layout, in ns
 set setup_margin 0.1
 # Slew and load margin of the ECO on the routed layout, in percent
@@ -121,6 +123,9 @@ set antenna_diode sg13g2_antennanp
 # Buffer that splits the south-edge nets where the south spine meets the band
 set waypoint_buffer sg13g2_buf_4
 set antenna_iterations 5
+# After detailed routing the repair aims 10% under the limit: without a
+# margin one long register-port net came out at a ratio of 228 against 200.
+set antenna_ratio_margin 10
 
 # Detailed route and fill
 set route_end_iteration 64
