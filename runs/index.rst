@@ -189,3 +189,48 @@ routing. Area is the die.
      - 0
      - 36 router violations, 6 nets open
      - 5,157,439
+   * - one-cycle-paths
+     - evb_group, final layout of route-2
+     - read in sta, slow and fast
+     - +0.691 (bank read)
+     -
+     - +0.438 (next page)
+     -
+     -
+     - 988,220
+   * - global-route-4
+     - shilka_evb, placed by clock domain, word stage, rail jumpers
+     - global route, repaired
+     - +0.053
+     - 0
+     - +0.070
+     - 0
+     - not routed
+     - 5,157,439
+   * - route-5
+     - shilka_evb, review fixes, tree root trimmed, first detailed route
+     - final, extracted
+     - -0.629
+     - -10.749
+     - +0.054
+     - 0
+     - 0 router violations
+     - 5,157,439
+   * - route-5
+     - the same, ECO and routing from its DEF
+     - detailed route stopped (DRT-0206)
+     - +0.110 (ECO estimate)
+     - 0
+     - +0.070
+     - 0
+     - 16 router violations
+     - 5,157,439
+   * - route-5
+     - the same, wires over 600 um buffered at global route
+     - final, extracted; sign-off without DRC
+     - -0.163
+     - -1.300
+     - +0.052
+     - 0
+     - 0 router violations, 1 antenna
+     - 5,157,439

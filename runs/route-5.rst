@@ -58,3 +58,76 @@ ECO
    ECO now writes them as plain signal nets, and the routing stage reads the
    constraints before global route, so that it finds the clock nets (it
    found none before).
+
+   Without the signal type the router stalled on the same nets in the same
+   way, so the type was not the cause, and that change was taken back. The
+   ECO stage stays outside the chain to the final layout.
+
+Long wires at global route
+   So the residue was cut at its cause instead: electrical repair at global
+   route now also buffers every wire longer than a given length. At 400 um
+   (782 long wires, 1,048 buffers) three antenna diodes of the repair found
+   no site (DPL-0036). At 600 um (313 long wires, 367 buffers) the route was
+   clean, and its extraction read setup -0.163 ns (TNS -1.300 ns, 14
+   endpoints, the framer's entry register), ``out_clk`` -0.038 ns, hold
+   +0.052 ns, one slew miss (2.68 ns against 2.51 ns) and one fanout miss,
+   and one antenna violation left after three rounds (ratio 228 against
+   200 on ``u_reg_port.hold_addr_q[0]``).
+
+Sign-off without DRC on that layout
+   A run of every check but lock, DRC, coverage, mutants, faults and record,
+   from a copy of the checkout, passed 20 checks (equiv, crossings, grid,
+   routing, placement, gatesim 20 of 20, clocks, sdc, ir and the others)
+   and failed antenna, slack, electrical (the misses above), macros, lvs and
+   levels. The last three came from the layout, not the copy: the top had
+   been built on a partition abstract whose pins were not those of the
+   signed-off partition::
+
+     fail lef/evb_group: 219 differences from the LEF that the layout was made with: pin core_rst_n, pin csr_addr[0], ...
+     fail macro/evb_group: 218 faults at the macro's edge: the LEF pin src_data[0] has no Metal3 under it, ...
+
+   The partition's early stages had been made again from the committed
+   scripts during this work, and those scripts no longer give the signed-off
+   partition: its macros come out 5 nm higher (594.900 against 594.895 um)
+   and its pins are assigned in another order. The top was built again from
+   its floorplan on the pins of the partition's final views.
+
+   The IR drop of that run, by region (``make ir-regions``), shows the rail
+   jumpers at work: VSS in the band 1.04 mV (0.087%), against 10.0 mV
+   (0.835%) on route-3's layout.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Net
+        - Region
+        - Drop (mV)
+        - Drop (%)
+      * - VDD
+        - band
+        - 0.568
+        - 0.047
+      * - VDD
+        - north spine
+        - 2.351
+        - 0.196
+      * - VDD
+        - south spine
+        - 0.629
+        - 0.052
+      * - VSS
+        - band
+        - 1.041
+        - 0.087
+      * - VSS
+        - north spine
+        - 1.378
+        - 0.115
+      * - VSS
+        - south spine
+        - 0.437
+        - 0.036
+      * - VSS
+        - edge channels
+        - 0.501
+        - 0.042

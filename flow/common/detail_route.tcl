@@ -13,12 +13,17 @@ detailed_route {*}$route_args
 
 # Antennas
 # Each repair round reroutes only the nets whose diodes it placed.
-# A level may give the repair a ratio margin (antenna_ratio_margin, percent).
+# A level may give the repair a ratio margin (antenna_ratio_margin, percent)
+# and more rounds than three (antenna_route_rounds).
 set antenna_options {}
 if {[info exists antenna_ratio_margin]} {
   lappend antenna_options -ratio_margin $antenna_ratio_margin
 }
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+set antenna_rounds 3
+if {[info exists antenna_route_rounds]} {
+  set antenna_rounds $antenna_route_rounds
+}
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode {*}$antenna_options
   detailed_route {*}$route_args
 }

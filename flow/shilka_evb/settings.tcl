@@ -126,6 +126,9 @@ set antenna_iterations 5
 # After detailed routing the repair aims 10% under the limit: without a
 # margin one long register-port net came out at a ratio of 228 against 200.
 set antenna_ratio_margin 10
+# The rounds of repair and rerouting converge slowly at this level (16, 5, 2
+# and 1 violations), so there may be five.
+set antenna_route_rounds 5
 
 # Detailed route and fill
 set route_end_iteration 64
