@@ -12,6 +12,9 @@ all: place-evb_group place-shilka_evb
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/topmetal2_spacing.mk
+include scripts/pin_order.mk
+include scripts/memory_map.mk
+include scripts/handoff.mk
 -include model/protocol/model.mk
 -include flow/shilka_evb/backend.mk
 
@@ -41,7 +44,7 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 # The landing check, the README's test command
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
     check-scan-shift test-check-scan-shift check-xprop test-check-xprop test-flat-timing \
-    test-check-topmetal2-gds
+    test-check-topmetal2-gds check-memory-map test-check-memory-map
 
 # Layout pictures for the README and runs/
 PICTURE_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
