@@ -599,8 +599,24 @@ if {$level eq "evb_group"} {
       lappend crossing [$net getName]
     }
   }
-  expect {[llength $crossing] <= $mouth_bound} [format "%d nets across the spine's mouth, at most %d%s" \
-    [llength $crossing] $mouth_bound [expr {[llength $crossing] > $mouth_bound ? ", such as [lrange $crossing 0 4]" : ""}]]
+  # The bound holds the placed top to the mouth's tracks before routing. Once
+  # routed, the clock, scan enable and repair buffer trees add nets of their
+  # own across the mouth, and the router's result judges it, so the count is
+  # only reported.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    puts [format "INFO  %d nets across the spine's mouth on the routed layout (bound %d before routing)" \
+      [llength $crossing] $mouth_bound]
+  } else {
+    expect {[llength $crossing] <= $mouth_bound} [format "%d nets across the spine's mouth, at most %d%s" \
+      [llength $crossing] $mouth_bound [expr {[llength $crossing] > $mouth_bound ? ", such as [lrange $crossing 0 4]" : ""}]]
+  }
 
   # Pins: sources 1 to 8 west, 9 to 16 east
   foreach {first last side} {0 7 west 8 15 east} {
