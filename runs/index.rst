@@ -234,3 +234,12 @@ routing. Area is the die.
      - 0
      - 0 router violations, 1 antenna
      - 5,157,439
+   * - signoff-top-2
+     - shilka_evb, final layout of route-5, commit b66b55a
+     - sign-off, OPEN (antenna on the pending list)
+     - +0.006
+     - 0
+     - +0.029
+     - 0
+     - DRC 3 of 3 clean
+     - 5,157,439

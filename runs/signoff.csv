@@ -15,23 +15,23 @@ evb_group,setup_slack_ns,0.368639
 evb_group,synth_cells,16710
 evb_group,timed_endpoints,18814
 evb_group,wire_length_um,1.05405e+06
-shilka_evb,bench_cycles,17391
-shilka_evb,bench_event_mbyte_per_s,468.1
+shilka_evb,bench_cycles,17392
+shilka_evb,bench_event_mbyte_per_s,468
 shilka_evb,bench_event_words,19756
 shilka_evb,bench_event_words_per_out_cycle,0.936
 shilka_evb,bench_events,120
 shilka_evb,bench_events_per_kcycle,6.9
 shilka_evb,bench_source_bytes,71336
-shilka_evb,cell_area_um2,425617
+shilka_evb,cell_area_um2,450084
 shilka_evb,core_area_um2,5.11214e+06
 shilka_evb,die_area_um2,5.15744e+06
-shilka_evb,excepted_endpoints,582
+shilka_evb,excepted_endpoints,578
 shilka_evb,exceptions,18
-shilka_evb,hold_slack_ns,0.07478
+shilka_evb,hold_slack_ns,0.028729
 shilka_evb,max_delays_ns,107.708
 shilka_evb,period_ns,9.708
-shilka_evb,power_mw,125.959
-shilka_evb,setup_slack_ns,-0.770565
-shilka_evb,synth_cells,13020
-shilka_evb,timed_endpoints,16973
-shilka_evb,wire_length_um,1.65834e+06
+shilka_evb,power_mw,127.613
+shilka_evb,setup_slack_ns,0.00628
+shilka_evb,synth_cells,13234
+shilka_evb,timed_endpoints,17255
+shilka_evb,wire_length_um,1.579e+06
