@@ -14,7 +14,7 @@ register port on a third clock.
 The partition **`evb_group` is signed off**: `signoff run
 signoff/evb_group.toml` gives SIGNOFF PASS on its routed layout and GDS
 (runs/route-2.rst). The top **`shilka_evb` is not signed off yet**. It was
-rebuilt from its floorplan in this step, placed by clock domain and function
+rebuilt from its floorplan, placed by clock domain and function
 with a word stage on the event FIFO's read side, and its final layout (commit
 `b66b55a`, runs/route-5.rst) routes clean with setup +0.006 ns and hold
 +0.029 ns on extracted parasitics and no slew or load miss. Its whole sign-off
@@ -97,7 +97,7 @@ Open:
   exactly: its macros come out 5 nm higher and its pins in another order, so
   a clean `make signoff` builds and signs off a new partition and a top on
   its pins, which has not been run yet;
-- `make signoff` from a clean checkout has not been run in this step, so the
+- `make signoff` from a clean checkout has not been run on this layout, so the
   release (1.0) is not made;
 - the source links take hold buffers in the edge channels, because the port
   budgets count from the top's mean clock arrival, about 0.3 ns before the
