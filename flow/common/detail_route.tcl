@@ -7,6 +7,140 @@ if {![grt::have_routes]} {
   flow_fail "5_1_grt.odb holds no global routes"
 }
 
+# Violating gate pins in an antenna report: instance, pin, worst ratio over
+# its limit
+proc antenna_violations {report} {
+  set handle [open $report r]
+  set pin {}
+  set ratio 0.0
+  set found [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)\s} $line -> name]} {
+      set pin [string map {\\ {}} $name]
+    } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> limit]} {
+      if {$pin eq "" || $limit <= 0.0} {
+        flow_fail "$report: a violation with no pin or no limit: $line"
+      }
+      set factor [expr {$ratio / $limit}]
+      if {![dict exists $found $pin] || [dict get $found $pin] < $factor} {
+        dict set found $pin $factor
+      }
+    }
+  }
+  close $handle
+  return $found
+}
+
+# Gate area of each cell's input pins, from the cell library's LEF
+proc gate_area {master pin} {
+  global platform gate_areas
+  if {![info exists gate_areas]} {
+    set gate_areas [dict create]
+    set handle [open $platform/lef/sg13g2_stdcell.lef r]
+    set cell {}
+    set current {}
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^MACRO\s+(\S+)} $line -> cell]} {
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> current]} {
+      } elseif {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> value]} {
+        dict set gate_areas $cell/$current $value
+      }
+    }
+    close $handle
+    if {![dict size $gate_areas]} {
+      flow_fail "no gate area read from the cell library's LEF"
+    }
+  }
+  set key [$master getName]/$pin
+  if {[dict exists $gate_areas $key]} {
+    return [dict get $gate_areas $key]
+  }
+  return 0.0
+}
+
+proc upsize_antenna_gates {report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set violations [antenna_violations $report]
+  if {![dict size $violations]} {
+    flow_fail "$report: check_antennas failed, but no violating pin was read"
+  }
+  set swapped {}
+  dict for {pin factor} $violations {
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$cut - 1}]]
+    set pin_name [string range $pin [expr {$cut + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      flow_fail "antenna pin $pin: no instance $inst_name"
+    }
+    set master [$inst getMaster]
+    set area [gate_area $master $pin_name]
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size] || $area <= 0.0} {
+      flow_note "antenna pin $pin ([$master getName]): no larger size to swap in"
+      continue
+    }
+    set need [expr {$area * $factor / 0.85}]
+    set choice {}
+    foreach larger {2 4 8 16} {
+      if {$larger <= $size} continue
+      set candidate [$db findMaster $stem$larger]
+      if {$candidate ne "NULL" && [gate_area $candidate $pin_name] >= $need} {
+        set choice $candidate
+        break
+      }
+    }
+    if {$choice eq ""} {
+      flow_note "antenna pin $pin ([$master getName]): no size of its function has $need um2 of gate"
+      continue
+    }
+    flow_note [format "antenna pin %s at %.2f of its limit: %s for %s" \
+      $pin $factor [$choice getName] [$master getName]]
+    lappend swapped [list $inst $choice]
+  }
+  if {![llength $swapped]} {
+    return
+  }
+
+  # Only the swapped cells may move in legalization.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  foreach entry $swapped {
+    lassign $entry inst choice
+    $inst swapMaster $choice
+  }
+  set swapped_insts [lmap entry $swapped {lindex $entry 0}]
+  foreach inst $held {
+    if {$inst ni $swapped_insts} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  legalize
+  foreach inst $held {
+    if {$inst ni $swapped_insts} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $swapped_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+}
+
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $out/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
@@ -25,6 +159,18 @@ if {[info exists antenna_route_rounds]} {
 }
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode {*}$antenna_options
+  detailed_route {*}$route_args
+}
+
+# A gate that the diodes' rounds leave over the ratio gets a larger gate: the
+# repair places each diode beside its gate only where a site is free, and in
+# crowded rows the legalizer puts it tens of micrometres off, joined to the
+# net beyond the violating piece of wire. The gate is swapped for the next
+# size of its function whose input area brings the ratio 15% under the
+# limit. Every other cell stays where it is, and only the nets on the
+# swapped cells are routed again.
+if {[check_antennas -report_file $out/reports/5_2_antennas_rounds.rpt]} {
+  upsize_antenna_gates $out/reports/5_2_antennas_rounds.rpt
   detailed_route {*}$route_args
 }
 check_antennas -report_file $out/reports/5_2_antennas.rpt

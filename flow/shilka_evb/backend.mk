@@ -1,8 +1,8 @@
 # Clock trees, routing and final layout of the top shilka_evb, included by the root Makefile
 
 # Clocked views of the partition
-# They are read from the partition's database with its tree built, which this
-# file does not make: that database belongs to the partition's own flow.
+# They are read from the partition's database with its tree built, which the
+# partition's own flow makes.
 TOP_VIEWS := $(TOP_DIR)/partition_views
 PARTITION_CLOCKED ?= $(GROUP_DIR)/4_cts.odb
 
@@ -16,8 +16,7 @@ partition-views-shilka_evb: $(TOP_VIEWS)/.done
 
 TOP_SCRIPTS := flow/common/open.tcl flow/shilka_evb/settings.tcl flow/shilka_evb/clocks.tcl flow/shilka_evb/eco_procs.tcl
 
-$(TOP_VIEWS)/.done: flow/shilka_evb/partition_views.tcl
-	test -f $(PARTITION_CLOCKED) || { echo "$(PARTITION_CLOCKED) is missing: run cts-evb_group first"; exit 1; }
+$(TOP_VIEWS)/.done: $(PARTITION_CLOCKED) flow/shilka_evb/partition_views.tcl
 	mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
 	for corner in $(GROUP_CORNERS); do \
 	  FLOW_LEVEL=evb_group FLOW_OUT=$(dir $(PARTITION_CLOCKED)) FLOW_CORNER=$$corner FLOW_VIEWS=$(TOP_VIEWS) \
