@@ -48,9 +48,47 @@ proc update_edge_channel_fence {} {
   flow_note "edge channel fence: [llength [$group getInsts]] cells, $added added"
 }
 
+# The legalizer seats a fence's cells one by one and, when one of them finds
+# no site, drops the whole group and packs it against the region's edges
+# (hundreds of micrometres for the north spine's cells). So every member that
+# lies outside its region is first moved to the nearest point inside it.
+proc clamp_into_region {group} {
+  set boxes [[$group getRegion] getBoundaries]
+  set moved 0
+  foreach inst [$group getInsts] {
+    if {![$inst isPlaced] || [$inst isFixed]} continue
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach box $boxes {
+      set x1 [expr {[$box xMax] - [$master getWidth]}]
+      set y1 [expr {[$box yMax] - [$master getHeight]}]
+      set cx [expr {min(max($x, [$box xMin]), $x1)}]
+      set cy [expr {min(max($y, [$box yMin]), $y1)}]
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    if {[lindex $best 0] > 0} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 proc update_fences {} {
   update_edge_channel_fence
   update_north_spine_fence
+  set block [ord::get_db_block]
+  set moved 0
+  foreach group [$block getGroups] {
+    if {[$group getRegion] ne "NULL"} {
+      incr moved [clamp_into_region $group]
+    }
+  }
+  flow_note "$moved fence cells moved into their regions"
 }
 
 # North spine fence
