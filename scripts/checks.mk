@@ -75,3 +75,15 @@ ir-regions:
 	set -o pipefail; FLOW_LEVEL=shilka_evb FLOW_OUT=$(CHECKS_DIR) CHECK_DATABASE=$(TOP_DIR)/6_final.odb \
 	  IR_FOLDER=$(IR_SIGNOFF)/ir $(OPENROAD) -no_init -no_splash -exit scripts/ir_regions.tcl \
 	  | grep -v '^\[INFO' | tee $(CHECKS_DIR)/ir_regions.txt
+
+# Maps of the top's static IR drop, one a supply net, from the same run; the
+# run records under runs/ take their copies
+TOP_DIE_UM := 2651.04 1945.44
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p $(CHECKS_DIR)
+	for net in VDD VSS; do \
+	  $(PYTHON) scripts/ir_map.py --voltages $(IR_SIGNOFF)/ir/$$net.voltage.csv --net $$net --supply 1.2 \
+	    --width $(word 1,$(TOP_DIE_UM)) --height $(word 2,$(TOP_DIE_UM)) --bin 8 \
+	    --out $(CHECKS_DIR)/ir_map_$$net.png || exit 1; \
+	done
