@@ -32,18 +32,123 @@ constraints must treat them so.
      - the control bus
 
 Every port budget of the block counts from the mean arrival of its clock at
-the block's registers, not from the clock port. The block keeps its insertion
-delay at most 5.1 ns from each clock port (4.8 ns planned for the core clock).
-The chip must balance the link receivers and the serializer to the same mean
-arrival, so that the budgets on both sides of each port add up to one period.
-The block's insertion delay and skew are measured by the clock tree reports of
-its sign-off, and the Liberty views carry them.
+the block's registers, not from the clock port. The chip must balance the
+link receivers, the serializer and the control bus to the same mean arrival,
+so that the budgets on both sides of each port add up to one period. The
+block keeps its insertion delay at most 5.1 ns from each clock port, and the
+skew over all core-domain flops and macro clock pins at most 0.7 ns.
 
-The budgets assume a ``sg13g2_buf_4`` driving each input and 20 fF on each
-output. A neighbor with a weaker driver or a heavier load must recheck its
-side. ``spill_gate`` is timed as a core-domain input with 5.3 ns of external
-delay, so a gate from outside the chip must be synchronized to ``core_clk``
-before it reaches the block.
+Measured on the final layouts of both levels, read flat with sign-off's
+extracted parasitics (``make flat-timing`` in the release run, record
+release-1 in "Runs"), as the late arrivals at the slow corner with their
+spread, and the earliest early arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion delay, slow corner
+     - Spread (skew)
+   * - ``core_clk``
+     - 15,388 flops and macro clock pins
+     - 2.079 to 2.561 ns (earliest 1.881 ns with the early derate)
+     - 0.482 ns
+   * - ``out_clk``
+     - 134 flops
+     - 1.210 to 1.296 ns (earliest 1.094 ns)
+     - 0.086 ns
+   * - ``reg_clk``
+     - 95 flops
+     - 0.838 to 0.899 ns (earliest 0.759 ns)
+     - 0.061 ns
+
+The mean arrivals that the port budgets count from are, at the slow and the
+fast corner, 2.227 and 0.955 ns for ``core_clk``, 1.185 and 0.527 ns for
+``out_clk``, and 0.814 and 0.346 ns for ``reg_clk`` (the top's sign-off in
+the same run).
+
+Port budgets
+------------
+
+Each budget is the external delay that the block allows on the chip's side of
+the port, from the mean clock arrival at the block's registers. Every
+minimum delay is 0 ns. The budgets assume an ``sg13g2_buf_4`` driving each
+input and 20 fF on each output, at every corner. A neighbor with a weaker
+driver or a heavier load must recheck its side. The block's side of each
+budget, and how the budgets are split inside, are in "Shilka-EVB
+specification", section "Budgets".
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget on the chip's side
+     - Left inside the block
+   * - ``src_valid[*]``, ``src_data[*]``
+     - ``core_clk``, 9.708 ns
+     - 3.9 ns input delay
+     - 5.516 ns to the first register
+   * - ``src_ready[*]``
+     - ``core_clk``
+     - 3.9 ns output delay
+     - 5.516 ns from the last register
+   * - ``spill_gate``
+     - ``core_clk``
+     - 5.3 ns input delay
+     - 4.116 ns to its register
+   * - ``evt_valid``, ``evt_data[*]``, ``evt_last``
+     - ``out_clk``, 8.0 ns
+     - 3.6 ns output delay
+     - 4.16 ns from the output register
+   * - ``evt_ready``
+     - ``out_clk``
+     - 3.6 ns input delay
+     - 4.16 ns to its register
+   * - ``reg_req``, ``reg_write``, ``reg_addr[*]``, ``reg_wdata[*]``
+     - ``reg_clk``, 50 ns
+     - 25 ns input delay
+     - 23.5 ns
+   * - ``reg_ack``, ``reg_rdata[*]``
+     - ``reg_clk``
+     - 25 ns output delay
+     - 23.5 ns
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - the chain's clock
+     - half its period each way
+     - the other half, less the uncertainty
+   * - ``core_rst_n``, ``out_rst_n``, ``reg_rst_n``
+     - asynchronous
+     - none: asserted at any time
+     - one period of its clock to its synchronizer
+   * - ``scan_en``, ``test_mode``
+     - static
+     - held at 0
+     -
+
+In shift mode (``shift``) every clock port runs at 25 MHz and every port,
+the resets included, has 10 ns of external delay each way against its own
+clock.
+
+The setup uncertainty is 0.292 ns on ``core_clk``, 0.24 ns on ``out_clk`` and
+1.5 ns on ``reg_clk`` (1.2 ns on each clock in shift), and the hold
+uncertainty 0.05 ns; cell and wire delays take a 5% derate each way. Paths
+between the clocks are bounded by the shorter period and have no hold
+relation.
+
+The constraints of both modes are delivered with the views. They compute the
+mean clock arrival with a procedure (``at_mean_arrival``) that they source
+from the installation of the sign-off tool. The chip's own timing must
+reproduce it, or set the mean arrivals given under Clocks as fixed clock
+latencies of the budgets.
+
+``spill_gate`` is a core-domain input, so a gate from outside the chip must be
+synchronized to ``core_clk`` before it reaches the block. The source links run
+from their pins through one buffer in the top's edge channel straight to the
+partitions' input registers, which are clocked about 0.3 ns after the top's
+mean arrival; their hold is met inside the block with buffers in the edge
+channels, and the chip sees the budget above.
 
 Front ends
 ----------
@@ -104,16 +209,23 @@ Pins and neighbors
 
 The link receivers of sources 1 to 8 belong west of the block and those of 9
 to 16 east of it, the serializer and the control bus north of it. The pin
-order file lists, for every port, its edge, layer and position, so that the
-neighbors can place their pins to match.
+order of each level is written from its final layout by ``make handoff``,
+which fails when it differs from the committed lists. For each edge it gives
+every pin in order along it, with its name, centre, layer and width, so that
+the neighbors can place their pins to match. The top's pins are on Metal3 on
+the west and east edges, on Metal2 and Metal4 on the north edge and on
+Metal2 on the south edge. On the
+south edge the three clock pins keep 3.84 um clear on each side.
 
 Power
 -----
 
-The block has one supply, ``VDD``, with its ground ``VSS``, and no power
-domains. Its supply pins are the TopMetal2 straps of its own grid. The chip
-joins them from its own TopMetal2 power, and keeps other TopMetal2 wires out
-of the block's area. The block uses no layer above TopMetal1 for signals.
+The block has one supply, ``VDD`` at 1.2 V nominal, with its ground ``VSS``,
+and no power domains. Its supply pins are the TopMetal2 straps of its own
+grid, which the partitions join from their TopMetal1 pins. The chip joins
+them from its own TopMetal2 power, and keeps other TopMetal2 wires out of the
+block's area. The block uses no layer above TopMetal1 for signals, and its
+abstract leaves TopMetal2 open for the chip's power.
 
 On TopMetal2, lines wider than 5 um must keep 5 um apart where they run side
 by side for more than 50 um (the kit's rule TM2.bR). This holds for the chip's
@@ -121,7 +233,22 @@ straps and rings where they run beside the block's straps along its edges as
 much as inside the block.
 
 The block's static IR drop limit of 2% per rail is measured from its supply
-pins. The chip's own drop down to those pins comes on top of it.
+pins. The chip's own drop down to those pins comes on top of it. On the final
+layout the worst drop is 0.178% (2.14 mV) on VDD and 0.117% (1.40 mV) on
+VSS, both in the north spine, and 0.035% inside a partition (the release
+run, record release-1 in "Runs").
+
+The block's power at the typical corner (1.20 V, 25 C) is 126.8 mW: the top's
+own cells take 23.1 mW and each partition 25.93 mW, from the partition's own
+sign-off run. Sign-off computes it on the final netlists with extracted
+parasitics and the activity of the sustained workload run of each level's
+bench (``test=workload``, mode ``func``, every clock at its functional
+period; 100% of the pins annotated at each level). Glitches are not counted, since
+the activity comes from a simulation without cell delays. The top's clock
+network takes 11.0 mW of its 23.1 mW. Of each partition's 25.93 mW, its
+clock network takes 9.76 mW and its three SRAMs 6.18 mW. Leakage is
+0.007 mW for the top's cells and 0.006 mW a partition at this corner (the
+release run, record release-1 in "Runs").
 
 Resets
 ------
@@ -143,11 +270,57 @@ chip:
 - Hold ``scan_en`` and ``test_mode`` low in functional operation. In test mode
   the reset pins act directly, without the synchronizers.
 
+Scan chains
+-----------
+
+Scan is full scan, with every chain inside one clock domain, so no chain has a
+lockup latch. In shift mode ``scan_en`` and ``test_mode`` are 1 and every
+clock port runs at 25 MHz; each chain shifts from ``scan_in[i]`` to
+``scan_out[i]`` on the rising edge of its clock. ``test_mode`` bypasses the
+reset synchronizers, so the reset pins act directly, and holds every clock
+gate open. Capture runs at the shift clock with ``scan_en`` low. All scan
+pins are on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+     - Contents
+   * - 4g to 4g + 3 (g = 0 to 3)
+     - ``core_clk``
+     - 744 to 747 each
+     - partition ``u_group<g>``, four balanced chains
+   * - 16, 17
+     - ``core_clk``
+     - 1,718 each
+     - the top's core-domain registers, west and east of their median
+   * - 18
+     - ``out_clk``
+     - 134
+     - the output domain
+   * - 19
+     - ``reg_clk``
+     - 95
+     - the register domain
+
+The longest chain sets the shift time: 1,718 cycles at 40 ns, or
+68.7 us a pattern. The chains were flushed on the final netlists of
+both levels (``make check-scan-shift``, the release run, record release-1 in "Runs"). No test patterns were
+generated.
+
 Hand-off views
 --------------
 
-``make`` builds every view from the routed databases of the partition and the
-top. Netlists, GDS and SPEF are never kept in the repository.
+``make handoff`` builds every view from the final layouts of the partition
+and the top into the build folder's hand-off area, one folder a level, with
+a manifest that lists each file with its size, the commit that made it and
+the final databases that it was read from.
+Each view is written in a tool session of its own, one corner at a time, and
+read back in the tool that consumes it; the target fails when a view does not
+load or when a port of the RTL is missing from the LEF or the Liberty.
+Netlists, GDS and SPEF are never kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -155,39 +328,72 @@ top. Netlists, GDS and SPEF are never kept in the repository.
    * - View
      - Levels
      - Corners or modes
-     - Status
-   * - GDS
-     - top, with the partitions merged in
-     -
-     - produced by the flow from the routed database
-   * - LEF abstract
+   * - GDS, the top's with the partitions' GDS merged in
      - top and partition
      -
-     - produced by the flow from the routed database
-   * - Liberty timing model
-     - top and partition
-     - slow (1.08 V, 125 C) and fast (1.32 V)
-     - produced by the flow from the routed database
-   * - Verilog netlist, with scan
+   * - LEF abstract: pins, obstructions by layer, TopMetal2 left open at the
+       top for chip power
      - top and partition
      -
-     - produced by the flow from the routed database
+   * - Liberty timing model, every port's arcs with the three asynchronous
+       clocks
+     - top and partition
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+   * - Verilog netlist, logical and with supply connections for LVS
+     - top and partition
+     -
    * - SPEF
      - top and partition
-     - slow and fast
-     - produced by the flow from the routed database
+     - slow, typical and fast
    * - SDC
      - top and partition
      - ``func`` and ``shift``
-     - written by the flow from the constraints of each mode
    * - Pin order for the neighbors
-     - top
+     - top and partition
      -
-     - produced by the flow from the routed database
    * - Rebanked memory map
      - partition
-     -
      - "Shilka-EVB specification", section "Memory map", and below
+
+Sign-off state
+--------------
+
+Release 1.0 comes from one ``make signoff`` on a clean checkout, which
+rebuilt both levels from the RTL to GDS (the release run, record release-1
+in "Runs"). Sign-off gives SIGNOFF PASS for ``evb_group`` and for
+``shilka_evb``: function on RTL and netlists, equivalence, clock crossings,
+setup and hold in both modes at the slow, typical and fast corners on
+extracted parasitics, port budgets, slew, load and fanout, placement,
+routing, antennas, the power grid and IR drop, DRC and LVS, and the die-area
+goals. The project's own checks on the final layouts pass (scan shift
+through all 20 chains, four-state simulation, flat timing across both levels
+with insertion and skew, TopMetal2 spacing, the withdrawn macro), except one
+rule of the floorplan check: four antenna diodes of band gates stand in the
+spine's mouth, which is kept for the north spine's cells.
+
+The top's worst setup path, from the event FIFO's read pointer to the output
+stage's word register on ``out_clk``, meets the slow corner by 0.3 ps. The
+chip's own analysis of the block should use the delivered SPEF and Liberty
+views at the same corners and derates.
+
+Sign-off does not check:
+
+- the SRAMs' insides: they are the kit's macros, read by their LEF, Liberty
+  and behavioral model. Their ``A_DLY`` inputs are tied to 1 as the datasheet
+  says, which the model ignores;
+- metal and active density: the block draws filler cells but no density
+  fill shapes, and the chip's fill must cover the block;
+- the partitions' insides in the top's DRC and LVS, where they are black
+  boxes: each partition's GDS is checked in its own sign-off run and merged
+  into the top's GDS afterwards;
+- antennas on the partitions' inputs at the top: their abstract gives no
+  gate area, so the top's check cannot judge them. The top puts a diode
+  beside each partition input instead, and each partition's own run checks
+  its side;
+- the kit's stricter antenna deck, which counts a driver that only a higher
+  metal joins; the check that signs off uses the technology LEF's rules;
+- test coverage: the chains are flushed, but no patterns were generated and
+  no fault coverage was measured.
 
 Reading the memory map
 ----------------------

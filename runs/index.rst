@@ -243,3 +243,39 @@ routing. Area is the die.
      - 0
      - DRC 3 of 3 clean
      - 5,157,439
+   * - release-1
+     - shilka_evb from a clean checkout of e9c1ec2
+     - global route stopped: the north spine's group packed against its ends by the legalizer
+     - -0.372 (before repair)
+     - -3.532
+     - -0.037
+     - incremental route did not end in 40 minutes
+     - not routed
+     - 5,157,439
+   * - release-1
+     - both levels from a clean checkout of fc37ebe
+     - sign-off: evb_group PASS, shilka_evb FAIL on the stale antenna row only
+     - +0.000
+     - 0
+     - +0.056
+     - 0
+     - DRC clean
+     - 5,157,439
+   * - release-1
+     - evb_group, clean checkout of 457f3ff (release 1.0)
+     - sign-off, SIGNOFF PASS
+     - +0.152
+     - 0
+     - +0.028
+     - 0
+     - DRC clean
+     - 988,220
+   * - release-1
+     - shilka_evb, clean checkout of 457f3ff (release 1.0)
+     - sign-off, SIGNOFF PASS; floorplan check: four diodes in the mouth
+     - +0.000284
+     - 0
+     - +0.056
+     - 0
+     - DRC clean
+     - 5,157,439

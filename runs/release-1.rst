@@ -1,0 +1,245 @@
+Release 1.0: make signoff from a clean checkout
+===============================================
+
+Commit ``457f3ff`` was cloned into an empty folder, with ``build/`` a link to
+an empty folder of its own, and built and signed off in one command::
+
+  make -j2 signoff SIGNOFF_RECORD=--record
+
+The command rebuilt the technology set-up, synthesized both levels, built the
+partition to GDS and its views, built the top on the partition's abstract to
+GDS, ran both whole sign-off runs with ``--record``, and then the project's
+own checks on the final layouts and netlists. Thread counts were the pinned
+ones: the partition at four (detailed routing eight), the top at six
+(detailed routing ten), sign-off with eight jobs. It took 1 h 42 min (6,157 s) of wall
+time, while a routing experiment of ten threads ran on the same machine for
+part of it.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``evb_group``
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels,
+       faults, record. DRC 902 s.
+   * - ``shilka_evb``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults,
+       record. DRC 3,720 s, the partitions as black boxes (passed in their
+       own run); density not checked.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``evb_group``
+     - ``shilka_evb``
+   * - setup, slow, ``func``
+     - +0.152 ns
+     - +0.000284 ns (``out_clk``: ``u_event_fifo.read_pointer_q[3]`` to
+       ``u_out_stage.word_data[16]``); ``core_clk`` +0.301 ns
+       (``entry_data[2]``), ``reg_clk`` +21.9 ns
+   * - hold, fast
+     - +0.028 ns
+     - +0.056 ns
+   * - clock insertion (sign-off's mean), skew
+     - 1.640 ns, 0.246 ns, slew 29 ps
+     - 2.227 ns (``core_clk``), skew 0.412 ns
+   * - static IR drop
+     - 0.035%
+     - VDD 0.178% (2.14 mV at ``ANTENNA_6``), VSS 0.117%
+   * - power, typical, workload activity
+     - 25.93 mW
+     - 126.8 mW, each partition counted at 25.93 mW
+   * - cells
+     - 15,210 logic, 19,820 placed
+     - 12,247 logic and 21,444 placed at the top, 73,087 logic over both
+       levels
+   * - die area
+     - 988,220 um² (goal at most 988,300)
+     - 5,157,439 um² (goal at most 5,157,500)
+   * - wire length
+     - 1,051,000 um
+     - 1,596,900 um
+   * - coverage, lines and branches
+     - 99.39%, 99.66%
+     - 99.50%, 99.44%
+   * - mutants, all and control
+     - 90.0%, 100%
+     - 86.7%, 95%
+
+Both levels' figures are in runs/signoff.csv, written by ``--record``.
+
+Stage figures of the top (slow setup WNS and fast hold WNS in ns, as the
+flow reports them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+   * - placement
+     - -0.014
+     - +0.168
+   * - clock trees, after repair
+     - +0.022
+     - +0.070
+   * - global route, after repair
+     - +0.208
+     - +0.070
+   * - final, extracted
+     - 0.000
+     - +0.056
+
+The top's detailed routing ended with no router violation and one antenna
+net, which the fifth round of diode repair cleared. The partition's final
+stage read +0.355 ns and +0.047 ns.
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make check-scan-shift SCAN_STAGE=6_final``)
+     - pass: 4 chains of the partition (744 to 747 registers) and all 20 of
+       the top (1,718, 1,718, 134 and 95 of its own)
+   * - four-state simulation (``make check-xprop``)
+     - pass on both levels' RTL and synthesized netlists
+   * - flat timing (``make flat-timing``)
+     - pass in both modes at slow and fast: setup 0.000 ns (the same
+       ``out_clk`` endpoint) and hold +0.180 ns at slow, hold +0.027 ns at
+       fast; ``core_clk`` late arrivals 2.079 to 2.561 ns over 15,388 sinks,
+       skew 0.482 ns; ``out_clk`` 1.296 ns and ``reg_clk`` 0.899 ns at most
+   * - floorplan (``make check-floorplan FLOOR_STAGE=6_final``)
+     - **fail**, one item: four antenna diodes (``ANTENNA_6``,
+       ``ANTENNA_17``, ``ANTENNA_22``, ``ANTENNA_36``) stand in the spine's
+       mouth, where only the north spine's cells may. Every other item
+       passes: partition utilization 53.1% by the target's definition and
+       66.1% with every cell but fill (7.6 points of clock tree), channels
+       14.70 to 29.76 um, the partitions' orientations, pins by edge, chains
+       and their end rule; 163 nets cross the mouth on the routed layout
+   * - TopMetal2 spacing on the top's GDS
+     - pass
+   * - IR drop by region (``make ir-regions``)
+     - pass; table below
+   * - withdrawn macro in the final netlists
+     - none, in the flow's and sign-off's netlists of both levels
+
+IR drop by region of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Region
+     - Drop (mV)
+     - Drop (%)
+   * - VDD
+     - band
+     - 0.606
+     - 0.050
+   * - VDD
+     - north spine
+     - 2.139
+     - 0.178
+   * - VDD
+     - south spine
+     - 0.627
+     - 0.052
+   * - VDD
+     - edge channels
+     - 0.010
+     - 0.001
+   * - VDD
+     - partition pins
+     - 0.183
+     - 0.015
+   * - VSS
+     - band
+     - 1.025
+     - 0.085
+   * - VSS
+     - north spine
+     - 1.402
+     - 0.117
+   * - VSS
+     - south spine
+     - 0.435
+     - 0.036
+   * - VSS
+     - edge channels
+     - 0.506
+     - 0.042
+   * - VSS
+     - partition pins
+     - 0.167
+     - 0.014
+
+The maps shilka_evb-ir-VDD.png and shilka_evb-ir-VSS.png in this folder
+were drawn by ``make ir-maps`` (scripts/ir_map.py) from this run's voltage
+tables: the worst drop in each 8 um bin, white to red up to the net's worst,
+with the partitions grey. Excerpts of the worst setup and hold paths of the
+top are in excerpts/shilka_evb-release-paths.txt. The layout pictures
+evb_group.png and shilka_evb.png are this run's final layouts.
+
+Hand-off views
+--------------
+
+``make handoff`` then ran in the same checkout on the release layouts. It
+first failed on the pin order: the committed lists were the earlier top's,
+and the top's and the partition's pins now come in another order. The lists
+were written again from the release layouts (``make pin-order``, committed
+after ``457f3ff``), and ``make handoff`` passed all 55 read-back checks in
+150 s: every view of both levels loads in the tool that uses it, and no RTL
+port is missing from a netlist, LEF or Liberty view. Its manifest names
+commit ``457f3ff`` with five tracked files changed: runs/signoff.csv from
+``--record``, the two layout pictures and the two pin order lists.
+
+The mouth's diodes
+------------------
+
+The router's antenna repair places each diode at the nearest free site. For
+four band gates just below the spine's mouth that site lay in the mouth's
+first rows, inside the north spine's region, whose group the diodes are not
+in, and they stayed there. The flow now places such a diode by the gate of
+its net nearest to it, which is the gate that the repair placed it for: the
+diode joins the region's group when that gate is the group's, and otherwise
+it moves to that gate, outside the region, and is legalized alone with every
+other cell held, its net routed again. That change came after this commit
+and has not been through a clean run.
+
+The partition
+-------------
+
+The committed scripts built a partition that differs from the one signed off
+in route-2: its macros lie 5 nm higher and its pins come in another order,
+because the outline was written into the settings, rounded, after that
+layout had been built from the computed outline. This run signs that
+partition off again (setup +0.152 ns against route-2's +0.369 ns) and builds
+the top on its pins, which the pin order files give.
+
+Earlier attempts from a clean checkout
+--------------------------------------
+
+- Commit ``e9c1ec2``: the partition passed sign-off. At the top's global
+  route the legalizer failed to seat one of four repair buffers that had
+  joined the north spine's group from below the mouth, dropped the whole
+  group and packed it against the region's ends: 3,256 cells moved, 142,000
+  um in all, 350 um at most. The incremental global route then ran for over
+  40 minutes and the run was stopped. Fixed in ``fc37ebe``: members outside
+  their region move into it before each legalization (16,700 um in all,
+  73 um at most, on the same state).
+- Commit ``fc37ebe``: complete in 1 h 42 min. Both levels built as in this
+  run, and every check gave the figures above, but the top's sign-off failed
+  antenna on the pending row of route-5's antenna net, which this layout no
+  longer has (SIGNOFF FAIL, 29 passed). Commit ``457f3ff`` removed the row.

@@ -11,52 +11,74 @@ register port on a third clock.
 
 ![Routed top shilka_evb](runs/shilka_evb.png)
 
-The partition **`evb_group` is signed off**: `signoff run
-signoff/evb_group.toml` gives SIGNOFF PASS on its routed layout and GDS
-(runs/route-2.rst). The top **`shilka_evb` is not signed off yet**. It was
-rebuilt from its floorplan, placed by clock domain and function
-with a word stage on the event FIFO's read side, and its final layout (commit
-`b66b55a`, runs/route-5.rst) routes clean with setup +0.006 ns and hold
-+0.029 ns on extracted parasitics and no slew or load miss. Its whole sign-off
-run gives SIGNOFF OPEN with 29 checks passed, DRC, LVS, slack, electrical,
-IR drop and gate-level simulation among them. The one check open is antenna:
-one net stays at a ratio of 211 against 200 after five rounds of diode
-repair, and it stands on `signoff/pending` (runs/signoff-top-2.rst).
+**Release 1.0.** One `make signoff` from a clean checkout of commit
+`457f3ff` rebuilt both levels from RTL to GDS and gives **SIGNOFF PASS at both
+levels**, `evb_group` and `shilka_evb`, with the die-area goals
+(runs/release-1.rst). Of the project's own checks that it runs on the final
+layouts, all pass but one: the floorplan check finds four antenna diodes,
+placed by the router's antenna repair for band gates just below the spine's
+mouth, inside the mouth, where only the north spine's cells may stand. That
+miss is on `signoff/pending`, and its fix in the flow is not yet in a clean
+run (see Open).
 
 ## Targets and results
 
-The partition's figures come from commit `6d99b0b` (runs/signoff.csv,
-runs/route-2.rst). The top's come from its final layout of commit `b66b55a`
-(runs/route-5.rst) and its whole sign-off run (runs/signoff-top-2.rst).
+Every figure comes from the release run, `make signoff SIGNOFF_RECORD=--record`
+on a clean checkout of commit `457f3ff` (runs/release-1.rst, runs/signoff.csv),
+unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition setup +0.369 ns at sign-off; top +0.006 ns at sign-off (the framer's entry register), flat across both levels the same | runs/route-2.rst; runs/signoff-top-2.rst |
-| Output and register clocks | 8.0 ns, 50 ns | `out_clk` +0.342 ns, `reg_clk` +21.6 ns at sign-off (route-3's layout: `out_clk` -0.771 ns) | runs/signoff-top-2.rst |
-| Hold at the fast corner | no violation | partition +0.046 ns at sign-off; top +0.029 ns, flat across both levels +0.029 ns (fast, both modes) | runs/route-2.rst; runs/signoff-top-2.rst |
-| Partition clock tree | at most 3.2 ns, skew 0.35 ns | 1.673 ns mean insertion, skew 0.262 ns, slew 30.7 ps (sign-off, extracted) | runs/route-2.rst |
-| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | flat over all 15,388 core sinks 1.897 to 2.608 ns, skew 0.511 ns; `out_clk` 1.207 ns, `reg_clk` 0.838 ns at most | make flat-timing, on sign-off's extraction |
+| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition setup +0.152 ns; top `core_clk` +0.301 ns | sign-off of both levels |
+| Output and register clocks | 8.0 ns, 50 ns | `out_clk` +0.0003 ns (the event FIFO's read pointer through its read multiplexer to `u_out_stage.word_data[16]`), `reg_clk` +21.9 ns; flat across both levels 0.000 ns at the same endpoint | top sign-off; make flat-timing |
+| Hold at the fast corner | no violation | partition +0.028 ns; top +0.056 ns; flat across both levels +0.027 ns (fast, both modes) | sign-off of both levels; make flat-timing |
+| Partition clock tree | at most 3.2 ns, skew 0.35 ns | 1.640 ns mean insertion, skew 0.246 ns, clock slew 29 ps (sign-off, extracted) | partition sign-off |
+| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | flat over all 15,388 core sinks: late arrivals 2.079 to 2.561 ns, skew 0.482 ns (earliest 1.881 ns with the early derate); `out_clk` 1.296 ns, `reg_clk` 0.899 ns at most | make flat-timing |
 | Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | partition sign-off, bench run workload |
 | Append rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition sign-off, bench run workload |
 | Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition sign-off, bench run workload |
 | Event FIFO read latency | 2 `out_clk` cycles (specification) | one word per `out_clk` cycle through a stall, 34 words held (bench case stall_release) | top bench, run frames |
-| Partition utilization | 53% of the free core area, logic cells | 53.1% on the final layout (52.9% at the floorplan); 66.4% with every cell but fill, 7.9 points of it clock tree | make check-floorplan-evb_group FLOOR_STAGE=6_final |
-| Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers in them | make check-floorplan-shilka_evb |
-| Nets across the spine's mouth | at most half its upright tracks | 143 of at most 151, no other cell in it | make check-floorplan-shilka_evb |
-| Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | make floorplan-shilka_evb |
-| Die area goals | partition 988,300 um2, top 5,157,500 um2 | 988,220 and 5,157,439 um2 | runs/signoff-top-2.rst |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.049%; top 0.141% (VDD, north spine) and 0.081% (VSS), the band's VSS 0.048% (route-3's layout: 0.835%) | runs/route-2.rst; runs/signoff-top-2.rst |
-| DRC, LVS | clean | partition clean; top DRC 3 of 3 items in 4,007 s (partitions as black boxes, checked in their own run; density not checked), LVS 10 of 10 | runs/route-2.rst; runs/signoff-top-2.rst |
-| Withdrawn 1024x64 macro | in no netlist | none | make check-withdrawn-macro |
-| Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition; top 2 x 1,718 core, 134 out, 95 reg, each from the register nearest its scan input | make check-scan-shift, make check-floorplan |
-| Coverage | 90% of lines and branches | partition 99.4% and 99.7%; top 99.50% and 99.44% | make mutants |
-| Mutants | signoff's bars | partition 27 of 30, control 20 of 20; top 26 of 30, control 19 of 20 | runs/mutants-1.rst, make mutants |
-| Partition cells | about 16,000 | 15,210 logic cells, 19,799 placed | runs/route-2.rst |
+| Partition utilization | 53% of the free core area, logic cells | 53.1% on the final layout; 66.1% with every cell but fill, 7.6 points of it clock tree | make check-floorplan FLOOR_STAGE=6_final |
+| Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers in the edge channels | make check-floorplan FLOOR_STAGE=6_final |
+| Nets across the spine's mouth | at most half its upright tracks (151) before routing | 143 at placement (151 at most), where CI checks it; 163 on the routed layout | make check-floorplan (placement of the release run) |
+| Cells in the spine's mouth | the north spine's only | four antenna diodes of band gates in it: **miss**, on `signoff/pending` | make check-floorplan FLOOR_STAGE=6_final |
+| Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | |
+| Die area goals | partition 988,300 um2, top 5,157,500 um2 | 988,220 and 5,157,439 um2 | sign-off of both levels |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.035%; top VDD 0.178% and VSS 0.117%, both in the north spine | sign-off of both levels; make ir-regions |
+| DRC, LVS | clean | partition DRC and LVS clean; top DRC clean (partitions as black boxes, checked in their own run; density not checked), LVS clean | sign-off of both levels |
+| Antennas | clean | clean at both levels (the partition's inputs are protected by diodes at the top, which sign-off cannot judge: their LEF has no gate area) | sign-off of both levels |
+| Withdrawn 1024x64 macro | in no netlist | none, in the flow's and sign-off's final netlists | make check-withdrawn-macro-final |
+| Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition; top 2 x 1,718 core, 134 `out_clk`, 95 `reg_clk`, each from the register nearest its scan input; all 20 shift on the final netlist | make check-scan-shift SCAN_STAGE=6_final |
+| Coverage | 90% of lines and branches | partition 99.39% and 99.66%; top 99.50% and 99.44% | sign-off of both levels |
+| Mutants | signoff's bars | partition 27 of 30, control 20 of 20; top 26 of 30, control 19 of 20 | sign-off of both levels |
+| Power, typical corner | reported | 126.8 mW with the sustained workload's activity: each partition 25.93 mW, the top's own cells 23.1 mW | top sign-off |
+| Partition cells | about 16,000 | 15,210 logic cells, 19,820 placed | partition sign-off |
 | Macros | 12 | 12 (3 in each of 4 partitions) | |
-| Sign-off | SIGNOFF PASS at both levels | evb_group PASS; shilka_evb OPEN on commit `b66b55a` (29 passed; antenna open on the pending list) | runs/route-2.rst; runs/signoff-top-2.rst |
+| Sign-off | SIGNOFF PASS at both levels | **PASS** at both levels: `evb_group` 29 checks passed, `shilka_evb` 30 | release run |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
+
+## Release 1.0
+
+- Release 1.0 is commit `457f3ff`. Its figures come from one `make -j2
+  signoff SIGNOFF_RECORD=--record` on a clean checkout of that commit, with
+  an empty build folder (runs/release-1.rst): 1 h 42 min (6,157 s) of wall
+  time, SIGNOFF PASS for `evb_group` and for `shilka_evb`, and every own
+  check passing but the floorplan check's mouth rule.
+- `make handoff` builds from the two final layouts, into `build/handoff/`,
+  the GDS (the top's with the partitions' merged in), LEF abstracts, Liberty
+  at slow, typical and fast, logical and supply-connected netlists, SPEF at
+  each corner and the SDC of each mode for both levels, reads each one back
+  in the tool that uses it, and writes a manifest. On the release run's
+  layouts it passed every read-back check in 150 s, once the pin order was
+  written again from them.
+- The pin order of both levels is in `doc/pins/`, written from the release
+  run's final layouts and checked against them by `make check-pin-order`
+  (the copy in commit `457f3ff` was the earlier layout's, and the first
+  `make handoff` failed on it).
+- Listed misses: four antenna diodes in the spine's mouth (floorplan check,
+  on `signoff/pending`). Known limits are in Open below.
 
 ## RTL freeze
 
@@ -74,39 +96,43 @@ at 2,651.04 x 1,945.44 um (5,157,439 um2).
 
 Closed: the specification (`doc/`), the protocol models, the reference model,
 the whole RTL at full size, both testbenches with coverage and mutants in CI,
-constraints by mode at both levels, the partition from synthesis to GDS with
-its whole sign-off passing, and the top's causes of route-3's misses fixed at
-their source (rows L-3 to L-6 and R3-1 to R3-7 in "Design review"): the top
-placed by clock domain and function with an exclusive north spine, the word
-stage, Metal2 jumpers for the rail that the straps miss, the south pins with
-clearance round each clock pin, chains stitched from their scan inputs, the
-tree builder's delay buffers trimmed at the register tree's root, and long
-wires buffered at global route. The hand-off views (`make handoff`), the pin
-order of both levels (`doc/pins/`) and the rebanked memory map with its bench
-check are in place.
+constraints by mode at both levels, both levels from RTL to GDS in one clean
+run with SIGNOFF PASS at each, the top's causes of route-3's misses fixed at
+their source (rows L-3 to L-6 and R3-1 to R3-7 in "Design review"), the
+hand-off views (`make handoff`), the pin order of both levels and the
+rebanked memory map with its bench check, and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
-- one antenna net of the top (ratio 211 against 200 on Metal2 at
-  `wire11816/A`) after five rounds of diode repair, on `signoff/pending`;
+- four antenna diodes stand in the spine's mouth on the release layout. The
+  router's antenna repair places each diode at the nearest free site, which
+  for band gates just below the mouth lies inside the north spine's region.
+  The flow now places such a diode by the nearest gate of its net: it joins
+  the region's group when that gate is the group's, and otherwise it moves
+  to that gate, outside the region, and is legalized alone (a commit after
+  `457f3ff`). That change has not been through a clean `make signoff` yet
+  (runs/release-1.rst);
+- the top's worst setup path has 0.3 ps of slack at the slow corner: the
+  release meets timing, but with no margin on that `out_clk` path. Its read
+  select fans out through single-drive buffers across the band (one drives
+  141 fF at 0.72 ns of slew) and into a `nand3_1` that drives 101 fF
+  (runs/excerpts/shilka_evb-release-paths.txt); the flow read +0.208 ns of
+  setup at global route against 0.000 ns extracted;
 - the ECO stage (`make eco-shilka_evb`) is outside the chain to the final
   layout: routed from its DEF, the detailed router stops on the four top
   scan-input nets and their port buffers' nets (DRT-0206) while the same nets
   route clean in the flow's own database (runs/route-5.rst);
-- the committed partition scripts no longer give the signed-off partition
-  exactly: its macros come out 5 nm higher and its pins in another order, so
-  a clean `make signoff` builds and signs off a new partition and a top on
-  its pins, which has not been run yet;
-- `make signoff` from a clean checkout has not been run on this layout, so the
-  release (1.0) is not made;
+- the constraints delivered with the views compute the port budgets with a
+  procedure of the sign-off installation (`at_mean_arrival`), which the chip
+  must reproduce (integration notes, "Port budgets");
 - the source links take hold buffers in the edge channels, because the port
   budgets count from the top's mean clock arrival, about 0.3 ns before the
   partitions' input registers;
 - a known weakness of the specification: the window base can creep after a
   long run of corrupt in-window headers (specification, Known limitations);
 - mutant survivors that no port test separates, with their reasons
-  (runs/mutants-1.rst); the top's five survivors lie outside the word and
-  output stages.
+  (runs/mutants-1.rst).
 
 ## Layout
 
@@ -139,10 +165,11 @@ Other targets:
 | `make final-evb_group`, `make views-evb_group` | the partition to GDS, and its views for the top, one session a corner |
 | `make cts-shilka_evb`, `make route-shilka_evb`, `make final-shilka_evb` | the top's clock trees, routing and GDS |
 | `make eco-shilka_evb` | the ECO on the routed top and its routing again from DEF (stops in detailed routing, see Open) |
+| `python3 scripts/timing_excerpt.py build/signoff/shilka_evb OUT` | the worst paths of a sign-off run, as in runs/excerpts/ |
 | `make handoff`, `make test-handoff` | the hand-off views of both levels from the final layouts, read back, with a manifest; the checks' bad cases |
 | `make pin-order`, `make check-pin-order` | the pin order of both levels from the final layouts, against `doc/pins/` |
 | `make check-memory-map` | the store and index macros after a known append, against the memory map |
-| `make ir-regions` | the top's worst IR drop by region, from its sign-off run |
+| `make ir-regions`, `make ir-maps` | the top's worst IR drop by region, and a map of each supply net, from its sign-off run |
 | `make signoff` | every level to GDS, both whole sign-off runs, then the own checks on the final layouts; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
