@@ -141,6 +141,88 @@ proc upsize_antenna_gates {report} {
   global_route -end_incremental
 }
 
+# A diode that the repair places goes to the nearest free site, which can lie
+# inside an exclusive region whose group it is not in (the top's spine mouth,
+# beside band gates just below it). The repair puts a diode beside the gate
+# that it protects, so the gate of its net nearest to it decides: a diode
+# beside one of the group's own gates joins the group, and any other goes to
+# that gate, outside the region, and is legalized there with every other
+# cell held; its net is routed again.
+proc place_stray_diodes {} {
+  global antenna_diode
+  set block [ord::get_db_block]
+  set stray {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode || [$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    set region [region_at $block $x $y]
+    if {$region eq ""} continue
+    set group [lindex [$region getGroups] 0]
+    set nearest {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$gate getMaster] getName] eq $antenna_diode} continue
+      lassign [$gate getLocation] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $gate $gx $gy]
+      }
+    }
+    if {$nearest eq ""} {
+      flow_fail "antenna diode [$inst getName] in region [$region getName] has no gate on its net"
+    }
+    lassign $nearest distance gate gx gy
+    if {[$gate getGroup] eq $group} {
+      $group addInst $inst
+    } else {
+      lappend stray [list $inst $gx $gy]
+    }
+  }
+  if {![llength $stray]} {
+    return
+  }
+  flow_note "[llength $stray] antenna diodes moved out of exclusive regions to their gates"
+  set moving [lmap entry $stray {lindex $entry 0}]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  foreach entry $stray {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+  }
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  legalize
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moving {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+
+# The exclusive region with a box that holds the point, or nothing
+proc region_at {block x y} {
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
+
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $out/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
@@ -159,6 +241,7 @@ if {[info exists antenna_route_rounds]} {
 }
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode {*}$antenna_options
+  place_stray_diodes
   detailed_route {*}$route_args
 }
 
