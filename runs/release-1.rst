@@ -25,10 +25,10 @@ Verdicts
      - Verdict
    * - ``evb_group``
      - SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels,
-       faults, record. DRC 902 s.
+       faults, record. DRC 956 s.
    * - ``shilka_evb``
      - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults,
-       record. DRC 3,720 s, the partitions as black boxes (passed in their
+       record. DRC 3,536 s, the partitions as black boxes (passed in their
        own run); density not checked.
 
 Figures
