@@ -56,12 +56,12 @@ spread, and the earliest early arrival:
      - 0.482 ns
    * - ``out_clk``
      - 134 flops
-     - 1.210 to 1.296 ns (earliest 1.094 ns)
-     - 0.086 ns
+     - 1.210 to 1.297 ns (earliest 1.094 ns)
+     - 0.087 ns
    * - ``reg_clk``
      - 95 flops
-     - 0.838 to 0.899 ns (earliest 0.759 ns)
-     - 0.061 ns
+     - 0.839 to 0.898 ns (earliest 0.759 ns)
+     - 0.059 ns
 
 The mean arrivals that the port budgets count from are, at the slow and the
 fast corner, 2.227 and 0.955 ns for ``core_clk``, 1.185 and 0.527 ns for
@@ -234,7 +234,7 @@ much as inside the block.
 
 The block's static IR drop limit of 2% per rail is measured from its supply
 pins. The chip's own drop down to those pins comes on top of it. On the final
-layout the worst drop is 0.178% (2.14 mV) on VDD and 0.117% (1.40 mV) on
+layout the worst drop is 0.179% (2.14 mV) on VDD and 0.117% (1.40 mV) on
 VSS, both in the north spine, and 0.035% inside a partition (the release
 run, record release-1 in "Runs").
 
@@ -365,14 +365,13 @@ in "Runs"). Sign-off gives SIGNOFF PASS for ``evb_group`` and for
 setup and hold in both modes at the slow, typical and fast corners on
 extracted parasitics, port budgets, slew, load and fanout, placement,
 routing, antennas, the power grid and IR drop, DRC and LVS, and the die-area
-goals. The project's own checks on the final layouts pass (scan shift
+goals. The project's own checks on the final layouts all pass: scan shift
 through all 20 chains, four-state simulation, flat timing across both levels
-with insertion and skew, TopMetal2 spacing, the withdrawn macro), except one
-rule of the floorplan check: four antenna diodes of band gates stand in the
-spine's mouth, which is kept for the north spine's cells.
+with insertion and skew, the floorplan, TopMetal2 spacing, IR drop by region
+and the withdrawn macro.
 
 The top's worst setup path, from the event FIFO's read pointer to the output
-stage's word register on ``out_clk``, meets the slow corner by 0.3 ps. The
+stage's word register on ``out_clk``, meets the slow corner by 0.1 ps. The
 chip's own analysis of the block should use the delivered SPEF and Liberty
 views at the same corners and derates.
 

@@ -262,7 +262,7 @@ routing. Area is the die.
      - DRC clean
      - 5,157,439
    * - release-1
-     - evb_group, clean checkout of 457f3ff (release 1.0)
+     - evb_group, clean checkout of 457f3ff
      - sign-off, SIGNOFF PASS
      - +0.152
      - 0
@@ -271,9 +271,27 @@ routing. Area is the die.
      - DRC clean
      - 988,220
    * - release-1
-     - shilka_evb, clean checkout of 457f3ff (release 1.0)
+     - shilka_evb, clean checkout of 457f3ff
      - sign-off, SIGNOFF PASS; floorplan check: four diodes in the mouth
      - +0.000284
+     - 0
+     - +0.056
+     - 0
+     - DRC clean
+     - 5,157,439
+   * - release-1
+     - evb_group, clean checkout of e2eba9d (release 1.0)
+     - sign-off, SIGNOFF PASS
+     - +0.152
+     - 0
+     - +0.028
+     - 0
+     - DRC clean
+     - 988,220
+   * - release-1
+     - shilka_evb, clean checkout of e2eba9d (release 1.0)
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +0.000106
      - 0
      - +0.056
      - 0

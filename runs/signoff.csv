@@ -22,7 +22,7 @@ shilka_evb,bench_event_words_per_out_cycle,0.936
 shilka_evb,bench_events,120
 shilka_evb,bench_events_per_kcycle,6.9
 shilka_evb,bench_source_bytes,71336
-shilka_evb,cell_area_um2,454632
+shilka_evb,cell_area_um2,454638
 shilka_evb,core_area_um2,5.11214e+06
 shilka_evb,die_area_um2,5.15744e+06
 shilka_evb,excepted_endpoints,578
@@ -30,8 +30,8 @@ shilka_evb,exceptions,18
 shilka_evb,hold_slack_ns,0.055763
 shilka_evb,max_delays_ns,107.708
 shilka_evb,period_ns,9.708
-shilka_evb,power_mw,126.788
-shilka_evb,setup_slack_ns,0.000284
+shilka_evb,power_mw,126.789
+shilka_evb,setup_slack_ns,0.000106
 shilka_evb,synth_cells,13234
 shilka_evb,timed_endpoints,17255
-shilka_evb,wire_length_um,1.59688e+06
+shilka_evb,wire_length_um,1.59712e+06

@@ -11,29 +11,25 @@ register port on a third clock.
 
 ![Routed top shilka_evb](runs/shilka_evb.png)
 
-**Release 1.0.** One `make signoff` from a clean checkout of commit
-`457f3ff` rebuilt both levels from RTL to GDS and gives **SIGNOFF PASS at both
-levels**, `evb_group` and `shilka_evb`, with the die-area goals
-(runs/release-1.rst). Of the project's own checks that it runs on the final
-layouts, all pass but one: the floorplan check finds four antenna diodes,
-placed by the router's antenna repair for band gates just below the spine's
-mouth, inside the mouth, where only the north spine's cells may stand. That
-miss is on `signoff/pending`, and its fix in the flow is not yet in a clean
-run (see Open).
+**Release 1.0 is signed off.** One `make signoff` from a clean checkout of
+commit `e2eba9d` rebuilt both levels from RTL to GDS and gives **SIGNOFF PASS at
+both levels**, `evb_group` and `shilka_evb`, with the die-area goals, and
+every one of the project's own checks on the final layouts passes
+(runs/release-1.rst). Nothing stands on `signoff/pending`.
 
 ## Targets and results
 
 Every figure comes from the release run, `make signoff SIGNOFF_RECORD=--record`
-on a clean checkout of commit `457f3ff` (runs/release-1.rst, runs/signoff.csv),
+on a clean checkout of commit `e2eba9d` (runs/release-1.rst, runs/signoff.csv),
 unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition setup +0.152 ns; top `core_clk` +0.301 ns | sign-off of both levels |
-| Output and register clocks | 8.0 ns, 50 ns | `out_clk` +0.0003 ns (the event FIFO's read pointer through its read multiplexer to `u_out_stage.word_data[16]`), `reg_clk` +21.9 ns; flat across both levels 0.000 ns at the same endpoint | top sign-off; make flat-timing |
+| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition setup +0.152 ns; top `core_clk` +0.306 ns | sign-off of both levels |
+| Output and register clocks | 8.0 ns, 50 ns | `out_clk` +0.0001 ns (the event FIFO's read pointer through its read multiplexer to `u_out_stage.word_data[16]`), `reg_clk` +21.9 ns; flat across both levels 0.000 ns at the same endpoint | top sign-off; make flat-timing |
 | Hold at the fast corner | no violation | partition +0.028 ns; top +0.056 ns; flat across both levels +0.027 ns (fast, both modes) | sign-off of both levels; make flat-timing |
 | Partition clock tree | at most 3.2 ns, skew 0.35 ns | 1.640 ns mean insertion, skew 0.246 ns, clock slew 29 ps (sign-off, extracted) | partition sign-off |
-| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | flat over all 15,388 core sinks: late arrivals 2.079 to 2.561 ns, skew 0.482 ns (earliest 1.881 ns with the early derate); `out_clk` 1.296 ns, `reg_clk` 0.899 ns at most | make flat-timing |
+| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | flat over all 15,388 core sinks: late arrivals 2.079 to 2.561 ns, skew 0.482 ns (earliest 1.881 ns with the early derate); `out_clk` 1.297 ns, `reg_clk` 0.898 ns at most | make flat-timing |
 | Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | partition sign-off, bench run workload |
 | Append rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition sign-off, bench run workload |
 | Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | partition sign-off, bench run workload |
@@ -41,10 +37,10 @@ unless the row names another run.
 | Partition utilization | 53% of the free core area, logic cells | 53.1% on the final layout; 66.1% with every cell but fill, 7.6 points of it clock tree | make check-floorplan FLOOR_STAGE=6_final |
 | Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers in the edge channels | make check-floorplan FLOOR_STAGE=6_final |
 | Nets across the spine's mouth | at most half its upright tracks (151) before routing | 143 at placement (151 at most), where CI checks it; 163 on the routed layout | make check-floorplan (placement of the release run) |
-| Cells in the spine's mouth | the north spine's only | four antenna diodes of band gates in it: **miss**, on `signoff/pending` | make check-floorplan FLOOR_STAGE=6_final |
+| Cells in the spine's mouth | the north spine's only | none but the north spine's (the previous clean run of `457f3ff` had four antenna diodes of band gates in it) | make check-floorplan FLOOR_STAGE=6_final |
 | Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | |
 | Die area goals | partition 988,300 um2, top 5,157,500 um2 | 988,220 and 5,157,439 um2 | sign-off of both levels |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.035%; top VDD 0.178% and VSS 0.117%, both in the north spine | sign-off of both levels; make ir-regions |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.035%; top VDD 0.179% and VSS 0.117%, both in the north spine | sign-off of both levels; make ir-regions |
 | DRC, LVS | clean | partition DRC and LVS clean; top DRC clean (partitions as black boxes, checked in their own run; density not checked), LVS clean | sign-off of both levels |
 | Antennas | clean | clean at both levels (the partition's inputs are protected by diodes at the top, which sign-off cannot judge: their LEF has no gate area) | sign-off of both levels |
 | Withdrawn 1024x64 macro | in no netlist | none, in the flow's and sign-off's final netlists | make check-withdrawn-macro-final |
@@ -61,24 +57,21 @@ cells at the first synthesis (runs/pages-choice.rst).
 
 ## Release 1.0
 
-- Release 1.0 is commit `457f3ff`. Its figures come from one `make -j2
+- Release 1.0 is commit `e2eba9d`. Its figures come from one `make -j2
   signoff SIGNOFF_RECORD=--record` on a clean checkout of that commit, with
-  an empty build folder (runs/release-1.rst): 1 h 42 min (6,157 s) of wall
-  time, SIGNOFF PASS for `evb_group` and for `shilka_evb`, and every own
-  check passing but the floorplan check's mouth rule.
+  an empty build folder (runs/release-1.rst): 1 h 44 min (6,274 s) of
+  wall time, SIGNOFF PASS for `evb_group` and for `shilka_evb`, and every
+  own check passing.
 - `make handoff` builds from the two final layouts, into `build/handoff/`,
   the GDS (the top's with the partitions' merged in), LEF abstracts, Liberty
   at slow, typical and fast, logical and supply-connected netlists, SPEF at
   each corner and the SDC of each mode for both levels, reads each one back
   in the tool that uses it, and writes a manifest. On the release run's
-  layouts it passed every read-back check in 150 s, once the pin order was
-  written again from them.
-- The pin order of both levels is in `doc/pins/`, written from the release
-  run's final layouts and checked against them by `make check-pin-order`
-  (the copy in commit `457f3ff` was the earlier layout's, and the first
-  `make handoff` failed on it).
-- Listed misses: four antenna diodes in the spine's mouth (floorplan check,
-  on `signoff/pending`). Known limits are in Open below.
+  layouts it passed all 55 read-back checks in 127 s.
+- The pin order of both levels is in `doc/pins/`, written from the final
+  layouts and matched line for line by `make check-pin-order` on the release
+  run's layouts.
+- Listed misses: none. Known limits are in Open below.
 
 ## RTL freeze
 
@@ -97,7 +90,7 @@ at 2,651.04 x 1,945.44 um (5,157,439 um2).
 Closed: the specification (`doc/`), the protocol models, the reference model,
 the whole RTL at full size, both testbenches with coverage and mutants in CI,
 constraints by mode at both levels, both levels from RTL to GDS in one clean
-run with SIGNOFF PASS at each, the top's causes of route-3's misses fixed at
+run with SIGNOFF PASS at each and every own check passing, the top's causes of route-3's misses fixed at
 their source (rows L-3 to L-6 and R3-1 to R3-7 in "Design review"), the
 hand-off views (`make handoff`), the pin order of both levels and the
 rebanked memory map with its bench check, and the integration notes
@@ -105,15 +98,7 @@ rebanked memory map with its bench check, and the integration notes
 
 Open:
 
-- four antenna diodes stand in the spine's mouth on the release layout. The
-  router's antenna repair places each diode at the nearest free site, which
-  for band gates just below the mouth lies inside the north spine's region.
-  The flow now places such a diode by the nearest gate of its net: it joins
-  the region's group when that gate is the group's, and otherwise it moves
-  to that gate, outside the region, and is legalized alone (a commit after
-  `457f3ff`). That change has not been through a clean `make signoff` yet
-  (runs/release-1.rst);
-- the top's worst setup path has 0.3 ps of slack at the slow corner: the
+- the top's worst setup path has 0.1 ps of slack at the slow corner: the
   release meets timing, but with no margin on that `out_clk` path. Its read
   select fans out through single-drive buffers across the band (one drives
   141 fF at 0.72 ns of slew) and into a `nand3_1` that drives 101 fF
