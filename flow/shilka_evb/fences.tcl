@@ -166,10 +166,17 @@ proc north_spine_seeds {} {
   set north_port_names [lmap port [get_ports $north_ports] {get_full_name $port}]
   set seeds [dict create]
   foreach {clock pattern} $north_spine_registers {
+    set matched 0
     foreach register [all_registers -cells -clock $clock -edge_triggered] {
       if {[string match $pattern [get_full_name $register]]} {
         dict set seeds [sta::sta_to_db_inst $register] 1
+        incr matched
       }
+    }
+    # A pattern that names no register leaves its registers and their input
+    # logic in the band, as an exact name without the cell suffix once did.
+    if {!$matched} {
+      flow_fail "north spine: no $clock register matches $pattern"
     }
   }
   # Registers that drive a north pin are named after it.

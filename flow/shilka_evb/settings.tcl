@@ -50,8 +50,11 @@ set clock_pin_clearance 3.84
 # side of the register port and the event output stage's own, besides the
 # registers that drive a north pin. Synthesis names a register after the net
 # it drives, so the word stage's output registers read u_out_stage.word_*
-# and stay out of this list.
-set north_spine_registers {reg_clk u_reg_port.* out_clk u_out_stage.skid_* out_clk u_out_stage.open_q}
+# and stay out of this list; and a register's name ends in its cell type
+# ($_DFFE_PN0P_ and the like). The output stage's own registers are its skid
+# entry, the open-event flag and the owed filler, so that the ready logic
+# that loads them and the output register sits in the spine as well.
+set north_spine_registers {reg_clk u_reg_port.* out_clk u_out_stage.skid_* out_clk u_out_stage.open_q* out_clk u_out_stage.cut_q*}
 
 # Event FIFO read group
 # The FIFO, with its storage, and the word stage's registers, which synthesis
