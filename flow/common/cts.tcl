@@ -15,6 +15,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
+split_clock_fanout $clock_fanout_limit $cts_root_buffer
 legalize
 
 # Constraints on the built tree

@@ -193,6 +193,62 @@ proc legalize {args} {
   detailed_placement {*}$args
 }
 
+# Clock nets over the fanout limit
+# The kit's Liberty limits every pin's fanout to 8 (default_max_fanout), clock
+# nets too, and repair leaves clock nets alone. Where the sinks of a clock
+# tree lie close together, the tree builder drops the buffers of its upper
+# levels and a root drives every leaf buffer: one build of the top had the
+# register port's clock root on 16. Each such net's loads are split by
+# position into groups of at most the limit, each behind one new buffer at
+# its centre, until no clock net is over.
+proc split_clock_fanout {limit buffer} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set inserted 0
+  set over 1
+  while {$over} {
+    set over 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] - x y
+          lappend loads [list $iterm $x $y]
+        }
+      }
+      set count [llength $loads]
+      if {$count <= $limit} continue
+      set over 1
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set loads [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+      set groups [expr {int(ceil($count / double($limit)))}]
+      set size [expr {int(ceil($count / double($groups)))}]
+      for {set first 0} {$first < $count} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set pins {}
+        set cx 0.0
+        set cy 0.0
+        foreach load $group {
+          lassign $load iterm x y
+          lappend pins [sta::find_pin [string map {\\ {}} [$iterm getName]]]
+          set cx [expr {$cx + $x / $units / [llength $group]}]
+          set cy [expr {$cy + $y / $units / [llength $group]}]
+        }
+        insert_buffer -buffer_cell $buffer -load_pins $pins \
+          -buffer_name clock_split -net_name clock_split_net -location [list $cx $cy]
+        [[lindex [lindex $group 0] 0] getNet] setSigType CLOCK
+        incr inserted
+      }
+      flow_note "clock net [$net getName]: $count loads split over $groups buffers"
+    }
+  }
+  return $inserted
+}
+
 proc save_stage {stage} {
   global out
   global_connect

@@ -48,6 +48,8 @@ set scan_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_ou
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+# Fanout limit of a clock net, the kit's Liberty default_max_fanout
+set clock_fanout_limit 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_macro_cluster_size 8

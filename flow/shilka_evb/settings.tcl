@@ -109,6 +109,8 @@ set partition_timing_views build/shilka_evb/partition_views
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+# Fanout limit of a clock net, the kit's Liberty default_max_fanout
+set clock_fanout_limit 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 # Distance of each partition pair's trunk buffer into the band
