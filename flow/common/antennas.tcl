@@ -257,8 +257,19 @@ proc diodes_to_their_gates {} {
   return $moved
 }
 
+# With -routed, on detailed wires, a failed placement ends the repair once its
+# diodes are placed. The repair has inserted all of them by then, and they
+# stay unconnected until the router runs again, so a second repair would see
+# the same violations and add as many diodes again: one build's top stopped
+# so after four rounds of 19 violations, each with one more diode that found
+# no site. On global routes the repair connects its diodes, and a second
+# round sees only what is left.
 proc repair_antennas_placed {args} {
   global antenna_diode
+  set routed [expr {[lindex $args 0] eq "-routed"}]
+  if {$routed} {
+    set args [lrange $args 1 end]
+  }
   for {set round 1} {$round <= 4} {incr round} {
     if {![catch {repair_antennas $antenna_diode {*}$args} error]} {
       return
@@ -269,6 +280,9 @@ proc repair_antennas_placed {args} {
     set moved [diodes_to_their_gates]
     flow_note "antenna repair, round $round: placement failed on new diodes, $moved of them go to their gates"
     legalize -max_displacement {1300 800}
+    if {$routed} {
+      return
+    }
   }
   flow_fail "antenna repair failed placement four times"
 }

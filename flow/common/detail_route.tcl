@@ -24,7 +24,7 @@ if {[info exists antenna_route_rounds]} {
   set antenna_rounds $antenna_route_rounds
 }
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas_placed {*}$antenna_options
+  repair_antennas_placed -routed {*}$antenna_options
   place_stray_diodes
   detailed_route {*}$route_args
 }

@@ -69,7 +69,7 @@ if {[llength $changed]} {
   file delete $drc_report
   detailed_route {*}$route_args
   for {set round 0} {$round < $antenna_route_rounds && [check_antennas]} {incr round} {
-    repair_antennas_placed -ratio_margin $antenna_ratio_margin
+    repair_antennas_placed -routed -ratio_margin $antenna_ratio_margin
     place_stray_diodes
     file delete $drc_report
     detailed_route {*}$route_args
