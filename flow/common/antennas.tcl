@@ -185,6 +185,8 @@ proc place_stray_diodes {} {
   global_route -start_incremental
   foreach entry $stray {
     lassign $entry inst x y
+    # The repair seats its diodes FIRM, and moving one as it stands stops
+    # the run (ODB-0359, seen on the routed top). Its wires go below.
     if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
     }
@@ -280,17 +282,8 @@ proc repair_antennas_placed {args} {
     if {![string match *DPL-0036* $error]} {
       error $error
     }
-    # The failed placement leaves the diodes that it had seated FIRM, and
-    # moving one later stops the run (ODB-0359, seen on the routed top).
-    set firm 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] eq $antenna_diode && [$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-        incr firm
-      }
-    }
     set moved [diodes_to_their_gates]
-    flow_note "antenna repair, round $round: placement failed on new diodes, $moved of them go to their gates, $firm released from FIRM"
+    flow_note "antenna repair, round $round: placement failed on new diodes, $moved of them go to their gates"
     legalize -max_displacement {1300 800}
     if {$routed} {
       return
