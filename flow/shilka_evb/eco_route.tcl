@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $masters_before $name]} {
     incr added
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    # The routed database holds its cells FIRM, and a resized cell must be
+    # free to move off the neighbours that it now overlaps (DPL-0033, seen
+    # on a register that setup repair sized up).
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
