@@ -116,7 +116,8 @@ proc read_flow_constraints {} {
 # they go with them, and hold repair gets them all back.
 proc set_repair_targets {} {
   global repair_dont_use
-  if {[info exists repair_dont_use]} {
+  # Checks that read the constraints in sta alone have no repair to aim.
+  if {[info exists repair_dont_use] && [llength [info commands set_dont_use]]} {
     set_dont_use $repair_dont_use
   }
 }
