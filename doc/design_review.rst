@@ -294,9 +294,15 @@ is closed by a run of release 1.1.
        into nine slices, each with its own copy of the pointer, the flags in
        a slice of their own. The one- and two-drive buffers stay out of the
        top's repair, since fanout repair strings them while the slew stays
-       under the 2.5 ns Liberty limit. Target: ``out_clk`` setup of at least
+       under the 2.5 ns Liberty limit. Every register of the output stage
+       sits in the north spine with the ``evt_ready`` logic that loads them:
+       a list entry that named the open-event flag without the cell-type
+       suffix had left it, the owed filler and that logic in the band, about
+       1 mm of wire from the pin and back, and the floorplan now stops on an
+       entry that names no register. Target: ``out_clk`` setup of at least
        +1.0 ns at sign-off.
-     - top sign-off of release 1.1; runs/excerpts/shilka_evb-out_clk-*.txt
+     - top sign-off of release 1.1 (runs/release-3.rst);
+       ``runs/excerpts/shilka_evb-out_clk-*.txt``
    * - V1-2
      - The flow read +0.208 ns of ``out_clk`` setup at global route where
        sign-off read 0.000 ns extracted. Its layer table had no TopMetal1
@@ -308,7 +314,8 @@ is closed by a run of release 1.1.
        extraction of the 1.0 layouts, net by net (scripts/rc_fit.py), and the
        repair margins at global route are set from the measured spread.
      - ``make correlation`` on the 1.0 layouts and on release 1.1's
-       (runs/rc-calibration-1.rst)
+       (runs/rc-calibration-1.rst, runs/release-3.rst); on release 1.1's the
+       top's ``core_clk`` misses the limit by 13 ps, a listed miss
    * - V1-3
      - The hand-off SDCs sourced a procedure of the sign-off installation to
        compute the port budgets, so they could not be read by chip
@@ -329,5 +336,6 @@ is closed by a run of release 1.1.
      - The extraction runs in a stage of its own, and the ECO repairs and
        routes again only the nets that it changed, in the routed database.
        It is the last stage of the top's chain, so the final layout always
-       passes through it, and it stops on any router violation.
-     - runs/eco-1.rst and release 1.1's ``make signoff``
+       passes through it, and it stops on any router violation. A cell that
+       it resizes is released from FIRM before legalization.
+     - runs/eco-1.rst and release 1.1's release run (runs/release-3.rst)

@@ -41,7 +41,10 @@ skew over all core-domain flops and macro clock pins at most 0.7 ns.
 Measured on the final layouts of both levels, read flat with sign-off's
 extracted parasitics (``make flat-timing`` in the release run, record
 release-1 in "Runs"), as the late arrivals at the slow corner with their
-spread, and the earliest early arrival:
+spread, and the earliest early arrival. Release 1.1's release run (record
+release-3) read, the same way, ``core_clk`` at most 2.331 ns with a spread
+of 0.517 ns over the same 15,388 sinks, ``out_clk`` at most 1.192 ns over
+170 flops and ``reg_clk`` at most 0.845 ns; the table gives release 1.0's:
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +327,7 @@ pins are on the south edge.
      - the top's core-domain registers, west and east of their median
    * - 18
      - ``out_clk``
-     - 134
+     - 170
      - the output domain
    * - 19
      - ``reg_clk``
@@ -386,12 +389,22 @@ Netlists, GDS and SPEF are never kept in the repository.
 Sign-off state
 --------------
 
-Release 1.1 is not signed off yet: its changes are in, and the partition is
-signed off on its flow, but no clean ``make signoff`` of the top has
-finished (record release-2 in "Runs"). Until it has, the layouts to
-integrate are release 1.0's (commit ``e2eba9d``), whose figures follow, and
-``make handoff`` writes their views, the stand-alone SDCs included, from
-those layouts.
+Release 1.1's layouts are those of commit ``262301d`` (record release-3 in
+"Runs"). A clean ``make signoff`` of commit ``65cc641`` built both levels and
+signed off the partition, and stopped in the top's ECO; commit ``262301d``
+fixes the ECO stage alone, and the same build folder then ran the top's ECO,
+final stage, sign-off and the project's own checks. ``signoff run --release`` gives
+SIGNOFF PASS at both levels (30 and 31 checks). The top's worst ``out_clk`` setup
+path, from ``evt_ready`` to the output register, meets the slow corner by
++1.360 ns; its worst ``core_clk`` path, the CSR's event counter, by +0.155
+ns; hold at the fast corner by +0.054 ns. ``make handoff`` writes the views
+of both levels from these layouts, the stand-alone SDCs included. A clean
+``make signoff`` of the release commit is still to confirm the run. The
+top's pin order differs from release 1.0's on the north edge (117 pins,
+``evt_*`` and ``reg_*``) and the south edge (23 pins, scan, ``out_rst_n``,
+``reg_rst_n`` and ``spill_gate``): a chip that placed release 1.0 takes the
+order from doc/pins/shilka_evb.txt again. The partition's pins are as
+released.
 
 Release 1.0 comes from one ``make signoff`` on a clean checkout, which
 rebuilt both levels from the RTL to GDS (the release run, record release-1
@@ -405,9 +418,9 @@ through all 20 chains, four-state simulation, flat timing across both levels
 with insertion and skew, the floorplan, TopMetal2 spacing, IR drop by region
 and the withdrawn macro.
 
-The top's worst setup path, from the event FIFO's read pointer to the output
-stage's word register on ``out_clk``, meets the slow corner by 0.1 ps. The
-chip's own analysis of the block should use the delivered SPEF and Liberty
+In release 1.0 the top's worst setup path, from the event FIFO's read
+pointer to the output stage's word register on ``out_clk``, met the slow
+corner by 0.1 ps (row V1-1 in "Design review"). The chip's own analysis of the block should use the delivered SPEF and Liberty
 views at the same corners and derates.
 
 Sign-off does not check:

@@ -333,3 +333,12 @@ routing. Area is the die.
      - not reached at the top
      - partition DRC clean
      - 988,220 (partition)
+   * - release-3
+     - both levels, clean make signoff of commits afe3b42, d935455, ce708c7, 15133f5 (stopped) and 65cc641; the top's ECO, final stage and sign-off on 262301d in the build folder of 65cc641
+     - both levels signed off: SIGNOFF PASS at both levels in signoff run --release (30 and 31 checks)
+     - +0.146 (partition), +0.155 (top)
+     - 0
+     - +0.042 (partition), +0.054 (top)
+     - 0
+     - clean at both levels
+     - 988,220 and 5,157,439
