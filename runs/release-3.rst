@@ -81,8 +81,9 @@ stopping. Every other check of the top passed, among them timing
 (``out_clk`` +1.468 ns, ``core_clk`` +0.254 ns, hold +0.055 ns), LVS, IR,
 antennas and routing. Its ``signoff run --release`` was started before the
 make's record had been written, so it compared the wire length with release
-1.0's record and failed ``record`` too; the release runs below start each
-level's ``--release`` after the make has written that level's record.
+1.0's record and failed ``record`` too. In the runs below the partition's
+``--release`` starts once the make has written the partition's record, and
+the top's compares with attempt 1's record (see attempt 4).
 
 Fix (commit ``d935455``): after the tree is built, a clock net with more
 loads than the kit's fanout limit of 8 has them split by position behind
