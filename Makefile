@@ -44,7 +44,8 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 
 # The landing check, the README's test command
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
-    check-scan-shift test-check-scan-shift check-xprop test-check-xprop test-flat-timing \
+    check-scan-shift test-check-scan-shift check-xprop test-check-xprop check-event-counter test-check-event-counter \
+    test-flat-timing \
     test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation
 
 # Layout pictures for the README and runs/
@@ -97,7 +98,7 @@ signoff-shilka_evb: $(TOP_DIR)/6_final.gds | signoff-evb_group
 	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/shilka_evb \
 	  || echo "signoff run signoff/shilka_evb.toml" >> $(SIGNOFF_MISSES)
 
-OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop flat-timing check-floorplan check-topmetal2-gds ir-regions \
+OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop check-event-counter flat-timing check-floorplan check-topmetal2-gds ir-regions \
                       check-withdrawn-macro-final
 
 signoff-checks: | signoff-evb_group signoff-shilka_evb

@@ -65,17 +65,26 @@ module evb_csr (
   end
 
   // The event pulse is registered first to keep the FIFO's full flag off the counter's carry chain.
+  // The upper half takes its carry from low_ones_q, which is set one count
+  // ahead exactly when the lower half is all ones. No carry then ripples
+  // through more than 16 bits in a cycle.
   logic event_written_q;
+  logic low_ones_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_written_q <= 1'b0;
       event_count_q   <= '0;
+      low_ones_q      <= 1'b0;
       timeout_count_q <= '0;
     end else begin
       event_written_q <= event_written;
       if (event_written_q) begin
-        event_count_q <= event_count_q + 32'd1;
+        event_count_q[15:0] <= event_count_q[15:0] + 16'd1;
+        low_ones_q          <= event_count_q[15:0] == 16'hFFFE;
+        if (low_ones_q) begin
+          event_count_q[31:16] <= event_count_q[31:16] + 16'd1;
+        end
       end
       if (timeout_issue && (timeout_count_q != 16'hFFFF)) begin
         timeout_count_q <= timeout_count_q + 16'd1;

@@ -1,4 +1,4 @@
-# Scan shift and four-state checks of both levels, included by the root Makefile
+# Scan shift, four-state and event counter checks, included by the root Makefile
 
 PYTHON     ?= python3
 GROUP_DIR  ?= build/evb_group
@@ -6,7 +6,8 @@ TOP_DIR    ?= build/shilka_evb
 CHECKS_DIR := build/checks
 
 .PHONY: check-scan-shift check-scan-shift-evb_group check-scan-shift-shilka_evb test-check-scan-shift \
-        check-xprop check-xprop-evb_group check-xprop-shilka_evb test-check-xprop
+        check-xprop check-xprop-evb_group check-xprop-shilka_evb test-check-xprop \
+        check-event-counter test-check-event-counter
 
 # Scan shift on the netlists with stitched chains. SCAN_STAGE=6_final runs it
 # on the final netlists. The top's chains 0 to 15 run through the partition's
@@ -64,6 +65,22 @@ test-check-xprop:
 	  --design tests/cases/xprop/evb_group_unreset.sv --out $(CHECKS_DIR)/test/xprop \
 	  2>&1 | tee $(CHECKS_DIR)/test/xprop.log
 	grep -q '^FAIL  walk_busy_valid unknown' $(CHECKS_DIR)/test/xprop.log
+
+# The CSR's event counter, split at bit 16, against a plain 32-bit counter.
+# The bench never counts 65,536 events, so the carry into the upper half is
+# proved instead. In the bad case the upper half counts on the wrong carry.
+check-event-counter:
+	$(PYTHON) scripts/check_event_counter.py --out $(CHECKS_DIR)/event_counter
+
+test-check-event-counter:
+	mkdir -p $(CHECKS_DIR)/test
+	sed 's/if (low_ones_q) begin/if (!low_ones_q) begin/' rtl/evb_csr.sv > $(CHECKS_DIR)/test/evb_csr_carry.sv
+	grep -q '!low_ones_q' $(CHECKS_DIR)/test/evb_csr_carry.sv
+	set -o pipefail; ! $(PYTHON) scripts/check_event_counter.py --csr $(CHECKS_DIR)/test/evb_csr_carry.sv \
+	  --out $(CHECKS_DIR)/test/event_counter 2>&1 | tee $(CHECKS_DIR)/test/event_counter.log
+	grep -q '^FAIL  event counter of' $(CHECKS_DIR)/test/event_counter.log
+	grep -q 'failed assertion' $(CHECKS_DIR)/test/event_counter.log
+
 include scripts/flat_timing.mk
 
 # Worst IR drop of the top by floorplan region, read from the top's sign-off
