@@ -151,14 +151,14 @@ $(TOP_DIR)/1_synth.v: flow/common/synth.tcl $(TOP_RTL) | $(PLATFORM)/.done
 	@cat $(TOP_DIR)/reports/synth_cells.txt
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v build/evb_group/abstract/evb_group.lef flow/common/open.tcl \
-                            flow/shilka_evb/pins.tcl flow/shilka_evb/fences.tcl \
+                            flow/shilka_evb/pins.tcl doc/pins/shilka_evb.txt flow/shilka_evb/fences.tcl \
                             flow/shilka_evb/settings.tcl flow/shilka_evb/floorplan.tcl flow/shilka_evb/pdn.tcl \
                             constraints/shilka_evb.func.sdc constraints/shilka_evb.scan.sdc
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad_top) -log $(TOP_DIR)/logs/2_floorplan.log flow/shilka_evb/floorplan.tcl
 
 $(TOP_DIR)/3_1_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/common/scan_place.tcl flow/common/scan_chains.tcl \
-                       flow/shilka_evb/scan.tcl flow/shilka_evb/pins.tcl
+                       flow/shilka_evb/scan.tcl flow/shilka_evb/pins.tcl doc/pins/shilka_evb.txt
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad_top) -log $(TOP_DIR)/logs/3_1_scan.log flow/common/scan_place.tcl
 

@@ -36,14 +36,11 @@ set partitions {
 }
 
 # Pins
-set pin_layers {Metal3 {Metal2 Metal4}}
+# The released order, which scripts/pin_order.tcl writes from the final
+# layout; pins are 0.72 um deep from the die edge.
+set released_pin_order doc/pins/shilka_evb.txt
+set pin_depth 0.72
 set north_ports {evt_* reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
-# South clock pins by offset from the south spine's middle, on the Metal2
-# track pitch, with a clearance either side that no other pin takes
-set south_clock_pins {reg_clk -30.0 core_clk 0.0 out_clk 30.0}
-set south_pin_pitch 0.48
-set south_pin_size {0.2 0.72}
-set clock_pin_clearance 3.84
 
 # North spine
 # Registers by clock and name that sit beside the north pins: the register
