@@ -84,6 +84,44 @@ proc cell_masters {} {
   return $masters
 }
 
+# Legalization of the cells that repair added or resized
+# Every other placed cell is held where it stands, so legalization can't
+# push logic and clock buffers aside to seat new buffers. The fences are
+# updated first, and a cell that they move into its region is free as well.
+# A resized cell that the routed database holds FIRM must be free to move
+# off the neighbours that it now overlaps (DPL-0033, seen on a register that
+# setup repair sized up). Returns the counts of added and resized cells.
+proc legalize_changed {masters_before} {
+  set block [ord::get_db_block]
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  update_fences
+  set held {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+      }
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [dict get $locations $name] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {1300 800}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return [list $added $resized]
+}
+
 # Violations in the router's final report, which it leaves empty when clean
 proc router_violations {report} {
   if {![file exists $report]} {

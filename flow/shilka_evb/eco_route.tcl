@@ -28,31 +28,7 @@ repair_setup $setup_margin
 repair_hold_in_fences $hold_margin
 
 # Legalize new and resized cells only
-set block [ord::get_db_block]
-set held {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    incr added
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    # The routed database holds its cells FIRM, and a resized cell must be
-    # free to move off the neighbours that it now overlaps (DPL-0033, seen
-    # on a register that setup repair sized up).
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-    }
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-legalize -max_displacement {1300 800}
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+lassign [legalize_changed $masters_before] added resized
 check_placement -verbose
 
 set changed [changed_nets $nets_before [net_signatures]]

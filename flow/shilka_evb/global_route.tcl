@@ -1,6 +1,7 @@
 # Global route of the top and repair on routed parasitics
 source flow/common/open.tcl
 source flow/shilka_evb/clocks.tcl
+source flow/shilka_evb/eco_procs.tcl
 load_clocked_database 4_1_diodes placement
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
@@ -24,6 +25,7 @@ report_top_clocks 5_1_routed
 # them: single gates driving 770 to 930 um in the band read 2.8 to 3.3 ns of
 # slew once routed, at 20% and at 40% margins alike. So every wire longer
 # than the given length is buffered as well.
+set masters_before [cell_masters]
 repair_design -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin \
   -max_wire_length $grt_max_wire_length
 # Setup is repaired with a margin, since the extraction read the worst paths
@@ -32,8 +34,12 @@ repair_setup $grt_setup_margin
 repair_hold $hold_margin
 global_route -start_incremental
 # Repair buffers long wires along their straight line, which can cross a
-# partition, so some land far from any row.
-legalize -max_displacement {1300 800}
+# partition, so some land far from any row. Only they and the resized cells
+# move: with every cell free, legalization pushed logic and clock buffers
+# up to 300 um along the crowded strip under the north partitions (+9% of
+# HPWL), and the worst core_clk path fell from +0.28 to -0.93 ns.
+lassign [legalize_changed $masters_before] added resized
+flow_note "repair at global route: $added cells added, $resized resized"
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
 
 # Antennas

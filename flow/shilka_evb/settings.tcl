@@ -56,14 +56,16 @@ set north_spine_registers {reg_clk u_reg_port.* out_clk u_out_stage.skid_* out_c
 # Event FIFO read group
 # The FIFO, with its storage, and the word stage's registers, which synthesis
 # names after the output stage's inputs that they drive. The region sits
-# under the mouth with ten rows between it and the north partitions, for the
-# register port's core side and the cells that the spine's fence sends down:
-# with five rows that strip overflowed at global route. It is 60 rows high,
-# so that the band keeps 70 um below it where the south spine's nets enter,
-# which overflowed with 20 um. Its members fill 60% of it after synthesis.
+# under the mouth with 15 rows between it and the north partitions, for the
+# register port's core side, the cells that the spine's fence sends down and
+# the partitions' pin logic: with five rows that strip overflowed at global
+# route, and with ten the repair buffers at global route filled it and
+# legalization pushed cells 300 um along it. It is 55 rows high, so that the
+# band keeps 71 um below it where the south spine's nets enter, which
+# overflowed with 20 um. Its members fill 60% of it after synthesis.
 set fifo_read_registers {u_event_fifo.* u_word_stage.* u_out_stage.word_*}
-set fifo_read_gap 37.8
-set fifo_read_height 226.8
+set fifo_read_gap 56.7
+set fifo_read_height 207.9
 set fifo_read_density 0.60
 
 # Power grid
