@@ -134,7 +134,53 @@ proc feeds_only {inst members {port_test is_north_port}} {
   return [expr {$loads > 0}]
 }
 
-proc grow_north_spine {members {port_test is_north_port}} {
+# A plain cell driven only by members (or north pins) that feeds at least one
+# member adds a crossing of the fence by sitting outside it, since both its
+# input and its output nets then cross. Synthesis can share one inverter of
+# a register-port register between the port and the core side, which put 47
+# such cells in the band of one build and 180 nets across the spine's mouth.
+proc driven_only {inst members {port_test is_north_port}} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      if {![dict exists $members [$driver getInst]]} {
+        return 0
+      }
+    } else {
+      set bterms [$net getBTerms]
+      if {![llength $bterms]} {
+        return 0
+      }
+      foreach bterm $bterms {
+        if {![$port_test $bterm]} {
+          return 0
+        }
+      }
+    }
+    incr inputs
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc feeds_some {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [$load isInputSignal] && [dict exists $members [$load getInst]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc grow_north_spine {members {port_test is_north_port} {driven_joins 0}} {
   set queue [dict keys $members]
   while {[llength $queue]} {
     set inst [lindex $queue end]
@@ -151,7 +197,8 @@ proc grow_north_spine {members {port_test is_north_port}} {
     }
     foreach other $neighbours {
       if {[dict exists $members $other] || [$other getGroup] ne "NULL" || ![is_plain_logic $other]} continue
-      if {[feeds_only $other $members $port_test]} {
+      if {[feeds_only $other $members $port_test]
+          || ($driven_joins && [feeds_some $other $members] && [driven_only $other $members $port_test])} {
         dict set members $other 1
         lappend queue $other
       }
@@ -200,7 +247,7 @@ proc update_north_spine_fence {} {
     dict set members $inst 1
   }
   set before [dict size $members]
-  set members [grow_north_spine $members]
+  set members [grow_north_spine $members is_north_port 1]
   foreach inst [dict keys $members] {
     if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
