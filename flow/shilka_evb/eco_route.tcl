@@ -28,6 +28,7 @@ repair_setup $setup_margin
 repair_hold_in_fences $hold_margin
 
 # Legalize new and resized cells only
+set block [ord::get_db_block]
 lassign [legalize_changed $masters_before] added resized
 check_placement -verbose
 
