@@ -11,7 +11,8 @@ Rows R3-1 to R3-7 come from a review of the top's placement by clock domain
 and of the word stage (rows L-3 to L-6), which read only the requirements and
 the changed plan. Rows V1-1 to V1-4 come from a review of the release 1.0
 run's records (its run record, path excerpts and sign-off figures), and each
-is closed by a run of release 1.1.
+is closed by a run of release 1.1. Rows V1-5 to V1-8 were found by the runs
+of release 1.1 itself.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +302,7 @@ is closed by a run of release 1.1.
        1 mm of wire from the pin and back, and the floorplan now stops on an
        entry that names no register. Target: ``out_clk`` setup of at least
        +1.0 ns at sign-off.
-     - top sign-off of release 1.1 (runs/release-3.rst);
+     - top sign-off of release 1.1 (runs/release-3.rst, runs/release-4.rst);
        ``runs/excerpts/shilka_evb-out_clk-*.txt``
    * - V1-2
      - The flow read +0.208 ns of ``out_clk`` setup at global route where
@@ -314,8 +315,9 @@ is closed by a run of release 1.1.
        extraction of the 1.0 layouts, net by net (scripts/rc_fit.py), and the
        repair margins at global route are set from the measured spread.
      - ``make correlation`` on the 1.0 layouts and on release 1.1's
-       (runs/rc-calibration-1.rst, runs/release-3.rst); on release 1.1's the
-       top's ``core_clk`` misses the limit by 13 ps, a listed miss
+       (runs/rc-calibration-1.rst, runs/release-4.rst); on release 1.1's the
+       top's ``core_clk`` and ``out_clk`` miss the limit by 126 and 72 ps on
+       the flow's pessimistic side, a listed miss
    * - V1-3
      - The hand-off SDCs sourced a procedure of the sign-off installation to
        compute the port budgets, so they could not be read by chip
@@ -338,4 +340,44 @@ is closed by a run of release 1.1.
        It is the last stage of the top's chain, so the final layout always
        passes through it, and it stops on any router violation. A cell that
        it resizes is released from FIRM before legalization.
-     - runs/eco-1.rst and release 1.1's release run (runs/release-3.rst)
+     - runs/eco-1.rst and release 1.1's release run (runs/release-4.rst)
+   * - V1-5
+     - The top's worst ``core_clk`` path at sign-off was the CSR's 32-bit
+       event counter, a ripple of about 30 gates with 8.59 ns of data path
+       (+0.155 ns), after the ECO had repaired it from -0.201 ns.
+     - medium
+     - The counter is split at bit 16. The upper half counts on a register
+       that is set one count ahead, exactly when the lower half is all ones,
+       so no carry runs through more than 16 bits. Value, timing and the
+       register map are unchanged.
+     - released benches unchanged; ``make check-event-counter`` (a proof by
+       k-induction) and its bad case
+   * - V1-6
+     - Legalization after repair at global route moved every cell, so the
+       repair buffers pushed logic and clock buffers up to 300 um along the
+       ten-row strip between the FIFO read region and the north partitions
+       (+9% of HPWL). In one build the worst ``core_clk`` path fell from
+       +0.28 ns before repair to -0.93 ns after it.
+     - high
+     - Only the cells that repair added or resized move, and every other cell
+       is held, as in the ECO. The strip is 15 rows high and the FIFO read
+       region 55 rows.
+     - runs/release-4.rst (global route of the development runs and of the
+       release run)
+   * - V1-7
+     - The top's pins were placed from each build's placement, so release 1.1
+       moved 117 north-edge and 23 south-edge pins from release 1.0's places.
+     - medium
+     - Every signal pin of the top is placed where the released order
+       (doc/pins/shilka_evb.txt, release 1.0's) puts it, and the floorplan
+       stops on a pin that the list and the design do not share.
+     - ``make check-pin-order`` on the release run's layouts
+   * - V1-8
+     - Synthesis shared one inverter of each of 47 register-port registers
+       between the port's hold logic in the north spine and the core side's
+       capture in the band. Each sat in the band, so both its nets crossed the
+       spine's mouth, and the top placed with 180 nets across it (bound 151).
+     - medium
+     - A plain cell driven only from the spine that feeds the spine joins
+       it, which never adds a crossing.
+     - ``make check-floorplan`` in CI and on the release run's placement

@@ -42,9 +42,10 @@ Measured on the final layouts of both levels, read flat with sign-off's
 extracted parasitics (``make flat-timing`` in the release run, record
 release-1 in "Runs"), as the late arrivals at the slow corner with their
 spread, and the earliest early arrival. Release 1.1's release run (record
-release-3) read, the same way, ``core_clk`` at most 2.331 ns with a spread
-of 0.517 ns over the same 15,388 sinks, ``out_clk`` at most 1.192 ns over
-170 flops and ``reg_clk`` at most 0.845 ns; the table gives release 1.0's:
+release-4) read, the same way, ``core_clk`` at most 2.319 ns with a spread
+of 0.522 ns over 15,389 sinks (one register more, in the event counter),
+``out_clk`` at most 1.149 ns over 170 flops and ``reg_clk`` at most 0.816
+ns; the table gives release 1.0's:
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +242,12 @@ to 16 east of it, the serializer and the control bus north of it. The pin
 order of each level is written from its final layout by ``make handoff``,
 which fails when it differs from the committed lists. For each edge it gives
 every pin in order along it, with its name, centre, layer and width, so that
-the neighbors can place their pins to match. The top's pins are on Metal3 on
+the neighbors can place their pins to match. The top's flow places every
+pin from its committed list, which holds release 1.0's order, so a chip that
+placed release 1.0 keeps its wiring to the block. The top's pins are on Metal3 on
 the west and east edges, on Metal2 and Metal4 on the north edge and on
 Metal2 on the south edge. On the
-south edge the three clock pins keep 3.84 um clear on each side.
+south edge the three clock pins keep at least 3.84 um clear on each side.
 
 Power
 -----
@@ -389,22 +392,16 @@ Netlists, GDS and SPEF are never kept in the repository.
 Sign-off state
 --------------
 
-Release 1.1's layouts are those of commit ``262301d`` (record release-3 in
-"Runs"). A clean ``make signoff`` of commit ``65cc641`` built both levels and
-signed off the partition, and stopped in the top's ECO; commit ``262301d``
-fixes the ECO stage alone, and the same build folder then ran the top's ECO,
-final stage, sign-off and the project's own checks. ``signoff run --release`` gives
-SIGNOFF PASS at both levels (30 and 31 checks). The top's worst ``out_clk`` setup
-path, from ``evt_ready`` to the output register, meets the slow corner by
-+1.360 ns; its worst ``core_clk`` path, the CSR's event counter, by +0.155
-ns; hold at the fast corner by +0.054 ns. ``make handoff`` writes the views
-of both levels from these layouts, the stand-alone SDCs included. A clean
-``make signoff`` of the release commit is still to confirm the run. The
-top's pin order differs from release 1.0's on the north edge (117 pins,
-``evt_*`` and ``reg_*``) and the south edge (23 pins, scan, ``out_rst_n``,
-``reg_rst_n`` and ``spill_gate``): a chip that placed release 1.0 takes the
-order from doc/pins/shilka_evb.txt again. The partition's pins are as
-released.
+Release 1.1 comes from one ``make signoff`` on a clean checkout of commit
+``2f718a0``, which rebuilt both levels from the RTL to GDS (the release run,
+record release-4 in "Runs"). It gives SIGNOFF PASS at both levels, and
+``signoff run --release`` passes at both levels (30 and 31 checks). The
+top's worst ``out_clk`` setup path, from ``evt_ready`` to the output
+register, meets the slow corner by +1.540 ns, its worst ``core_clk`` path,
+in the framer, by +0.718 ns, and hold at the fast corner by +0.050 ns.
+``make handoff`` writes the views of both levels from these layouts, the
+stand-alone SDCs included. The pins of both levels stand in their released
+order (doc/pins), release 1.0's for the top.
 
 Release 1.0 comes from one ``make signoff`` on a clean checkout, which
 rebuilt both levels from the RTL to GDS (the release run, record release-1

@@ -342,3 +342,12 @@ routing. Area is the die.
      - 0
      - clean at both levels
      - 988,220 and 5,157,439
+   * - release-4
+     - both levels, clean make signoff of commit 2f718a0 (clean runs of c443749, 8048fd4 and 85c32d2 stopped by hand); development runs of the top at global route and through the ECO
+     - both levels signed off: SIGNOFF PASS in the make (29 and 30 checks) and in signoff run --release (30 and 31)
+     - +0.146 (partition), +0.718 (top)
+     - 0
+     - +0.042 (partition), +0.050 (top)
+     - 0
+     - clean at both levels
+     - 988,220 and 5,157,439

@@ -17,60 +17,57 @@ both levels**, `evb_group` and `shilka_evb`, with the die-area goals, and
 every one of the project's own checks on the final layouts passes
 (runs/release-1.rst). Nothing stood on `signoff/pending` for that release.
 
-**Release 1.1** fixes four findings of a review of release 1.0 at their
-causes (rows V1-1 to V1-4 in "Design review"). Its layouts come from commit
-`262301d`: one clean `make -j2 signoff SIGNOFF_RECORD=--record` of commit
-`65cc641` built both levels and signed off the partition, then stopped in
-the top's ECO on a resized register that stayed FIRM (DPL-0033). Commit
-`262301d` changes only the ECO stage, and the same checkout and build folder
-ran the top's ECO and final stages of that commit, the top's sign-off, the
-project's own checks and `signoff run --release` at both levels
-(runs/release-3.rst). The result: **SIGNOFF PASS at both levels** in
-`signoff run --release` (`evb_group` 30 checks passed, `shilka_evb` 31), and
-the project's own checks pass but one: the top's pin order differs from
-release 1.0's on the north and south edges (Open below). Release 1.1 is not
-yet one clean `make signoff` of one commit, which the release process asks
-for; such a run of `262301d` builds the same layouts, since the flow repeats
-exactly at the pinned thread counts, but it has not been run. Every
-figure of the targets below names its run. Misses are in Open below and in
-`signoff/pending`.
+**Release 1.1 is signed off.** One `make -j2 signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit `2f718a0`, with an
+empty build folder, rebuilt both levels from RTL to GDS and gives **SIGNOFF
+PASS at both levels** with the die-area goals, with the released benches
+unchanged, and `signoff run --release` passes at both levels on its final
+layouts (runs/release-4.rst). It fixes four findings of a review of release
+1.0 at their causes (rows V1-1 to V1-4 in "Design review") and four more
+that its own runs found (V1-5 to V1-8). The project's own checks on the
+final layouts pass, and the make ends with "Every sign-off step passed". One target of the release is missed and listed in
+`signoff/pending`: the flow's global-route slack of the top's `core_clk` and
+`out_clk` lies 0.226 and 0.172 ns from sign-off's, against a limit of 0.1
+ns, with the flow on the pessimistic side (Open below). Every figure of the
+targets below names its run.
 
 ## Targets and results
 
-Release 1.1's figures come from its release run on the layouts of commit
-`262301d` (runs/release-3.rst), release 1.0's from its release run, `make
-signoff SIGNOFF_RECORD=--record` on a clean checkout of commit `e2eba9d`
-(runs/release-1.rst), each unless the row names another run. runs/signoff.csv
-holds the recorded figures of release 1.1's run.
+Release 1.1's figures come from its release run, `make -j2 signoff
+SIGNOFF_RECORD=--record` on a clean checkout of commit `2f718a0`
+(runs/release-4.rst), release 1.0's from its release run, the same command
+on a clean checkout of commit `e2eba9d` (runs/release-1.rst), each unless
+the row names another run. runs/signoff.csv holds the recorded figures of
+release 1.1's run.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run (1.1) |
 |---|---|---|---|---|
-| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition setup +0.146 ns; top `core_clk` +0.155 ns (the CSR's event counter) | partition setup +0.152 ns; top `core_clk` +0.306 ns | sign-off of both levels |
-| Output and register clocks | 8.0 ns, 50 ns | `out_clk` +1.360 ns (`evt_ready` to `evt_data[20]`), `reg_clk` +21.75 ns; flat across both levels the worst setup path is the top's `core_clk` path, +0.155 ns | `out_clk` +0.0001 ns (the event FIFO's read pointer through its read multiplexer to `u_out_stage.word_data[16]`), `reg_clk` +21.9 ns; flat across both levels 0.000 ns at the same endpoint | top sign-off; make flat-timing |
-| Hold at the fast corner | no violation | partition +0.042 ns; top +0.054 ns; flat across both levels +0.041 ns (fast, both modes) | partition +0.028 ns; top +0.056 ns; flat across both levels +0.027 ns (fast, both modes) | sign-off of both levels; make flat-timing |
+| Core clock, slow 1.08 V 125 C, 5% OCV | 9.708 ns | partition setup +0.146 ns; top `core_clk` +0.718 ns (the framer's state register; the CSR's event counter +3.388 ns) | partition setup +0.152 ns; top `core_clk` +0.306 ns | sign-off of both levels |
+| Output and register clocks | 8.0 ns, 50 ns | `out_clk` +1.540 ns (`evt_ready` to `evt_data[17]`), `reg_clk` +21.82 ns; flat across both levels the worst setup path is the top's `core_clk` path, +0.712 ns | `out_clk` +0.0001 ns (the event FIFO's read pointer through its read multiplexer to `u_out_stage.word_data[16]`), `reg_clk` +21.9 ns; flat across both levels 0.000 ns at the same endpoint | top sign-off; make flat-timing |
+| Hold at the fast corner | no violation | partition +0.042 ns; top +0.050 ns; flat across both levels +0.041 ns (fast, both modes) | partition +0.028 ns; top +0.056 ns; flat across both levels +0.027 ns (fast, both modes) | sign-off of both levels; make flat-timing |
 | Partition clock tree | at most 3.2 ns, skew 0.35 ns | 1.646 ns mean insertion, skew 0.192 ns, clock slew 47 ps (sign-off, extracted) | 1.640 ns mean insertion, skew 0.246 ns, clock slew 29 ps (sign-off, extracted) | partition sign-off |
-| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | flat over all 15,388 core sinks: late arrivals up to 2.331 ns, skew 0.517 ns (earliest 1.641 ns); `out_clk` 1.192 ns, `reg_clk` 0.845 ns at most | flat over all 15,388 core sinks: late arrivals 2.079 to 2.561 ns, skew 0.482 ns (earliest 1.881 ns with the early derate); `out_clk` 1.297 ns, `reg_clk` 0.898 ns at most | make flat-timing |
+| Insertion delay, core skew | at most 5.1 ns, 0.7 ns | flat over all 15,389 core sinks: late arrivals up to 2.319 ns, skew 0.522 ns; `out_clk` 1.149 ns, `reg_clk` 0.816 ns at most | flat over all 15,388 core sinks: late arrivals 2.079 to 2.561 ns, skew 0.482 ns (earliest 1.881 ns with the early derate); `out_clk` 1.297 ns, `reg_clk` 0.898 ns at most | make flat-timing |
 | Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | 5 (model 5) | partition sign-off, bench run workload |
 | Append rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | 2.00 (model 2.00) | partition sign-off, bench run workload |
 | Walk rate | one line in 2 cycles, equal to the model | 2.00 (model 2.00) | 2.00 (model 2.00) | partition sign-off, bench run workload |
 | Event FIFO read latency | 2 `out_clk` cycles (specification) | as in 1.0: the released benches pass unchanged | one word per `out_clk` cycle through a stall, 34 words held (bench case stall_release) | top bench, run frames |
 | Partition utilization | 53% of the free core area, logic cells | 53.1% on the final layout; 66.1% with every cell but fill, 7.5 points of it clock tree | 53.1% on the final layout; 66.1% with every cell but fill, 7.6 points of it clock tree | make check-floorplan FLOOR_STAGE=6_final |
-| Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers (240) in the edge channels | 14.70 um (margins) to 29.76 um (edge channels), only buffers in the edge channels | make check-floorplan FLOOR_STAGE=6_final |
-| Nets across the spine's mouth | at most half its upright tracks (151) before routing | 146 at placement (151 at most); 161 on the routed layout | 143 at placement (151 at most), where CI checks it; 163 on the routed layout | make check-floorplan (placement of the release run) |
-| Cells in the spine's mouth | the north spine's only | none but the north spine's (and 134 fill cells) | none but the north spine's (the previous clean run of `457f3ff` had four antenna diodes of band gates in it) | make check-floorplan FLOOR_STAGE=6_final |
+| Plain channels at the top | at most 30 um | 14.70 um (margins) to 29.76 um (edge channels), only buffers (222) in the edge channels | 14.70 um (margins) to 29.76 um (edge channels), only buffers in the edge channels | make check-floorplan FLOOR_STAGE=6_final |
+| Nets across the spine's mouth | at most half its upright tracks (151) before routing | 133 at placement (151 at most), in CI's placement too; 150 on the routed layout | 143 at placement (151 at most), where CI checks it; 163 on the routed layout | make check-floorplan (placement of the release run) |
+| Cells in the spine's mouth | the north spine's only | none but the north spine's (and 514 fill cells) | none but the north spine's (the previous clean run of `457f3ff` had four antenna diodes of band gates in it) | make check-floorplan FLOOR_STAGE=6_final |
 | Top aspect ratio | about 1.3:1 | 1.36:1 (2,651.04 x 1,945.44 um) | 1.36:1 (2,651.04 x 1,945.44 um) |  |
 | Die area goals | partition 988,300 um2, top 5,157,500 um2 | 988,220 and 5,157,439 um2 | 988,220 and 5,157,439 um2 | sign-off of both levels |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.042%; top top VDD 0.163% (north spine) and VSS 0.072% (band) | partition 0.035%; top VDD 0.179% and VSS 0.117%, both in the north spine | sign-off of both levels; make ir-regions |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.042%; top VDD 0.062% (north spine) and VSS 0.062% (edge channels) | partition 0.035%; top VDD 0.179% and VSS 0.117%, both in the north spine | sign-off of both levels; make ir-regions |
 | DRC, LVS | clean | partition DRC and LVS clean; top DRC clean (partitions as black boxes, checked in their own run; density not checked), LVS clean | partition DRC and LVS clean; top DRC clean (partitions as black boxes, checked in their own run; density not checked), LVS clean | sign-off of both levels |
 | Antennas | clean | clean at both levels (the partition's inputs are protected by diodes at the top, which sign-off cannot judge: their LEF has no gate area) | clean at both levels (the partition's inputs are protected by diodes at the top, which sign-off cannot judge: their LEF has no gate area) | sign-off of both levels |
 | Withdrawn 1024x64 macro | in no netlist | none, in the flow's and sign-off's final netlists | none, in the flow's and sign-off's final netlists | make check-withdrawn-macro-final |
-| Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition; top 2 x 1,718 core, 170 `out_clk` (the read pointer's 36 copies added), 95 `reg_clk`; all 20 shift on the final netlist | 4 x 744 to 747 per partition; top 2 x 1,718 core, 134 `out_clk`, 95 `reg_clk`, each from the register nearest its scan input; all 20 shift on the final netlist | make check-scan-shift SCAN_STAGE=6_final |
+| Scan chains | full scan, chains within one clock domain | 4 x 744 to 747 per partition; top 1,719 and 1,718 core, 170 `out_clk` (the read pointer's 36 copies added), 95 `reg_clk`; all 20 shift on the final netlist | 4 x 744 to 747 per partition; top 2 x 1,718 core, 134 `out_clk`, 95 `reg_clk`, each from the register nearest its scan input; all 20 shift on the final netlist | make check-scan-shift SCAN_STAGE=6_final |
 | Coverage | 90% of lines and branches | partition 99.39% and 99.66%; top 99.50% and 99.45% | partition 99.39% and 99.66%; top 99.50% and 99.44% | sign-off of both levels |
 | Mutants | signoff's bars | partition 27 of 30, control 20 of 20; top 26 of 30, control 19 of 20 | partition 27 of 30, control 20 of 20; top 26 of 30, control 19 of 20 | sign-off of both levels |
-| Power, typical corner | reported | 125.9 mW with the sustained workload's activity: each partition 25.88 mW, the top's own cells 22.3 mW | 126.8 mW with the sustained workload's activity: each partition 25.93 mW, the top's own cells 23.1 mW | top sign-off |
+| Power, typical corner | reported | 125.4 mW with the sustained workload's activity: each partition 25.88 mW, the top's own cells 21.8 mW | 126.8 mW with the sustained workload's activity: each partition 25.93 mW, the top's own cells 23.1 mW | top sign-off |
 | Partition cells | about 16,000 | 15,210 logic cells, 19,827 placed | 15,210 logic cells, 19,820 placed | partition sign-off |
 | Macros | 12 | 12 | 12 (3 in each of 4 partitions) |  |
-| Sign-off | SIGNOFF PASS at both levels | **PASS** at both levels in `signoff run --release`: `evb_group` 30 checks passed, `shilka_evb` 31 | **PASS** at both levels: `evb_group` 29 checks passed, `shilka_evb` 30 | release run |
+| Sign-off | SIGNOFF PASS at both levels | **PASS** at both levels in the make (`evb_group` 29 checks passed, `shilka_evb` 30) and in `signoff run --release` (30 and 31) | **PASS** at both levels: `evb_group` 29 checks passed, `shilka_evb` 30 | release run |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
@@ -78,17 +75,22 @@ cells at the first synthesis (runs/pages-choice.rst).
 ## Release 1.1
 
 What changed since 1.0, and why, each finding with its figure before and
-after. "Release run" is the run of runs/release-3.rst on the layouts of
-commit `262301d`.
+after. "Release run" is the clean run of commit `2f718a0` in
+runs/release-4.rst. Rows V1-1 to V1-4 come from the review of release 1.0,
+rows V1-5 to V1-8 from release 1.1's own runs.
 
-| Finding | Fix | Before (1.0) | After (release run) | Run |
+| Finding | Fix | Before | After (release run) | Run |
 |---|---|---|---|---|
-| V1-1: `out_clk` met by 0.1 ps; the read pointer's select reached the FIFO's 66 bits through seven one- and two-drive buffers, and the storage and multiplexer spread over 1.6 mm of the band | FIFO storage, read multiplexer, read side and word stage in one fenced group under the spine's mouth, found by the hierarchy's register names; the multiplexer in nine slices, each with its own copy of the read pointer (function and read latency unchanged, released benches pass); the top's electrical and setup repair without `buf_1`, `buf_2` and the delay cells; every register of the output stage in the north spine with the `evt_ready` logic that loads them (two of them had been left in the band, about 1 mm of wire from the pin and back) | +0.0001 ns at sign-off; data path 7.32 ns | +1.360 ns at sign-off; the five worst run from `evt_ready` into the output register with data paths of 2.21 to 2.29 ns, and no FIFO read path is among them | runs/fifo-read-1.rst, runs/release-3.rst, runs/excerpts/shilka_evb-out_clk-release-1.1.txt |
-| V1-2: the flow's estimate read `out_clk` +0.208 ns at global route against 0.000 ns extracted; its layer table had no TopMetal1 row | layer table fitted per level, layer and corner to sign-off's extraction of the 1.0 layouts, net by net (`make rc-lengths rc-fit`); repair margins at global route set from the measured spread | worst path, flow minus sign-off: partition `core_clk` -0.121 ns, top `core_clk` -0.097, `out_clk` +0.284, `reg_clk` +0.024 | worst path, flow minus sign-off, on the release run's layouts: partition `core_clk` -0.053 ns, top `core_clk` -0.113 (a miss by 13 ps; the ECO repaired that path between the two figures), `out_clk` +0.053, `reg_clk` +0.316 within its 0.5 ns; hold within 0.04 ns on every clock | runs/rc-calibration-1.rst, runs/release-3.rst (`make correlation`) |
-| V1-3: the hand-off SDCs sourced `at_mean_arrival` from the sign-off installation | one SDC per level, mode and corner with every budget a number from the final layout, written by scripts/handoff_sdc.tcl; `make handoff` compares every port path's slack with the project's constraints and fails on an SDC that reads a file outside `build/handoff/` | not readable outside this machine | 12 SDCs; worst port-slack difference 0.004 ps over 719 to 6,720 paths per level, mode and corner; 65 read-back checks pass in 484 s; the bad cases fail as they must | `make handoff` on the release run's layouts; `make test-handoff` |
-| V1-4: the ECO's routing stopped (DRT-1010 in the same database, DRT-0206 from its DEF) | extraction in a stage of its own, which had rewritten the routed wires; the ECO repairs and routes only the nets it changes, in the routed database, as the last stage of the top's chain; a resized cell is freed from FIRM before legalization | outside the chain | in the chain of the release run: 33 hold buffers added, 1 register sized up, 74 nets routed again to 0 violations and 0 antennas in 301 s, `core_clk` from -0.201 to +0.155 ns at sign-off | runs/eco-1.rst, runs/release-3.rst |
+| V1-1: `out_clk` met by 0.1 ps; the read pointer's select reached the FIFO's 66 bits through seven one- and two-drive buffers, and the storage and multiplexer spread over 1.6 mm of the band | FIFO storage, read multiplexer, read side and word stage in one fenced group under the spine's mouth, found by the hierarchy's register names; the multiplexer in nine slices, each with its own copy of the read pointer (function and read latency unchanged, released benches pass); the top's electrical and setup repair without `buf_1`, `buf_2` and the delay cells; every register of the output stage in the north spine with the `evt_ready` logic that loads them (two of them had been left in the band, about 1 mm of wire from the pin and back) | 1.0: +0.0001 ns at sign-off; data path 7.32 ns | +1.540 ns at sign-off; the five worst run from `evt_ready` into the output register with data paths of 2.13 to 2.16 ns, and no FIFO read path is among them | runs/fifo-read-1.rst, runs/release-3.rst, runs/excerpts/shilka_evb-out_clk-2f718a0.txt |
+| V1-2: the flow's estimate read `out_clk` +0.208 ns at global route against 0.000 ns extracted; its layer table had no TopMetal1 row | layer table fitted per level, layer and corner to sign-off's extraction of the 1.0 layouts, net by net (`make rc-lengths rc-fit`); repair margins at global route set from the measured spread | 1.0, worst path, flow minus sign-off: partition `core_clk` -0.121 ns, top `core_clk` -0.097, `out_clk` +0.284, `reg_clk` +0.024 | partition `core_clk` -0.053 ns; top `core_clk` -0.226 and `out_clk` -0.172, both misses on the flow's pessimistic side (mean -0.151 and -0.061 over the 100 worst endpoints); `reg_clk` -0.006; hold within 0.04 ns on every clock | runs/rc-calibration-1.rst, runs/release-4.rst (`make correlation`) |
+| V1-3: the hand-off SDCs sourced `at_mean_arrival` from the sign-off installation | one SDC per level, mode and corner with every budget a number from the final layout, written by scripts/handoff_sdc.tcl; `make handoff` compares every port path's slack with the project's constraints and fails on an SDC that reads a file outside `build/handoff/` | 1.0: not readable outside this machine | 12 SDCs; worst port-slack difference 0.004 ps over 719 to 6,720 paths per level, mode and corner; all 67 checks of `make handoff` pass in 453 s | `make handoff` on the release run's layouts; `make test-handoff` |
+| V1-4: the ECO's routing stopped (DRT-1010 in the same database, DRT-0206 from its DEF) | extraction in a stage of its own, which had rewritten the routed wires; the ECO repairs and routes only the nets it changes, in the routed database, as the last stage of the top's chain; a resized cell is freed from FIRM before legalization | 1.0: outside the chain | in the chain of the release run: 6 hold buffers added, 12 nets routed again to 0 violations in 250 s | runs/eco-1.rst, runs/release-4.rst |
+| V1-5: the top's worst `core_clk` path was the CSR's 32-bit event counter, a 30-gate ripple with 8.59 ns of data path | the counter split at bit 16, the upper half counting on a register set one count ahead when the lower half is all ones; value, timing and register map unchanged; `make check-event-counter` proves it by k-induction | release-3: +0.155 ns at sign-off, after the ECO's repair from -0.201 ns | the counter's worst path +3.388 ns; the top's worst `core_clk` path +0.718 ns, in the framer | runs/release-4.rst |
+| V1-6: legalization after repair at global route moved every cell, pushing logic and clock buffers up to 300 um along the strip under the north partitions | only the cells that repair added or resized move (as in the ECO); the strip 15 rows high, the FIFO read region 55 rows | a development run: 176,296 um of displacement, +9% of HPWL, `core_clk` from +0.28 ns before repair to -0.93 ns after it | repair at global route moved 796 new and 44 resized cells, +1% of HPWL; `core_clk` from -0.569 ns before repair to +0.492 ns | runs/release-4.rst |
+| V1-7: the top's pins followed each build's placement | every signal pin placed where release 1.0's order (doc/pins/shilka_evb.txt) puts it | release-3: 117 north-edge and 23 south-edge pins moved | `make check-pin-order`: both levels match the released order | runs/release-4.rst |
+| V1-8: synthesis shared inverters between the register port's two sides, which sat in the band with both nets across the spine's mouth | a cell driven only from the spine that feeds it joins the spine | a development run and CI: 180 nets across the mouth at placement (bound 151) | 133 at placement, in CI too | runs/release-4.rst |
 
-Flow fixes that the release attempts needed (runs/release-3.rst): a clock
+Flow fixes that release 1.1's attempts needed (runs/release-3.rst): a clock
 net over the kit's fanout limit of 8 is split behind new buffers after the
 tree is built (the register port's tree root drove 16 once its sinks lay
 close together in the spine); antenna repair on detailed wires ends its
@@ -97,6 +99,18 @@ moves a stray diode releases it from FIRM. Smaller items: placement
 pictures by unit of both levels and the top's `core_clk` tree (`make
 pictures`, from the release run's layouts), and kit files named through
 `$PDK_ROOT` and `$FLOW_HOME` only.
+
+- Release 1.1 is commit `2f718a0`. Its figures come from one `make -j2
+  signoff SIGNOFF_RECORD=--record` on a clean checkout of that commit, with
+  an empty build folder: 1 h 33 min (5,596 s) of wall time, SIGNOFF PASS
+  for both levels and every own check passing ("Every sign-off step
+  passed"). `signoff run --release` passed at both levels, each with its
+  own `--out`; the top's had to run once more after the make had written
+  its record (runs/release-4.rst).
+- `make handoff` on those layouts passed, and `make check-pin-order`
+  matched both levels' committed orders.
+- Listed misses: the flow-to-sign-off correlation of the top's `core_clk`
+  and `out_clk` (Open below, and `signoff/pending`).
 
 ## Release 1.0
 
@@ -133,35 +147,27 @@ at 2,651.04 x 1,945.44 um (5,157,439 um2).
 Closed: the specification (`doc/`), the protocol models, the reference model,
 the whole RTL at full size, both testbenches with coverage and mutants in CI,
 constraints by mode at both levels, both levels from RTL to GDS with SIGNOFF
-PASS at each and every own check passing (release 1.0 in one clean run;
-release 1.1 as in its release run), the four findings of the review of
-release 1.0 (rows V1-1 to V1-4 in "Design review"; V1-2 but for the top's
-`core_clk`), the `out_clk` margin of +1.0 ns, the stand-alone hand-off SDCs,
+PASS at each and every own check passing (release 1.0 and release 1.1, each
+in one clean run of its commit), the eight findings of release 1.1 (rows
+V1-1 to V1-8 in "Design review"; V1-2 but for the top's `core_clk` and
+`out_clk`), the `out_clk` margin of +1.0 ns, the stand-alone hand-off SDCs,
 the ECO as the last stage of the top's chain, the hand-off views (`make
-handoff`), the pin order of both levels and the rebanked memory map with its
-bench check, and the integration notes (`doc/integration.rst`).
+handoff`), the pin order of both levels as released and the rebanked
+memory map with its bench check, and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
-- release 1.1 is not one clean `make signoff` of its commit: the clean run
-  of `65cc641` stopped in the top's ECO, and the ECO's fix, the top's last
-  stages and its sign-off ran in the same build folder on commit `262301d`
-  (runs/release-3.rst); a clean `make signoff` of the release commit is to
-  confirm it;
-- the top's pin order is not release 1.0's: 117 north-edge pins (`evt_*`
-  and `reg_*`) and 23 south-edge pins (scan, `out_rst_n`, `reg_rst_n`,
-  `spill_gate`) stand in another order, since the flow places the top's
-  pins by the placement and release 1.1 moved the output stage; `make
-  check-pin-order` failed against release 1.0's `doc/pins/shilka_evb.txt`,
-  which is now rewritten from release 1.1's layout, and fixing the top's
-  pins to a released order in the floorplan is open;
-- the flow-to-sign-off correlation: every clock of both levels is within
-  its limit on the release run's layouts but the top's `core_clk`, -0.113
-  ns against 0.1 ns, on the CSR's event counter, with the ECO's repair of
-  that path between the two figures; the top's worst `core_clk` path moves
-  between builds among long ripple chains over the band;
-- the top's `core_clk` margin at sign-off is +0.155 ns, on the same
-  counter, a 30-stage ripple chain, which the ECO repaired from -0.201 ns;
+- the flow-to-sign-off correlation of the top: its global-route slack lies
+  0.226 ns (`core_clk`) and 0.172 ns (`out_clk`) below sign-off's, against
+  0.1 ns. With legalization no longer pushing cells, the flow now reads the
+  top slow, by 0.151 and 0.061 ns on average over each clock's 100 worst
+  endpoints. The layer table fits this run's extraction as before, and the
+  difference comes from single-drive gates on long nets in the band and
+  from the clock wires' estimate. The attempts are listed in
+  runs/release-4.rst; the best figure was -0.113 ns (release-3). A tighter
+  slew target for repair at global route, with only the changed cells
+  moving, has not been tried;
 - the source links take hold buffers in the edge channels, because the port
   budgets count from the top's mean clock arrival, about 0.3 ns before the
   partitions' input registers;
@@ -191,8 +197,9 @@ synthesized top, and the project's own checks, each with its bad case:
 floorplan and scan targets (the top's nets across the spine's mouth and its
 chains' end rule among them), the withdrawn macro, scan shift through every
 chain of both levels, a four-state simulation in which no control output is
-unknown after reset, flat timing, TopMetal2 spacing, the memory map and the
-flow-to-sign-off correlation.
+unknown after reset, the proof of the CSR's split event counter, flat
+timing, TopMetal2 spacing, the memory map and the flow-to-sign-off
+correlation.
 
 Other targets:
 
@@ -212,6 +219,7 @@ Other targets:
 | `make signoff` | every level to GDS, both whole sign-off runs, then the own checks on the final layouts; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
+| `make check-event-counter` | proof by k-induction that the CSR's event counter, split at bit 16, reads as one 32-bit counter |
 | `make flat-timing` | both levels flat in sta, every copy, each mode and corner, with insertion and skew |
 | `make check-topmetal2-gds` | TopMetal2 spacing on the top's GDS |
 | `make synth-evb_group PAGES=128` | synthesis at another page count, in its own folder |
@@ -226,7 +234,8 @@ behind the figures were built.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
-Python 3, and rumur for the protocol models. The IHP SG13G2 kit and the flow
+SymbiYosys with Yices (the event counter's proof), Python 3, and rumur for
+the protocol models. The IHP SG13G2 kit and the flow
 platform are read from `$PDK_ROOT` and `$FLOW_HOME`; the flow makes its own
 copy under `build/` without the withdrawn 1024x64 macro.
 
