@@ -137,7 +137,11 @@ each for a reason from a report: the word stage on the event FIFO's read
 side (commit `dc71be9`), since sign-off read -0.771 ns on the read path that
 spanned the die in one `out_clk` cycle (row L-4 in "Design review"), and the
 filler kept for a stalled port (commit `0b9a131`, row R3-1 of the review of
-that change). The partition's RTL is unchanged. The partition's outline is
+that change). Release 1.1 changed the top's RTL twice more, and both
+changes pass the released benches unchanged: the event FIFO's read
+multiplexer in nine slices, each with its own copy of the read pointer (row
+V1-1), and the CSR's event counter split at bit 16 (commit `93fa024`, row
+V1-5). The partition's RTL is unchanged. The partition's outline is
 written into its settings at 1,250.88 x 790.02 um (988,220 um2), the size
 that gives 53% utilization for this netlist; the top's die follows from it
 at 2,651.04 x 1,945.44 um (5,157,439 um2).
