@@ -351,3 +351,12 @@ routing. Area is the die.
      - 0
      - clean at both levels
      - 988,220 and 5,157,439
+   * - span-1
+     - reference model and released cases, with a span limit on the window base applied in the probe only
+     - model: the released partition case window checks the window base's creep, so no span limit can pass it
+     -
+     -
+     -
+     -
+     -
+     -

@@ -176,7 +176,15 @@ Open:
   budgets count from the top's mean clock arrival, about 0.3 ns before the
   partitions' input registers;
 - a known weakness of the specification: the window base can creep after a
-  long run of corrupt in-window headers (specification, Known limitations);
+  long run of corrupt in-window headers (specification, Known limitations).
+  A span limit on it is not built: the released partition case `window`
+  (trace `window_creep`) expects R to follow such a run past half the count
+  space from the walk, so any rule that closes the creep fails a released
+  case, and the released benches must pass unchanged. `model/span_probe.py`
+  shows which records a span limit changes (runs/span-1.rst: 24 fates and 58
+  records of that case at a span of 16,382, nothing in any other case or top
+  run). The limit needs a release of the partition's bench inputs that
+  expects it;
 - mutant survivors that no port test separates, with their reasons
   (runs/mutants-1.rst).
 
@@ -229,6 +237,7 @@ Other targets:
 | `make synth-evb_group PAGES=128` | synthesis at another page count, in its own folder |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` | rewrites the bench inputs from the reference model |
+| `python3 model/span_probe.py --span N` | the records of the released cases that a span limit of N counts on the window base would change, written under `build/span_probe` (exit 1 if any) |
 | `make pictures` | placement by unit of both levels, the top's band and mouth, and the `core_clk` trees, under runs/ |
 
 Results depend on the thread count. The partition's stages run at four
