@@ -223,6 +223,64 @@ window is consumed and dropped, and sets the source's window flag and drop
 counter. After a core reset R is unset and the first header on any source sets
 it.
 
+Span limit on the window base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the window also ends SPAN = 16,383 counts above the last count
+C that the partition has compared for a walk request. Once the partition has
+compared a request since the core reset, a header with count c whose distance
+(c - C) mod 65,536 lies between 16,384 and 32,767 is outside the window,
+wherever R stands and whether or not R is set. Such a header is a window drop
+like any other header outside the window: it does not move R, its fragment is
+consumed and dropped and takes no page, and the source's window flag, drop
+flag and drop counter are set. A header at or below C (a distance of 0, or
+32,768 to 65,535) is stale or a window drop exactly as before; the span does
+not change it. Before the first compare after a core reset the partition holds
+no C, and the span does not apply.
+
+Of the two outcomes that a header beyond the span could have, a window drop,
+or a fragment judged as before with only R left alone, the partition takes the
+window drop. A fragment judged as before could be stored at a count above R,
+and so above the walk end, which no header beyond the span can move: it would
+hold its pages until a later header inside the span moved R past it, and be
+built a spill late or, if no such header came, not before the walk of a later
+spill. With R unset it would be stored while R stayed unset. The window drop
+takes no page, shows on the source's window flag and drop counter as any
+header outside the window does, and needs no new outcome at the source port,
+in the flags or in the counters: the span is one more term of the window test.
+
+The span follows from the count space. A count more than 32,767 above C reads
+as below it, as an event already built. With the span, no header more than
+SPAN above C is admitted or moves R once a request has been compared, so every
+count admitted from then on, and R if it stood inside the span at that first
+compare, stay at most SPAN above C. The window of R reaches up to WINDOW above
+R. For every count of that window that lies above R to read as above C as
+well, so that the window test and the stale test never take one count for
+both ahead and behind, SPAN + WINDOW must not exceed 32,767. With WINDOW at its
+largest value of 16,383, SPAN may be at most 32,767 - 16,383 = 16,384. The
+partition takes 16,383, one count less, so that the test reads only bits 15
+and 14 of the distance (bit 15 clear, bit 14 set). SPAN is fixed; it does not
+follow WINDOW. R moved before the first compare after a core reset is not
+pulled back; headers above it wait until the walk comes within the span.
+
+A legitimate spill is never refused. The walk of one spill may overlap the
+appends of the next, but not of the one after, so while the headers of spill
+k + 1 arrive, C is at least the last count of spill k - 1, the count before
+spill k's first. Spill k + 1's last header then lies at most L(k) + L(k+1)
+counts above C, where L is a spill's length in counts. Any two spills in a row
+that together span at most 16,383 counts are therefore taken in full, whatever
+WINDOW is and however far the walk of the earlier one has come: 8,191 counts
+each when the two are equally long. For example, with C = 999 after the walk
+of the spill before, a spill of counts 1,000 to 9,190 (8,191 counts) whose walk
+has not begun, and a next spill of 9,191 to 17,381 (8,191 counts): the last
+header, 17,381, is 16,382 above C and is admitted. A header of 17,382 would be
+16,383 above C and still inside; one of 17,383, 16,384 above C, is a window
+drop. In the same way, if the walk has compared 1,124 and headers of 2,233,
+3,233 and onward, each 1,000 above the one before, arrive with WINDOW at
+1,024, R follows them up to 17,233 (16,109 above C), and the header of 18,233
+(17,109 above C) is a window drop that leaves R at 17,233, as does every later
+header of the run.
+
 Admission and drops
 -------------------
 
@@ -530,6 +588,14 @@ Requests that meet
      - The new value applies from the next fall of the spill gate or the next wait.
    * - Walk request arriving during a core reset
      - Not accepted: ``walk_req_ready`` is low in reset.
+   * - Header beyond the span and a walk request compared in the same cycle
+     - The header is judged against the C from before the compare, like the stale test. A request compared in that cycle moves C only from the next cycle on.
+   * - Header beyond the span while the store or the source's queue is full
+     - A window drop, as for any header outside the window: the window flag is set, with the drop flag and counter, and R stays.
+   * - WINDOW written while a header beyond the span is judged
+     - The header is compared with the old WINDOW. The span does not depend on WINDOW, so a header beyond the span is a window drop at every value.
+   * - Header beyond the span during or right after a core reset
+     - A core reset clears C and R. No header is taken in reset, and after it the span waits for the first compare.
    * - Header of count c arriving while count c is requested
      - The request uses what is indexed. The sequencer holds c while ``walk_busy_*`` reports it, so this occurs after the time-out, or for a header admitted in the last three cycles before the request reaches the partition, since ``walk_busy_*`` is registered at both ends. The fragment then becomes stale.
 

@@ -7,11 +7,13 @@ them with tests/cases. The model and the case generators are left as they
 are. With no span the written cases must equal tests/cases record for record,
 which shows that the comparison starts from the released inputs.
 
-The limit under test: once the partition has compared a walk request, an
-in-window header whose count lies more than SPAN above the last compared count
-does not move R. Two outcomes for its fragment are tried:
+The limit under test: once the partition has compared a walk request, a
+header whose count lies more than SPAN above the last compared count C (a
+distance (count - C) mod 65,536 from SPAN + 1 to 32,767) does not move R. Two
+outcomes for its fragment are tried:
 
-  window  the header is taken as outside the window (window drop, R kept)
+  window  the header is outside the window, whether R is set or not (a window
+          drop, R kept); this is the rule of the Shilka-EVB specification
   keep    the fragment's fate is judged as before, but R is kept
 
 Exit status: 0 when every written case equals tests/cases, 1 when any differs.
@@ -44,23 +46,25 @@ class AnyOutcome:
 def install(span, rule, log):
     """Patch the model's header admission with the span limit."""
     admit = m.Partition.begin
+    in_window = m.Partition.in_window
+
+    def beyond_span(self, count):
+        return (span is not None and self.last_request is not None
+                and m.below(self.last_request, count)
+                and (count - self.last_request) % m.COUNT_MODULUS > span)
 
     def begin(self, source, count, payload):
         count %= m.COUNT_MODULUS
         before = self.base
-        beyond = (span is not None and self.last_request is not None and self.in_window(count)
-                  and (self.base is None or m.below(self.base, count))
-                  and m.below(self.last_request, count)
-                  and (count - self.last_request) % m.COUNT_MODULUS > span)
+        beyond = beyond_span(self, count)
         if not beyond:
             outcome = admit(self, source, count, payload)
         elif rule == "window":
-            window = self.window
-            self.window = -1
+            m.Partition.in_window = lambda part, value: False
             try:
                 outcome = admit(self, source, count, payload)
             finally:
-                self.window = window
+                m.Partition.in_window = in_window
         else:
             base = self.base
             outcome = admit(self, source, count, payload)
