@@ -18,6 +18,7 @@ include scripts/handoff.mk
 include scripts/correlation.mk
 -include model/protocol/model.mk
 -include flow/shilka_evb/backend.mk
+include eco/span/span.mk
 
 # Test inputs written by the reference model
 cases:
@@ -46,7 +47,8 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
     check-scan-shift test-check-scan-shift check-xprop test-check-xprop check-event-counter test-check-event-counter \
     test-flat-timing \
-    test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation
+    test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation \
+    span-bench test-compare-window
 
 # Layout pictures for the README and runs/
 # Each level's layout is dumped once, and every picture of it is drawn from
@@ -76,14 +78,16 @@ pictures: runs/evb_group.png runs/shilka_evb.png runs/shilka_evb-band.png runs/e
           runs/shilka_evb-core_clk.png
 
 # Sign-off of every level from a clean checkout, then the project's own
-# checks on the final layouts and netlists. Every step runs even when one
+# checks on the final layouts and netlists: release 1.1's layouts, then
+# release 1.2's, the ECO on them (eco/span/span.mk). Every step runs even when one
 # before it fails, and the target fails at the end if any did.
 # SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 .PHONY: signoff signoff-evb_group signoff-shilka_evb signoff-checks
 SIGNOFF_RECORD ?=
 SIGNOFF_MISSES := build/signoff/misses.txt
 
-signoff: signoff-evb_group signoff-shilka_evb signoff-checks
+signoff: signoff-evb_group signoff-shilka_evb signoff-checks \
+         signoff-evb_group-span signoff-shilka_evb-span signoff-checks-span
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "Misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "Every sign-off step passed"
 
