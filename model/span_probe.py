@@ -13,7 +13,7 @@ distance (count - C) mod 65,536 from SPAN + 1 to 32,767) does not move R. Two
 outcomes for its fragment are tried:
 
   window  the header is outside the window, whether R is set or not (a window
-          drop, R kept); this is the rule of the Shilka-EVB specification
+          drop, R kept)
   keep    the fragment's fate is judged as before, but R is kept
 
 Exit status: 0 when every written case equals tests/cases, 1 when any differs.
@@ -57,9 +57,25 @@ def install(span, rule, log):
         count %= m.COUNT_MODULUS
         before = self.base
         beyond = beyond_span(self, count)
-        if not beyond:
+        above = self.base is None or m.below(self.base, count)
+        late = self.last_request is not None and not m.below(self.last_request, count)
+        if rule == "hold" and self.base is None and late:
+            m.Partition.in_window = lambda part, value: False
+            try:
+                outcome = admit(self, source, count, payload)
+            finally:
+                m.Partition.in_window = in_window
+        elif not beyond and rule == "hold" and getattr(self, "span_hold", False) and above and not late:
+            m.Partition.in_window = lambda part, value: True
+            try:
+                outcome = admit(self, source, count, payload)
+            finally:
+                m.Partition.in_window = in_window
+        elif not beyond:
             outcome = admit(self, source, count, payload)
-        elif rule == "window":
+        elif rule in ("window", "hold"):
+            if rule == "hold" and above and in_window(self, count):
+                self.span_hold = True
             m.Partition.in_window = lambda part, value: False
             try:
                 outcome = admit(self, source, count, payload)
@@ -69,6 +85,8 @@ def install(span, rule, log):
             base = self.base
             outcome = admit(self, source, count, payload)
             self.base = base
+        if rule == "hold" and self.base != before:
+            self.span_hold = False
         if self.last_request is not None and self.base is not None and self.base != before:
             ahead = (self.base - self.last_request) % m.COUNT_MODULUS
             if ahead < m.HALF_RANGE:
@@ -80,6 +98,14 @@ def install(span, rule, log):
         return outcome
 
     m.Partition.begin = begin
+
+    reset = m.Partition.reset
+
+    def reset_hold(self):
+        reset(self)
+        self.span_hold = False
+
+    m.Partition.reset = reset_hold
 
     apply_one = gen_cases.Case._apply_one
 
@@ -108,7 +134,7 @@ def differing_lines(released, written):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--span", default="none", help="span limit in counts, or none")
-    parser.add_argument("--rule", choices=("window", "keep"), default="window")
+    parser.add_argument("--rule", choices=("window", "keep", "hold"), default="window")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "span_probe"))
     parser.add_argument("--show", type=int, default=6, help="differing records printed per file")
     args = parser.parse_args()
