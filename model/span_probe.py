@@ -59,13 +59,7 @@ def install(span, rule, log):
         beyond = beyond_span(self, count)
         above = self.base is None or m.below(self.base, count)
         late = self.last_request is not None and not m.below(self.last_request, count)
-        if rule == "hold" and self.base is None and late:
-            m.Partition.in_window = lambda part, value: False
-            try:
-                outcome = admit(self, source, count, payload)
-            finally:
-                m.Partition.in_window = in_window
-        elif not beyond and rule == "hold" and getattr(self, "span_hold", False) and above and not late:
+        if not beyond and rule == "hold" and getattr(self, "span_hold", False) and above and not late:
             m.Partition.in_window = lambda part, value: True
             try:
                 outcome = admit(self, source, count, payload)
@@ -85,8 +79,11 @@ def install(span, rule, log):
             base = self.base
             outcome = admit(self, source, count, payload)
             self.base = base
-        if rule == "hold" and self.base != before:
-            self.span_hold = False
+        if rule == "hold":
+            if before is None and late and self.base is not None:
+                self.base = None
+            if self.base != before:
+                self.span_hold = False
         if self.last_request is not None and self.base is not None and self.base != before:
             ahead = (self.base - self.last_request) % m.COUNT_MODULUS
             if ahead < m.HALF_RANGE:
