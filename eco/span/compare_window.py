@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 RELEASED = os.path.join(ROOT, "tests", "cases", "evb_group", "window.txt")
 RERELEASED = os.path.join(ROOT, "eco", "span", "cases", "window.txt")
 LIST = os.path.join(ROOT, "eco", "span", "window_records.txt")
-PROBE = ["model/span_probe.py", "--span", "16383", "--rule", "window", "--show", "100"]
+PROBE = ["model/span_probe.py", "--span", "16383", "--rule", "hold", "--show", "100"]
 
 # Record codes of the partition testbench's case files
 CODES = {"F", "Q", "S", "W", "B", "I", "O", "Y", "R", "X", "L", "P", "V", "Z", "U", "A", "H", "M", "N", "T",

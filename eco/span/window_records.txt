@@ -1,6 +1,6 @@
 # Records of the partition case window that the span limit changes, by line in the file (the
 # title line is line 1), each with its record in release 1.1 and in release 1.2. Written by
-# eco/span/compare_window.py --write from the output of python3 model/span_probe.py --span 16383 --rule window --show 100; do not edit.
+# eco/span/compare_window.py --write from the output of python3 model/span_probe.py --span 16383 --rule hold --show 100; do not edit.
 2014 released F 2 0 -1 0 1 0 18233 4 0 4 47 39 00 00
 2014 span F 2 0 -1 0 1 0 18233 1 0 4 47 39 00 00
 2017 released L 1 18233
