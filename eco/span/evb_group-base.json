@@ -27,7 +27,10 @@
     "plusargs": [
       "+test=window +cases=eco/span/cases/",
       "+test=span_harm +cases=eco/span/cases/",
-      "+test=span_longest +cases=eco/span/cases/"
+      "+test=span_longest +cases=eco/span/cases/",
+      "+test=span_stall +cases=eco/span/cases/",
+      "+test=span_unset +cases=eco/span/cases/",
+      "+test=span_pair +cases=eco/span/cases/"
     ]
   },
   "spec": "doc/specification.rst",
