@@ -12,7 +12,8 @@ and of the word stage (rows L-3 to L-6), which read only the requirements and
 the changed plan. Rows V1-1 to V1-4 come from a review of the release 1.0
 run's records (its run record, path excerpts and sign-off figures), and each
 is closed by a run of release 1.1. Rows V1-5 to V1-8 were found by the runs
-of release 1.1 itself.
+of release 1.1 itself. Rows S-1 to S-17, in the section below, come from a
+review of the span limit on the window base of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +382,246 @@ of release 1.1 itself.
      - A plain cell driven only from the spine that feeds the spine joins
        it, which never adds a crossing.
      - ``make check-floorplan`` in CI and on the release run's placement
+
+Span limit on the window base
+-----------------------------
+
+Rows S-1 to S-17 come from a review of the specification change that adds the
+span limit on the window base for release 1.2. The review read the
+specification change only, before the RTL change was written. It read in full
+the requirements, the architecture plan and its design review, the change
+itself, "Interfaces and registers" and "Protocol models". It read "Shilka-EVB
+specification" in part (units and data flow, the partition pipeline up to
+Rates, the walk sequencer, merge and framer, register port, Event counts,
+Window base, Walk end, Clocking, Resets, Verification and Known limitations),
+and the passages of "Integration notes" and of this table on the window and
+the span (the notes on front ends and row R2-1). It did not read the RTL, the
+reference model or the benches. It worked its figures with a short script of
+its own that follows the header judgement as the change stated it, which is
+not the reference model. Rows S-11 to S-17 are cases that it worked through
+and found to hold. Unless a row says otherwise, WINDOW is 1,024, PAGES is 64,
+C is the last count compared and a distance is (c - C) mod 65,536. The
+traces named in the last column are release 1.2 partition cases
+(eco/span/cases), run in the window run of the release 1.2 partition bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Headers refused for the span leave the window base behind. Count 999
+       is stored and compared (C = R = 999), then the walk stalls while
+       header-only fragments of every count from 1,000 to 19,000 arrive.
+       1,000 to 1,063 fill the store, 1,064 to 17,382 are dropped for space
+       and move R, and 17,383 to 19,000 are refused for the span. Once the
+       walk resumes, every header from 19,001 on lies more than 1,024 above
+       R = 17,382 and is a window drop, so the partition refuses nearly a lap
+       of counts, where release 1.1 recovers.
+     - high
+     - Fixed by design, with the span hold. A header refused for the span
+       that lies in the window of R and above it, or arrives while R is
+       unset, sets the hold. While it is set, a header above R and 1 to
+       16,383 above C is in the window at any distance from R, and the first
+       one moves R and clears the hold. R stops at 17,382 with the hold set,
+       and header 19,001, arriving once C is 2,618, moves R and is admitted.
+       The hold shows in no register.
+     - release 1.2 partition case span_stall
+   * - S-2
+     - With C held and R unset, a stale header sets R anywhere. Partition 1
+       has had no header since the core reset while the walk compared up to
+       1,000, and partition 0's R is 1,010. A corrupted header of 33,775 (32,775 above C) is stale but sets
+       R, so the walk end jumps to 33,775 and the sequencer builds over
+       32,000 empty events, the next spill's headers read as at or below C,
+       and the partition refuses its own header 1,011 as a window drop.
+     - high
+     - Fixed by design. Once a request has been compared, a header at or
+       below C is stale and leaves an unset R unset, so 33,775 is counted as
+       stale and 1,001 then sets R. Setting R to C at each compare was not
+       adopted (row S-3). Making such a header a window drop instead would
+       change the released partition case reset, so it stays stale.
+     - release 1.2 partition case span_unset
+   * - S-3
+     - A window base left behind by the walk breaks the bound of the span.
+       Partition 1's last header is 1,000 and the walk compares on to 3,000,
+       so header 3,001 is 2,001 from R and a window drop, like every later
+       one. With C = 1,000, R at 17,383 in partition 0 and at 50,150 in a
+       partition quiet since that count, the modulo maximum is 50,150 and
+       1,001 to 17,383 are not built. At 50,151 the two are exactly 32,768
+       apart.
+     - medium
+     - Not fixed, listed under "Known limitations" with these cases. Release
+       1.1 leaves such a partition behind in the same way. The fix proposed,
+       R set to C at each compare, changes R at every compare, which the
+       partition shows on ``walk_last_event`` and WINDOW_BASE, and with it
+       released cases of both benches. Every claim about the span is limited
+       to a partition whose R lies 0 to 16,383 above C.
+     - none (behavior of release 1.1)
+   * - S-4
+     - "A legitimate spill is never refused" rested on premises that nothing
+       states or enforces. If the walk of the spill before ends at C = 989
+       because counts 990 to 999 arrive after the next rise of the gate or
+       are never sent, headers 17,373 to 17,381 of the second of two
+       8,191-count spills lie 16,384 to 16,392 above C and are refused.
+       WALK_ENABLE at 0, ``evt_ready`` held low or a long WALK_TIMEOUT do the
+       same, and "whatever WINDOW is" and "taken in full" claimed more than
+       the span gives.
+     - medium
+     - Fixed in the text. "Spill gate and the walk" and "Integration notes"
+       make the premise a requirement. No header of two spills in a row is
+       refused for the span if, when the last header of the second arrives,
+       the walk has compared the count before the first header of the first.
+       When it fails, headers beyond the span are refused until the walk
+       comes within the span, and the span hold then lets R rejoin the
+       headers. Software watches the FLAGS window bits and DROP_COUNT too.
+     - release 1.2 partition cases span_longest and span_pair
+   * - S-5
+     - A window base that crept before the first compare refuses more than
+       the text said. Legitimate headers run from 1,000 while a corrupted
+       run (2,000, 3,000 and on to 20,000) carries R to 20,000. Once C is
+       1,000, headers 1,001 and 5,000 are window drops and those from 18,976
+       up are refused for the span, so the partition loses its legitimate
+       fragments while the walk builds about 19,000 events. The text said
+       that headers above R "wait" and left out those below it.
+     - medium
+     - Not fixed, listed under "Known limitations" with the corrected text.
+       Such a partition refuses every header that is not both within WINDOW
+       of R and at most 16,383 above C, the legitimate headers more than
+       WINDOW below R among them. A span measured from the lowest count
+       admitted before the first compare needs a 16-bit register, and pulling
+       R back at the first compare changes R.
+     - none
+   * - S-6
+     - Distance 32,768 was called "at or below C", while "Event counts" makes
+       neither count below the other there. With C = 1,000 and R unset,
+       header 33,768 could be read as stale or as a plain drop. Two
+       ``walk_last_event`` values exactly 32,768 apart have no modulo
+       maximum.
+     - medium
+     - Fixed in the text. "Event counts" defines c as at or below C when the
+       distance is 0 or at least 32,768, which is the design's stale test
+       (bit 15 of the distance, or a zero distance). The walk end takes the
+       modulo maximum, and two values exactly 32,768 apart have no defined
+       maximum. That needs a partition whose R lies outside the span of the
+       walk (rows S-3 and S-5) and is listed under "Known limitations".
+     - release 1.2 partition case span_unset, with a header exactly 32,768
+       above C
+   * - S-7
+     - The collision row judged a header against the C from before a compare
+       "in the same cycle", which the ports do not show. With C = 1,000 before
+       the request of 1,001 and R = 17,000, header 17,384 is refused for the
+       span against 1,000 and admitted against 1,001.
+     - low
+     - Fixed in the text, in port terms as the released row of a header
+       meeting its own count. A header whose last byte arrives within the
+       admission pipeline's few cycles of a request's ``walk_sum_valid`` may
+       be judged against either count, and either outcome is allowed.
+     - review of the text (either outcome is allowed)
+   * - S-8
+     - The example "the walk has compared 1,124 and headers of 2,233, 3,233
+       and onward" gave no R. With R at 1,124, header 2,233 is 1,109 from R
+       and a window drop, and R never follows.
+     - low
+     - Fixed in the text. R is 1,233, a stored fragment of that count, as in
+       trace window_creep. R then follows to 17,233 (16,109 above C), and
+       18,233 (17,109 above C) and every later header of the run are window
+       drops.
+     - release 1.2 partition case window, trace window_creep
+   * - S-9
+     - Only two documents changed. "Protocol models" still said that no span
+       rule is built and expected R to follow the window_creep headers, and
+       its model checked another rule (a span from the walk base, SPAN_LIMIT
+       1 and WINDOW 1 in a 16-count space). "Integration notes" gave only the
+       window, this table had no row, and the FLAGS window bits now also mean
+       a header beyond the span.
+     - medium
+     - Fixed in the text. "Protocol models" says that the proposal is adopted
+       in release 1.2 in another form and that the model has not been run on
+       it. "Integration notes" give the span, the requirement on the walk and
+       the FLAGS and DROP_COUNT check, and the FLAGS and DROP_COUNT rows name
+       the span. The ID register reads 0x4556_4201 in both releases, because
+       release 1.2 changes only the partitions. The message model has not
+       been run on the adopted rule. "Known limitations" lists both.
+     - review of the text
+   * - S-10
+     - The reset row said only that the span waits for the first compare.
+       With C = 1,000 and R = 1,500 before a core reset, a header of 17,384
+       whose first byte comes in the first cycle after the reset goes to the
+       boundary hunt and sets no counter. Header 20,000 after the hunt sets R and is admitted
+       whatever C was, and 1,001 is then a window drop.
+     - low
+     - Fixed in the text. A core reset clears C, R and the span hold. Bytes
+       right after it go to the boundary hunt, and the first header after the
+       hunt sets R as after any core reset, until the first compare.
+     - partition bench, run hunt (released case), and release 1.2 partition
+       case window (a core reset after counts up to 2,583 were compared, then
+       count 100 admitted)
+   * - S-11
+     - Count wrap with C and R on either side. With C = 65,000 and R = 200,
+       header 15,847 (16,383 above C) is judged by the window of R and 15,848
+       (16,384) is refused for the span. With C = 100 and R = 65,400, header
+       600 is admitted and moves R.
+     - none
+     - Holds as written. The distance is a 16-bit difference, so the wrap
+       needs no logic of its own.
+     - review of the text
+   * - S-12
+     - Classification at distances 0, 16,383, 16,384, 32,767, 32,768 and
+       65,535 with C = 1,000 and R = 1,500, at WINDOW 1,024 and 16,383, and
+       the two-bit test (bits 15:14 of the distance are 01 exactly from
+       16,384 to 32,767).
+     - none
+     - Holds as written, with the definition of row S-6 at 32,768.
+     - release 1.2 partition case window, trace window_creep (distances
+       17,109 to 32,109, then 33,109 and up)
+   * - S-13
+     - The derivation of SPAN from SPAN + WINDOW at most 32,767. With R at
+       most 16,383 above C and a header at most 16,383 above R, the header is
+       at most 32,766 above C.
+     - none
+     - Holds. Two wording fixes: the bound holds for a partition whose R
+       lies 0 to 16,383 above C (rows S-3 and S-5), and "the window test and
+       the stale test never take one count for both ahead and behind" now
+       reads "no header can move R to a count that reads as below C".
+     - release 1.2 partition cases span_harm and span_longest
+   * - S-14
+     - The arithmetic of every example (9,190 - 1,000 + 1 = 8,191,
+       17,383 - 999 = 16,384, 17,507 - 1,124 = 16,383 and the others).
+     - none
+     - Holds, apart from the missing R of row S-8.
+     - review of the text
+   * - S-15
+     - WINDOW written mid-spill with C = 1,000. Raised from 1,024 to 16,383
+       with R = 1,500, header 17,383 moves R to the edge of the span and
+       17,384 is still refused. Lowered to 16, the window of release 1.1
+       returns, and the span is unchanged.
+     - none
+     - Holds as written. The span does not depend on WINDOW.
+     - review of the text
+   * - S-16
+     - A header beyond the span meeting a full store or queue, another
+       header, a compare or a core reset.
+     - none
+     - Holds as written. The window drop takes precedence over drops for
+       space, queue and length, and the span hold is now given for it. The
+       order of two headers judged one after the other can decide a window
+       drop as well as a drop for space (C = 800, R = 1,050, headers 2,000
+       and 900), and "Admission and drops" now says so. Rows S-7 and S-10
+       cover the compare and the reset.
+     - release 1.2 partition case window, trace window_creep (headers beyond
+       the span with the store full)
+   * - S-17
+     - The window drop chosen over judging the fragment and keeping R.
+     - none
+     - Holds. A fragment judged as before would hold its pages above R until
+       a header inside the span moved R past it. Two gaps are fixed in the
+       text. Such a fragment lies above the walk end only in the partition
+       with the highest R, and both outcomes leave R behind a legitimate
+       stream of headers without the span hold (row S-1), which the text now
+       names and adds to the window drop.
+     - release 1.2 partition case window, and trace span_stall (to be
+       written)

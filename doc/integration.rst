@@ -214,11 +214,50 @@ two cycles, for example with many short fragments. A front end needs enough
 buffering for that.
 
 The window only guards against a corrupted header far from the current
-counts. One that lands inside the window still moves the walk end, and a
-series of them can carry the window base away from the walk, as described in
-"Shilka-EVB specification", section "Known limitations". Control software can
-compare WINDOW_BASE of each partition with the next count in WALK_STATUS
-between spills, and give a core reset if they drift apart.
+counts. One that lands inside the window still moves the walk end. In release
+1.1 a series of them can carry the window base away from the walk, as
+described in "Shilka-EVB specification", section "Known limitations", and
+control software can compare WINDOW_BASE of each partition with the next count
+in WALK_STATUS between spills, and give a core reset if they drift apart.
+
+Walk and span
+-------------
+
+From release 1.2 each partition refuses a header that lies more than 16,383
+counts above the last count that it has compared for a walk request
+("Interfaces and registers", section "Span limit on the window base"). The
+chip must therefore keep the walk close enough to the headers. When the last
+header of a spill arrives, the walk must have compared the count before the
+first header of the previous spill. Two spills in a row that together span at
+most 16,383 counts then lose no header to the span.
+
+Anything that holds the walk back can break this requirement: WALK_ENABLE
+(CONTROL bit 0) at 0, ``evt_ready`` held low, a long WALK_TIMEOUT (up to 1,048,575
+core cycles, 10.2 ms, for each busy count), or spills that follow one another
+faster than their walks. So can the last counts of a spill when they arrive
+after the next rise of the gate or are never sent, because the walk of that
+spill then ends below them. The walk requests at most one count in three core
+cycles, so 8,191 counts take at least 24,573 cycles (238.6 us). An event of
+sixteen one-line fragments is 35 words, so 8,191 of them take at least 2.29 ms
+on the event output at 125 MHz.
+
+When the requirement fails, the headers beyond the span are window drops, with
+the window flag, drop flag and drop counter of their source, until the walk
+comes within the span of them. The span hold then lets the window base rejoin
+the headers, and admission resumes without a reset. The fragments refused
+until then are lost.
+
+Software should therefore read the window bits of FLAGS and DROP_COUNT of each
+partition between spills, as well as WINDOW_BASE. A header refused for the
+span sets the same flag and counter as a corrupted header outside the window,
+so the two cannot be told apart there. Window drops while WINDOW_BASE lies
+close to 16,383 above the next count in WALK_STATUS point to a walk held back
+beyond the span. A WINDOW_BASE that stays more than WINDOW below the next
+count to build while those of the other partitions move on means that the
+walk has left the partition behind, and that its next headers will be window
+drops ("Shilka-EVB specification", section "Known limitations"). A core reset
+clears it. The ID register reads the same in releases 1.1 and 1.2, so software
+cannot tell from it whether the span applies.
 
 Pins and neighbors
 ------------------

@@ -192,7 +192,10 @@ and the gate has risen again, the walk ends. The next fall of the gate
 continues from the first count not yet built. WALK_DELAY always runs out once
 started; a rise of the gate during it only freezes E. While no partition has
 admitted a fragment since the core reset, the next count is unknown and no
-walk starts.
+walk starts. Two ``walk_last_event`` values exactly 32,768 apart have no modulo
+maximum, and which of them E takes is not defined. This needs a partition whose
+window base lies outside the span of the walk ("Shilka-EVB specification",
+section "Known limitations").
 
 The sequencer requests count c only when no partition reports a fragment of
 count c or below still being appended (``walk_busy_*``), or when WALK_TIMEOUT
@@ -208,11 +211,30 @@ fragment whose count has already been walked when it reaches the head of its
 queue is stale: it is freed, never sent, and the source's stale flag and
 counter are set.
 
+From release 1.2 the walk must keep within the span of the headers (section
+"Span limit on the window base"). When the last header of a spill arrives, the
+walk must have compared the count before the first header of the previous
+spill. Two spills in a row that together span at most 16,383 counts then lose
+no header to the span. Anything that holds the walk back can break this
+requirement, such as WALK_ENABLE at 0, ``evt_ready`` held low, a long
+WALK_TIMEOUT, or spills that follow one another faster than their walks. So
+can the last counts of a spill when they arrive after the next rise of the gate
+or are never sent, because the walk of that spill then ends below them. When
+the requirement fails, headers beyond the span are window drops until the walk
+comes within the span of them, and the span hold then lets R rejoin the
+headers. Software should watch the window bits of FLAGS and DROP_COUNT as well
+as WINDOW_BASE.
+
 Event counts
 ------------
 
 Counts are compared modulo 65,536. Count a is below count b when
-(b - a) mod 65,536 lies between 1 and 32,767.
+(b - a) mod 65,536 lies between 1 and 32,767. Count c is at or below count C
+when it is not above it, that is when (c - C) mod 65,536 is 0 or at least
+32,768. At a distance of exactly 32,768 neither count is below the other, and
+a count at that distance is taken as at or below C. This is the test for a header at or
+below the last compared count, and in logic it is bit 15 of the 16-bit
+difference c - C, or a zero difference.
 
 Each partition keeps a window base R, the latest in-window header count that
 it has received on any of its sources, including headers dropped for lack of
@@ -227,59 +249,99 @@ Span limit on the window base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.2 the window also ends SPAN = 16,383 counts above the last count
-C that the partition has compared for a walk request. Once the partition has
-compared a request since the core reset, a header with count c whose distance
-(c - C) mod 65,536 lies between 16,384 and 32,767 is outside the window,
-wherever R stands and whether or not R is set. Such a header is a window drop
-like any other header outside the window: it does not move R, its fragment is
-consumed and dropped and takes no page, and the source's window flag, drop
-flag and drop counter are set. A header at or below C (a distance of 0, or
-32,768 to 65,535) is stale or a window drop exactly as before; the span does
-not change it. Before the first compare after a core reset the partition holds
-no C, and the span does not apply.
+C that the partition has compared for a walk request. For a header of count c
+the distance is d = (c - C) mod 65,536. Once the partition has compared a
+request since the core reset, a header with d from 16,384 to 32,767 is outside
+the window, wherever R stands and whether or not R is set. Such a header is a
+window drop like any other header outside the window. It does not move R, its
+fragment is consumed and dropped and takes no page, and the source's window
+flag, drop flag and drop counter are set. Before the first compare after a
+core reset the partition holds no C, the span does not apply, and the first
+header sets R as in release 1.1.
+
+A header at or below C (d = 0 or d of 32,768 or more, see Event counts) is
+stale or a window drop as in release 1.1, with one difference. Once a request
+has been compared, such a header no longer sets an unset R. It is stale, with
+the source's stale flag and counter, and R stays unset. An unset R is then set
+only by a header 1 to 16,383 above C.
+
+A header that is refused for the span sets the partition's span hold when it
+lies above R and within WINDOW of it, or when R is unset. While the hold is
+set, a header that lies 1 to 16,383 above C and above R (any such header while
+R is unset) is in the window at any distance from R. The first such header
+moves R to its count and clears the hold, and its fragment is judged as usual,
+so it is admitted or dropped for its length, a full queue or lack of pages.
+Any header that moves or sets R clears the hold, and a core reset clears it.
+The hold shows in no register, and the partition's ports and register map do
+not change. R still never moves more than SPAN above C once a request has been
+compared, so the creep stays closed. While the hold is set, the upper side of
+the window is open only inside the span, and the window below R is unchanged.
+
+The hold lets R rejoin the headers after the walk has fallen more than SPAN
+behind them. Take WINDOW at 1,024 and PAGES at 64. Count 999 is stored and its
+request compared, so C and R are 999. The walk then stalls while header-only
+fragments (one line each) of every count from 1,000 to 19,000 arrive. Headers
+1,000 to 1,063 fill the store, and 1,064 to 17,382 are dropped for space and
+move R. Header 17,383 lies 16,384 above C. It is a window drop and sets the
+hold, and every header after it up to 19,000 is a window drop as well. R stops
+at 17,382 with the hold set. Once the walk resumes, a header stays a window
+drop while it lies more than 16,383 above C. If the walk has compared 2,618
+when header 19,001 arrives, that header lies 16,383 above C. It moves R to
+19,001, clears the hold and is admitted, since the walk has freed the pages of
+1,000 to 1,063 by then, and the headers after it are judged as usual while they
+lie inside the span. Without the hold, every header after 19,000 would lie more
+than WINDOW above R = 17,382 and be a window drop, and the partition would
+refuse nearly a lap of counts.
 
 Of the two outcomes that a header beyond the span could have, a window drop,
 or a fragment judged as before with only R left alone, the partition takes the
 window drop. A fragment judged as before could be stored at a count above R,
-and so above the walk end, which no header beyond the span can move: it would
-hold its pages until a later header inside the span moved R past it, and be
-built a spill late or, if no such header came, not before the walk of a later
-spill. With R unset it would be stored while R stayed unset. The window drop
-takes no page, shows on the source's window flag and drop counter as any
-header outside the window does, and needs no new outcome at the source port,
-in the flags or in the counters: the span is one more term of the window test.
+and so above this partition's ``walk_last_event``, which no header beyond the
+span can move. It would hold its pages until a later header inside the span
+moved R past it, and be built a spill late or later. With R unset it would be
+stored while R stayed unset. The window drop takes no page, shows on the
+source's window flag and drop counter as any header outside the window does,
+and needs no new outcome at the source port, in the flags or in the counters,
+because the span is one more term of the window test. Without the hold, both
+outcomes leave R behind a legitimate stream of headers once the walk has
+fallen more than SPAN behind it, as the example above shows, so the partition
+adds the hold to the window drop. It costs one flag and changes no port or
+register.
 
 The span follows from the count space. A count more than 32,767 above C reads
-as below it, as an event already built. With the span, no header more than
-SPAN above C is admitted or moves R once a request has been compared, so every
-count admitted from then on, and R if it stood inside the span at that first
-compare, stay at most SPAN above C. The window of R reaches up to WINDOW above
-R. For every count of that window that lies above R to read as above C as
-well, so that the window test and the stale test never take one count for
-both ahead and behind, SPAN + WINDOW must not exceed 32,767. With WINDOW at its
-largest value of 16,383, SPAN may be at most 32,767 - 16,383 = 16,384. The
-partition takes 16,383, one count less, so that the test reads only bits 15
-and 14 of the distance (bit 15 clear, bit 14 set). SPAN is fixed; it does not
-follow WINDOW. R moved before the first compare after a core reset is not
-pulled back; headers above it wait until the walk comes within the span.
+as below it, as an event already built. Once a request has been compared, no
+header more than SPAN above C is admitted, moves R or sets it. A partition
+whose R lies 0 to SPAN above C therefore keeps it there as headers move it,
+and every count that it admits lies at most SPAN above C. C rises with the
+walk and R only with the headers, so R falls below C in a partition that
+receives no header while the walk moves on, and R moved before the first
+compare after a core reset is not pulled back at it. The bound does not hold
+for such a partition ("Shilka-EVB specification", section "Known
+limitations"). The window of R reaches up to WINDOW above R. For every count
+of that window that lies above R to read as above C as well, so that no header
+can move R to a count that reads as below C, SPAN + WINDOW must not exceed
+32,767. With WINDOW at its largest value of 16,383, SPAN may be at most
+32,767 - 16,383 = 16,384. The partition takes 16,383, one count less, so that
+the test reads only bits 15 and 14 of the distance (bit 15 clear, bit 14 set).
+SPAN is fixed and does not follow WINDOW. Requests that are accepted but not
+yet compared need no margin, since they can only raise C.
 
-A legitimate spill is never refused. The walk of one spill may overlap the
-appends of the next, but not of the one after, so while the headers of spill
-k + 1 arrive, C is at least the last count of spill k - 1, the count before
-spill k's first. Spill k + 1's last header then lies at most L(k) + L(k+1)
-counts above C, where L is a spill's length in counts. Any two spills in a row
-that together span at most 16,383 counts are therefore taken in full, whatever
-WINDOW is and however far the walk of the earlier one has come: 8,191 counts
-each when the two are equally long. For example, with C = 999 after the walk
-of the spill before, a spill of counts 1,000 to 9,190 (8,191 counts) whose walk
-has not begun, and a next spill of 9,191 to 17,381 (8,191 counts): the last
-header, 17,381, is 16,382 above C and is admitted. A header of 17,382 would be
-16,383 above C and still inside; one of 17,383, 16,384 above C, is a window
-drop. In the same way, if the walk has compared 1,124 and headers of 2,233,
-3,233 and onward, each 1,000 above the one before, arrive with WINDOW at
-1,024, R follows them up to 17,233 (16,109 above C), and the header of 18,233
-(17,109 above C) is a window drop that leaves R at 17,233, as does every later
-header of the run.
+The span refuses no header that lies 1 to 16,383 above C. Two spills in a row
+that together span at most 16,383 counts, 8,191 each when the two are equally
+long, therefore lose no header to the span if, when the last header of the
+second arrives, the walk has compared the count before the first header of the
+first (see "Spill gate and the walk"). Their headers are still judged by the
+window of R, the store and the queues as in release 1.1. For example, with
+C = 999 after the walk of the spill before, a spill of counts 1,000 to 9,190
+(8,191 counts) whose walk has not begun, and a next spill of 9,191 to 17,381
+(8,191 counts), the last header, 17,381, is 16,382 above C and is not refused
+for the span. A header of 17,382 would be 16,383 above C and still inside. One
+of 17,383, 16,384 above C, is a window drop. In the same way, take R at 1,233
+(a stored fragment of that count), C at 1,124 and WINDOW at 1,024. Headers of
+2,233, 3,233 and onward, each 1,000 above the one before, move R up to 17,233
+(16,109 above C). The header of 18,233 (17,109 above C) is a window drop that
+leaves R at 17,233 and sets the hold. Every later header of the run is a window
+drop too.
 
 Admission and drops
 -------------------
@@ -294,8 +356,11 @@ still arriving. A partition judges one header at a time, at most one every two
 cycles, picking round robin among the sources whose header is complete, and
 judges each against what the earlier ones took. The order among headers that
 complete together is therefore free: any one of them may be the one that finds
-the store full, but no page is ever promised twice. Admission is all or
-nothing.
+the store full, but no page is ever promised twice. Since each header may move
+R, the order can also decide which of them is outside the window. With WINDOW
+at 1,024, C = 800 and R = 1,050, headers of 2,000 and 900 are both admitted when 900 is judged
+first, while 2,000 judged first moves R to 2,000 and makes 900 a window drop.
+Either order is allowed. Admission is all or nothing.
 
 A header at or below the last compared count is dropped and counted as stale,
 not as a drop, because its event has already been built. A header that is both
@@ -530,7 +595,7 @@ Bits that are not listed read 0.
      - FLAGS
      - RW1C
      - 0
-     - bits 3:0 drop, bits 7:4 stale, bits 11:8 window (subset of drop), one bit per local source
+     - bits 3:0 drop, bits 7:4 stale, bits 11:8 window (subset of drop), one bit per local source. From release 1.2 a window bit is also set by a header beyond the span.
    * - 0x02
      - FREE_PAGES
      - RO
@@ -545,7 +610,7 @@ Bits that are not listed read 0.
      - DROP_COUNT k
      - RO
      - 0
-     - bits 15:0, fragments of local source k dropped, saturates at 0xFFFF
+     - bits 15:0, fragments of local source k dropped (window drops included, from release 1.2 those beyond the span too), saturates at 0xFFFF
    * - 0x08 + k
      - STALE_COUNT k
      - RO
@@ -588,14 +653,18 @@ Requests that meet
      - The new value applies from the next fall of the spill gate or the next wait.
    * - Walk request arriving during a core reset
      - Not accepted: ``walk_req_ready`` is low in reset.
-   * - Header beyond the span and a walk request compared in the same cycle
-     - The header is judged against the C from before the compare, like the stale test. A request compared in that cycle moves C only from the next cycle on.
+   * - Header near the span and a walk request compared at about the same time
+     - A header is judged against the last count compared when its verdict is given, for the span and the stale test alike. A header whose last byte arrives within the admission pipeline's few cycles of a request's ``walk_sum_valid`` pulse may be judged against that request's count or against the count compared before it, and either outcome is allowed. With C = 1,000 before the request of 1,001, R = 17,000 and WINDOW at 1,024, a header of 17,384 is then either a window drop that sets the span hold, or admitted with R moved to 17,384.
    * - Header beyond the span while the store or the source's queue is full
-     - A window drop, as for any header outside the window: the window flag is set, with the drop flag and counter, and R stays.
+     - A window drop, as for any header outside the window. The window flag is set, with the drop flag and counter, and R stays. The span hold is set if the header lies above R and within WINDOW of it, or R is unset.
+   * - Header inside the span while the span hold is set and the store or the source's queue is full
+     - The header moves R and clears the hold, and its fragment is dropped for space or for the full queue, with the drop flag and counter.
+   * - Two headers above R and inside the span judged one after the other while the span hold is set
+     - The first one judged moves R and clears the hold, and the second is judged against the new R with the usual window. The order is free, as in "Admission and drops". With WINDOW at 1,024, C = 4,000 and R = 17,382, of headers 20,000 and 18,000 the one judged first is admitted (with room in the store) and the other one, 2,000 from the new R, is a window drop.
    * - WINDOW written while a header beyond the span is judged
-     - The header is compared with the old WINDOW. The span does not depend on WINDOW, so a header beyond the span is a window drop at every value.
+     - The header is compared with the old WINDOW, also for the span hold. The span does not depend on WINDOW, so a header beyond the span is a window drop at every value.
    * - Header beyond the span during or right after a core reset
-     - A core reset clears C and R. No header is taken in reset, and after it the span waits for the first compare.
+     - A core reset clears C, R and the span hold, and no header is taken in reset. Bytes that arrive right after it go to the boundary hunt (see Resets) and set no flag and no counter. The first header judged after the hunt sets R as after any core reset, whatever C and R stood at before, and the span and the stale test apply again from the first compare. For example, with C = 1,000 and R = 1,500 before the reset, a header of 17,384 whose first byte comes in the first cycle after the reset is discarded by the hunt. A header of 20,000 sent after the hunt is then admitted and sets R to 20,000, and a header of 1,001 after it is a window drop.
    * - Header of count c arriving while count c is requested
      - The request uses what is indexed. The sequencer holds c while ``walk_busy_*`` reports it, so this occurs after the time-out, or for a header admitted in the last three cycles before the request reaches the partition, since ``walk_busy_*`` is registered at both ends. The fragment then becomes stale.
 
@@ -615,7 +684,7 @@ synchronizer and one more register, before the core side leaves reset, and
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Clears the walk sequencer, merge, framer, register file and all four partitions (free list full, queues empty, R unset, counters and flags zero, WINDOW 0x400). ``src_ready`` and ``walk_req_ready`` are low in reset. The write side of the event FIFO and the core side of the register bridge clear. The output side sees the reset through a synchronizer. Events and words not yet shown on ``evt_*`` are lost, complete events still in the event FIFO among them. An event of which a word has been shown with ``evt_valid`` high, but not its last word, ends with the last word shown, which completes as usual, and then one filler word 0x0000_0000 with ``evt_last``. The receiver's CRC check therefore rejects it (except with probability 2^-32). The filler waits for ``evt_ready`` like any other word, also past the end of the reset, and no later word goes out before it. ``reg_ack`` falls, even if it was high, and stays low while the core side is in reset.
+     - Clears the walk sequencer, merge, framer, register file and all four partitions (free list full, queues empty, R unset, no count compared, the span hold of release 1.2 clear, counters and flags zero, WINDOW 0x400). ``src_ready`` and ``walk_req_ready`` are low in reset. The write side of the event FIFO and the core side of the register bridge clear. The output side sees the reset through a synchronizer. Events and words not yet shown on ``evt_*`` are lost, complete events still in the event FIFO among them. An event of which a word has been shown with ``evt_valid`` high, but not its last word, ends with the last word shown, which completes as usual, and then one filler word 0x0000_0000 with ``evt_last``. The receiver's CRC check therefore rejects it (except with probability 2^-32). The filler waits for ``evt_ready`` like any other word, also past the end of the reset, and no later word goes out before it. ``reg_ack`` falls, even if it was high, and stays low while the core side is in reset.
    * - ``out_rst_n``
      - Clears the read side of the event FIFO, the word stage and the output stage; ``evt_valid`` is low in reset. The core side sees the reset through a synchronizer, clears the write side of the FIFO, and the framer discards the rest of the event in progress and resumes with the next event. Complete events still in the FIFO are lost; EVENT_COUNT has already counted them.
    * - ``reg_rst_n``

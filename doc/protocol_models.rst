@@ -220,11 +220,29 @@ stay below 32,768 less the requests that can be outstanding, for example
 SPAN_LIMIT = 32,763 - WINDOW. The model checks the rule with SPAN_LIMIT 1 and
 WINDOW 1 in its 16-count space.
 
-Not adopted. WINDOW is limited to 14 bits (16,383), which keeps two counts in
-the window of one R within half the count space but does not stop the creep.
-The specification lists it under "Known limitations". The partition bench
-drives this trace in run window (``window_creep``) and checks the behavior as
-built against the reference model, which has no span limit either.
+Not adopted in release 1.1. WINDOW is limited to 14 bits (16,383), which keeps
+two counts in the window of one R within half the count space but does not
+stop the creep. The specification lists it under "Known limitations". The
+partition bench of release 1.1 drives this trace in run window
+(``window_creep``) and checks the behavior as built against the reference
+model, which has no span limit either.
+
+Adopted in release 1.2 in another form ("Interfaces and registers", section
+"Span limit on the window base"). The span is SPAN = 16,383 counts from the
+last count compared, not from the count after the last request accepted, and
+it applies only once a request has been compared, so no span is measured from
+the lowest count admitted before that. SPAN + WINDOW stays at most 32,767 at
+every WINDOW, with no margin for requests outstanding, because a request that
+is waiting can only raise the last compared count. Release 1.2 also adds what
+the proposal did not have. A span hold lets R rejoin the headers after the walk
+has fallen more than the span behind them, and once a request has been
+compared, a header at or below it no longer sets an unset R. The model checked
+the proposal with SPAN_LIMIT 1 and WINDOW 1 in its 16-count space, which is a
+different rule and lies well inside its bound. It has not been run on the rule
+of release 1.2, so that rule, the hold included, is not model-checked. The
+partition bench of release 1.2 drives the same trace from its own copy of the
+case window, whose expected results come from the reference model with the
+span limit (see "Counterexamples and tests").
 
 **Summaries without a bound** (``ahead``). Summaries have no handshake, and the
 interface lets a partition accept a request whenever a slot is free. A
@@ -324,7 +342,10 @@ the item says what was built.
   built, ``FREE_PAGES`` shows the pages neither in use nor reserved, not the
   free list.
 * A header dropped for lack of space or a full queue moves R. As built, so
-  does one dropped for its length or as stale. No span rule is built.
+  does one dropped for its length or as stale. Release 1.1 builds no span
+  rule. Release 1.2 adds the span limit and the span hold, and from release
+  1.2 a stale header no longer sets an unset R once a request has been
+  compared.
 * After a reset, no walk starts until a fragment has been admitted. If the gate
   rises before that, the walk end E stays unknown until the next fall.
 * E is frozen at R when the gate rises. The walk then ends when it has passed E.
@@ -357,7 +378,8 @@ Counterexamples and tests
 
 Each counterexample became a directed test, except two that no run carries
 yet. The partition tests drive ``evb_group`` directly, and the top tests drive
-``shilka_evb``.
+``shilka_evb``. The cases that the review of the span limit asked for are
+listed in "Design review", rows S-1 to S-17.
 
 .. list-table::
    :header-rows: 1
@@ -387,12 +409,17 @@ yet. The partition tests drive ``evb_group`` directly, and the top tests drive
      - Not admitted, and ``FREE_PAGES`` is unchanged. The stale flag and
        counter of that source are set.
    * - ``window_creep``
-     - partition bench, run window
+     - partition bench, run window (release 1.1's case and release 1.2's own
+       copy)
      - Store one fragment of count c. Then fill the store and send 40 headers
-       on another source, each 1,000 above the one before.
-     - The headers are dropped as the reference model says, and R follows
-       them, since no span limit is built. Event c, requested by the bench, is
-       built with its fragment.
+       on another source, each 1,000 above the one before. In the case, c is
+       1,201, the store is filled up to count 1,233 (R = 1,233), the last
+       compared count is 1,124, and the headers run from 2,233 to 41,233.
+     - The headers are dropped as the reference model says. In release 1.1 R
+       follows them, since no span limit is built. In release 1.2 R follows
+       them up to 17,233 (16,109 above the last compared count), and the
+       header of 18,233 and every later one is a window drop that leaves R at
+       17,233. Event c, requested by the bench, is built with its fragment.
    * - ``summary_backlog``
      - none (top bench, run frames, comes nearest)
      - Hold ``evt_ready`` low while the sequencer walks many empty and
