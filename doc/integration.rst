@@ -514,3 +514,57 @@ PAGES = 64 those lines are at line addresses 608 to 610, which are addresses
 96 to 98 of bank 1. The first of them holds the fragment's header word in
 bits 63:32, with 0x04D2 in bits 63:48 and the payload length in bits 47:32
 (13 to 20 bytes for three lines).
+
+Release 1.2: the span limit as an ECO
+-------------------------------------
+
+Release 1.2 changes one unit, the page allocator (``evb_page_alloc``) of the
+partition, and makes the change as an ECO on release 1.1's routed partition.
+The top's RTL, netlist, placement, clock tree and wires are release 1.1's; it
+takes the partition's new timing views and GDS. The partition's ports, pins,
+pin order, outline and abstract do not change: the abstract and the pin list
+written from the ECO's layout equal release 1.1's, byte for byte, and only
+the timing views differ, by a few picoseconds on each arc (the clock leaf
+with the new register, and the rerouted nets). The ID register reads the
+same in both releases.
+
+What the ECO adds, all in the partition:
+
+- the span limit's logic, synthesized alone from the same expressions as the
+  RTL change, between five nets of release 1.1's netlist that compute the
+  allocator's window test, its test of a header above R, its stale test, its
+  enable of R and the data input of the register that says R is set. Each
+  of these nets is found in the netlist and proved equal to its expression
+  before any cell is placed. The new window test, the new enable of R and
+  the new data input take over the loads of the old ones;
+- one register, the span hold, a scan flop with asynchronous reset on the
+  nearest leaf of the core clock tree that is below the fanout limit, with
+  the reset and scan enable of the scan flop beside it, stitched into that
+  flop's chain right after it;
+- buffers from repair on the extracted wires where the change breaks a
+  limit: the compared count's registers then drive more than the fanout
+  limit of eight.
+
+Every cell of release 1.1 keeps its master and its place; the new cells take
+free sites next to what they connect to, and only the nets that the change
+touches lose their wires, although the detailed router also moves the wires
+of some neighbours to clear them. The run record "ECO of the span limit"
+gives the counts and figures.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has no spare cells, so this ECO adds cells on free sites and is
+an all-layer change: the partition's front-end layers change where the new
+cells stand, and its GDS must be made again from Activ up. A metal-only
+change would have needed spare cells placed before release 1.1 was taped
+out, within reach of the page allocator's registers: for this change about
+60 small gates of the kinds that its synthesis uses (inverters, NAND and NOR
+of two to four inputs, AND-OR-invert and OR-AND-invert gates, an XOR and an
+XNOR), one scan flop with asynchronous reset and a few one-drive buffers,
+each with its inputs tied and kept from optimization, and spare flops left
+free for the clock tree builder. The patch would then be mapped onto those
+spares, and only Metal1 to Metal5 and their vias would change, which the
+frozen check of the base layers holds. The flop would still need a place on
+a clock leaf below the fanout limit, so a spare flop should sit on a leaf
+with room. The top needs nothing in either case.

@@ -1,9 +1,16 @@
 include = "signoff/evb_group.limits.toml"
-design = "eco/span/evb_group.json"
+design = "$span_design"
+
+# The ECO's design: the patched RTL with the patched bench. Another design
+# may stand in for a run of the bench alone, such as
+# -D span_design=eco/span/evb_group-base.json (release 1.1's RTL with the
+# patched bench and the release 1.2 cases, each alone).
+[vars]
+span_design = "eco/span/evb_group.json"
 
 # Release 1.2: the span limit on the window base, made as an ECO on release
 # 1.1's final partition. The patched RTL, model and bench are a copy under
-# build/ (eco/span/span.patch), and the partition case window is the ECO's
+# build/ (the patches in eco/span), and the partition case window is the ECO's
 # own (eco/span/cases).
 
 # The ECO's layout, and the patched RTL synthesized by the partition's own
@@ -27,7 +34,7 @@ reason = "a functional ECO on the routed partition: new logic, its one register 
 # The ECO's own targets, from the patch's synthesized difference (runs/eco-span-1.rst)
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 70
 
 [[goal]]
 figure = "cells_removed"
@@ -43,7 +50,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 500
 
 # Store banks: the kit's timing views, whose output capacitance limit is
 # stated in the library's own unit (the flow platform's copies give it in

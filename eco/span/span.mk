@@ -3,7 +3,8 @@
 #
 # Release 1.1's RTL, model, benches and flow stay as they are, so that its
 # layouts rebuild exactly. The change is carried in eco/span: the RTL, model
-# and bench change as one patch (span.patch), applied to a copy under build/,
+# and bench change as patches (rtl.patch, model.patch, bench.patch and
+# top.patch), applied in that order to a copy under build/,
 # the partition case window re-released for it (cases/), and the ECO stage
 # on release 1.1's routed partition. The top keeps release 1.1's layout and
 # takes the partition's new views and GDS.
@@ -180,3 +181,17 @@ span-check-xprop-rtl: $(SPAN_SRC)/.done
 span-check-withdrawn-macro:
 	scripts/check_withdrawn_macro.sh $(SPAN_GROUP_DIR)/6_final.v $(SPAN_TOP_DIR)/6_final.v \
 	  build/signoff/evb_group-span/layout/final.v build/signoff/shilka_evb-span/layout/final.v
+
+# The release 1.2 partition cases on release 1.1's RTL, each alone, with the
+# patched bench: every case that shows the span fails there, and the longest
+# legitimate spill passes
+SPAN_BASE_OUT := build/signoff-bench/evb_group-span-base
+.PHONY: span-cases-on-1.1
+span-cases-on-1.1: $(SPAN_SRC)/.done
+	set -o pipefail; ! $(SIGNOFF) run signoff/evb_group-span.toml -D span_design=eco/span/evb_group-base.json \
+	  -j $(SIGNOFF_CORES) --only design,bench --out $(SPAN_BASE_OUT) 2>&1 | tee $(SPAN_BASE_OUT).log
+	for case in window span_harm span_stall span_unset span_pair; do \
+	  grep -q "^        fail run/test=$$case,cases=: BENCH FAIL" $(SPAN_BASE_OUT).log || exit 1; \
+	done
+	! grep -q 'fail run/test=span_longest' $(SPAN_BASE_OUT).log
+	grep -q '^FAIL  bench        4 of 9 items passed' $(SPAN_BASE_OUT).log
