@@ -12,7 +12,8 @@
 SPAN_SRC       := build/eco/span/src
 SPAN_GROUP_DIR := build/evb_group-span
 SPAN_TOP_DIR   := build/shilka_evb-span
-SPAN_GROUP_RTL := $(addprefix $(SPAN_SRC)/,$(GROUP_RTL))
+SPAN_GROUP_RTL := $(addprefix $(SPAN_SRC)/,$(call design_files,evb_group))
+SPAN_TOP_RTL   := $(addprefix $(SPAN_SRC)/,$(call design_files,shilka_evb))
 SPAN_THREADS   := 4
 SPAN_ROUTE_THREADS := 8
 run_openroad_span = FLOW_LENIENT=0 $(OPENROAD) -no_init -no_splash -threads $(SPAN_THREADS) -exit
@@ -98,7 +99,7 @@ $(SPAN_GROUP_DIR)/views/evb_group.lef: $(SPAN_GROUP_DIR)/6_final.odb flow/evb_gr
 $(SPAN_TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SPAN_GROUP_DIR)/6_final.gds $(SPAN_GROUP_DIR)/views/evb_group.lef \
                              flow/shilka_evb/stream_gds.py
 	mkdir -p $(SPAN_TOP_DIR)/logs
-	cp $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(SPAN_TOP_DIR)/
+	cp $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/1_synth.v $(SPAN_TOP_DIR)/
 	klayout -zz -r flow/shilka_evb/stream_gds.py -rd design=shilka_evb -rd folder=$(SPAN_TOP_DIR) \
 	  -rd platform=$(PLATFORM) -rd partition_lef=build/evb_group/abstract/evb_group.lef \
 	  -rd partition_gds=$(SPAN_GROUP_DIR)/6_final.gds >$(SPAN_TOP_DIR)/logs/6_gds.log 2>&1 \
@@ -155,20 +156,40 @@ signoff-shilka_evb-span: $(SPAN_TOP_DIR)/6_final.gds | signoff-evb_group-span
 	  || echo "signoff run signoff/shilka_evb-span.toml" >> $(SIGNOFF_MISSES)
 
 SPAN_CHECKS_DIR := build/checks-span
-span_check_args = GROUP_DIR=$(SPAN_GROUP_DIR) TOP_DIR=$(SPAN_TOP_DIR) CHECKS_DIR=$(SPAN_CHECKS_DIR) \
-  SCAN_STAGE=6_final FLOOR_STAGE=6_final SCAN_BLOCK_NETLIST=$(SPAN_GROUP_DIR)/6_final.v \
-  XPROP_BLOCK_NETLIST=$(SPAN_GROUP_DIR)/1_synth.v XPROP_TOP_NETLIST=$(TOP_DIR)/1_synth.v \
+# The checks take the ECO's netlists, layouts and sign-off results through
+# their own variables. GROUP_DIR and TOP_DIR stay release 1.1's, since the
+# flow's rules for those folders must not apply to the ECO's.
+span_check_args = CHECKS_DIR=$(SPAN_CHECKS_DIR) SCAN_GROUP_NETLIST=$(SPAN_GROUP_DIR)/6_final.v \
+  SCAN_BLOCK_NETLIST=$(SPAN_GROUP_DIR)/6_final.v SCAN_TOP_NETLIST=$(SPAN_TOP_DIR)/6_final.v \
+  XPROP_GROUP_NETLIST=$(SPAN_GROUP_DIR)/1_synth.v XPROP_BLOCK_NETLIST=$(SPAN_GROUP_DIR)/1_synth.v \
+  XPROP_TOP_NETLIST=$(TOP_DIR)/1_synth.v \
   GROUP_SIGNOFF=build/signoff/evb_group-span TOP_SIGNOFF=build/signoff/shilka_evb-span FLAT_OUT=build/flat_timing-span \
-  IR_SIGNOFF=build/signoff/shilka_evb-span GROUP_RTL="$(SPAN_GROUP_RTL)" MAP_OUT=$(SPAN_CHECKS_DIR)/memory_map
-SPAN_OWN_CHECKS := test-find-point check-scan-shift span-check-xprop-rtl check-xprop-evb_group check-xprop-shilka_evb check-event-counter \
-                   flat-timing check-floorplan check-topmetal2-gds ir-regions check-memory-map span-check-withdrawn-macro
+  IR_SIGNOFF=build/signoff/shilka_evb-span TM2_GDS=$(SPAN_TOP_DIR)/6_final.gds \
+  GROUP_RTL="$(SPAN_GROUP_RTL)" MAP_OUT=$(SPAN_CHECKS_DIR)/memory_map
+SPAN_OWN_CHECKS := check-scan-shift span-check-xprop-rtl check-xprop-evb_group check-xprop-shilka_evb check-event-counter \
+                   flat-timing span-check-floorplan check-topmetal2-gds span-ir-regions check-memory-map \
+                   span-check-withdrawn-macro
 
 signoff-checks-span: | signoff-evb_group-span signoff-shilka_evb-span
 	mkdir -p build/signoff
+	$(MAKE) --no-print-directory test-find-point || echo "make test-find-point (release 1.2)" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory span-own-checks
+
+.PHONY: span-own-checks span-check-floorplan span-ir-regions
+span-own-checks:
 	@for check in $(SPAN_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(span_check_args) \
 	    || echo "make $$check (release 1.2)" >> $(SIGNOFF_MISSES); \
 	done
+
+# The floorplan check and the IR regions on the ECO's final layouts
+span-check-floorplan:
+	FLOW_LEVEL=evb_group CHECK_DATABASE=$(SPAN_GROUP_DIR)/6_final.odb $(run_openroad) scripts/check_floorplan.tcl
+	FLOW_LEVEL=shilka_evb CHECK_DATABASE=$(SPAN_TOP_DIR)/6_final.odb $(run_openroad) scripts/check_floorplan.tcl
+
+span-ir-regions:
+	$(MAKE) --no-print-directory ir-regions TOP_DIR=$(SPAN_TOP_DIR) CHECKS_DIR=$(SPAN_CHECKS_DIR) \
+	  IR_SIGNOFF=build/signoff/shilka_evb-span
 
 # Four-state simulation of the patched RTL of both levels (the checks of the
 # netlists take the ECO's through the variables above)
@@ -176,7 +197,7 @@ signoff-checks-span: | signoff-evb_group-span signoff-shilka_evb-span
 span-check-xprop-rtl: $(SPAN_SRC)/.done
 	$(PYTHON) scripts/check_xprop.py --level evb_group --design $(SPAN_GROUP_RTL) --out $(SPAN_CHECKS_DIR)/xprop/evb_group_rtl_span
 	$(PYTHON) scripts/check_xprop.py --level shilka_evb \
-	  --design $(addprefix $(SPAN_SRC)/,$(TOP_RTL)) --out $(SPAN_CHECKS_DIR)/xprop/shilka_evb_rtl_span
+	  --design $(SPAN_TOP_RTL) --out $(SPAN_CHECKS_DIR)/xprop/shilka_evb_rtl_span
 
 span-check-withdrawn-macro:
 	scripts/check_withdrawn_macro.sh $(SPAN_GROUP_DIR)/6_final.v $(SPAN_TOP_DIR)/6_final.v \
@@ -195,3 +216,9 @@ span-cases-on-1.1: $(SPAN_SRC)/.done
 	done
 	! grep -q 'fail run/test=span_longest' $(SPAN_BASE_OUT).log
 	grep -q '^FAIL  bench        4 of 9 items passed' $(SPAN_BASE_OUT).log
+
+# Release 1.2's hand-off views, from the ECO's layouts, and its pin order
+# against the released one
+.PHONY: handoff-span
+handoff-span: $(SPAN_GROUP_DIR)/6_final.gds $(SPAN_TOP_DIR)/6_final.gds
+	$(MAKE) --no-print-directory handoff GROUP_DIR=$(SPAN_GROUP_DIR) TOP_DIR=$(SPAN_TOP_DIR) PIN_DIR=build/pin_order-span
