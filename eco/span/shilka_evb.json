@@ -50,11 +50,12 @@
   "bench": {
     "top": "shilka_evb_tb",
     "files": [
-      "tb/shilka_evb_tb.sv"
+      "build/eco/span/src/tb/shilka_evb_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/shilka_evb"
+      "tests/cases/shilka_evb",
+      "eco/span/cases/shilka_evb"
     ],
     "seconds": 30,
     "plusargs": [
@@ -67,7 +68,8 @@
       "+test=reset_alone",
       "+test=sweep_fifo",
       "+test=sweep_register",
-      "+test=reset_random +seed=21 +verilator+rand+reset+2 +verilator+seed+21"
+      "+test=reset_random +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=span_hold +cases=eco/span/cases/shilka_evb"
     ]
   },
   "spec": "doc/specification.rst",
