@@ -1,6 +1,6 @@
 // Logic that the span limit adds to the routed partition of release 1.1
 //
-// The same expressions as the change to evb_page_alloc in eco/span/span.patch,
+// The same expressions as the change to evb_page_alloc in eco/span/rtl.patch,
 // written against the nets that the release's netlist already has (the ECO
 // points, which eco/span/find_point.py finds and proves):
 //
