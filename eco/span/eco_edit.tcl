@@ -214,9 +214,11 @@ foreach inst $held {
 
 # The new register's clock, reset and scan
 # Its clock comes from the nearest leaf of the release's core clock tree with
-# a free place under the fanout limit, its reset and scan enable from the
-# nearest scan flop of the same leaf, and it joins that flop's chain right
-# after it.
+# a free place under the fanout limit, and its reset and scan enable from the
+# scan flop on that leaf nearest to it. It joins a chain right after the
+# nearest flop of a chain that stays within an even share of the flops with
+# it, since shift time follows the longest chain; in release 1.1 only the
+# shortest chain has room.
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -226,41 +228,107 @@ proc distance {a b} {
   lassign $b bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
+# Loads of a net, through buffers and delay cells, as the floorplan check
+# follows a chain
+proc span_buffered_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+set chain_of {}
+set chain_length {}
+set chained 0
+foreach {port_in port_out} $scan_ports {
+  set bterm [$block findBTerm $port_in]
+  if {$bterm eq "NULL"} {
+    flow_fail "no scan input $port_in"
+  }
+  set net [$bterm getNet]
+  set count 0
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [span_buffered_loads $net] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || [dict exists $chain_of [$next getName]]} break
+    dict set chain_of [$next getName] $port_in
+    incr count
+    set net [[$next findITerm Q] getNet]
+  }
+  dict set chain_length $port_in $count
+  incr chained $count
+}
+set chains [expr {[llength $scan_ports] / 2}]
+set share [expr {($chained + [llength $registers] + $chains - 1) / $chains}]
+flow_note "span limit: scan chains of [dict values $chain_length] flops, even share with the new registers $share"
 foreach register $registers {
   set here [center_of $register]
-  set best {}
+  set clocked {}
+  set linked {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne [$register getMaster] || $inst eq $register} continue
+    set d [distance $here [center_of $inst]]
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match {clknet_leaf_*core_clk*} [$clock getName]]} continue
-    if {[llength [$clock getITerms]] - 1 >= $clock_fanout_limit} continue
-    set q [[$inst findITerm Q] getNet]
+    if {$clock ne "NULL" && [string match {clknet_leaf_*core_clk*} [$clock getName]]
+        && [llength [$clock getITerms]] - 1 < $clock_fanout_limit} {
+      if {$clocked eq "" || $d < [lindex $clocked 0]} {
+        set clocked [list $d $inst]
+      }
+    }
+    if {![dict exists $chain_of [$inst getName]]} continue
+    set chain [dict get $chain_of [$inst getName]]
+    if {[dict get $chain_length $chain] + 1 > $share} continue
     set next {}
-    foreach iterm [$q getITerms] {
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend next $iterm
       }
     }
     if {[llength $next] != 1} continue
-    set d [distance $here [center_of $inst]]
-    if {$best eq "" || $d < [lindex $best 0]} {
-      set best [list $d $inst [lindex $next 0]]
+    if {$linked eq "" || $d < [lindex $linked 0]} {
+      set linked [list $d $inst [lindex $next 0] $chain]
     }
   }
-  if {$best eq ""} {
-    flow_fail "no scan flop on a core clock leaf with a free place near [$register getName]"
+  if {$clocked eq ""} {
+    flow_fail "no core clock leaf with a free place near [$register getName]"
   }
-  lassign $best d before after
-  set leaf [[$before findITerm CLK] getNet]
+  if {$linked eq ""} {
+    flow_fail "no scan chain with room for [$register getName]"
+  }
+  lassign $clocked clock_distance neighbour
+  lassign $linked chain_distance before after chain
+  dict incr chain_length $chain
+  set leaf [[$neighbour findITerm CLK] getNet]
   [$register findITerm CLK] connect $leaf
-  [$register findITerm RESET_B] connect [[$before findITerm RESET_B] getNet]
-  [$register findITerm SCE] connect [[$before findITerm SCE] getNet]
+  [$register findITerm RESET_B] connect [[$neighbour findITerm RESET_B] getNet]
+  [$register findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
   [$register findITerm SCD] connect [[$before findITerm Q] getNet]
   $after disconnect
   $after connect [[$register findITerm Q] getNet]
-  flow_note [format "span limit: %s on %s, scan chain %s -> %s -> %s, %.1f um from it" [$register getName] \
-    [$leaf getName] [$before getName] [$register getName] [[$after getInst] getName] \
-    [expr {$d / double([$block getDbUnitsPerMicron])}]]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  flow_note [format "span limit: %s on %s with the reset and scan enable of %s (%.1f um away)" \
+    [$register getName] [$leaf getName] [$neighbour getName] [expr {$clock_distance / $units}]]
+  flow_note [format "span limit: scan chain of %s (now %d flops): %s -> %s -> %s, %.1f um from it" \
+    $chain [dict get $chain_length $chain] [$before getName] [$register getName] [[$after getInst] getName] \
+    [expr {$chain_distance / $units}]]
 }
 
 check_placement -verbose
