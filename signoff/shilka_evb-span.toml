@@ -4,7 +4,7 @@ design = "eco/span/shilka_evb.json"
 # Release 1.2: release 1.1's top as it is, with the partition of the span
 # limit's ECO (signoff/evb_group-span.toml): its views and its GDS. The top's
 # RTL does not change; the design's partition RTL is the patched copy under
-# build/ (eco/span/span.patch).
+# build/ (the patches in eco/span).
 
 # The partition's hand-off views from its final layout. An early run reads
 # the views of the placed partition instead (-D partition_views=build/evb_group/abstract).
