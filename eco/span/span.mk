@@ -222,3 +222,13 @@ span-cases-on-1.1: $(SPAN_SRC)/.done
 .PHONY: handoff-span
 handoff-span: $(SPAN_GROUP_DIR)/6_final.gds $(SPAN_TOP_DIR)/6_final.gds
 	$(MAKE) --no-print-directory handoff GROUP_DIR=$(SPAN_GROUP_DIR) TOP_DIR=$(SPAN_TOP_DIR) PIN_DIR=build/pin_order-span
+
+# Layout picture of the ECO's partition, by unit, drawn as release 1.1's are
+$(PICTURE_DIR)/evb_group-span.dump: $(SPAN_GROUP_DIR)/6_final.odb scripts/layout_dump.tcl flow/evb_group/settings.tcl
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_LEVEL=evb_group PICTURE_DATABASE=$< PICTURE_DUMP=$@.part \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl
+	mv $@.part $@
+
+runs/evb_group-span.png: $(PICTURE_DIR)/evb_group-span.dump scripts/layout_picture.py $(SPAN_SRC)/.done
+	klayout -zz -r scripts/layout_picture.py -rd dump=$< -rd rtl=$(SPAN_SRC)/rtl -rd out=$@ -rd picture=units
