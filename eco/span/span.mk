@@ -52,9 +52,9 @@ $(SPAN_GROUP_DIR)/span_logic.v: eco/span/span_logic.v eco/span/synth_logic.tcl |
 	mkdir -p $(SPAN_GROUP_DIR)/logs
 	FLOW_OUT=$(SPAN_GROUP_DIR) $(YOSYS) -q -l $(SPAN_GROUP_DIR)/logs/span_logic.log -c eco/span/synth_logic.tcl
 
-$(SPAN_GROUP_DIR)/span_point.txt: $(GROUP_DIR)/6_final.v eco/span/find_point.py | $(PLATFORM)/.done
+$(SPAN_GROUP_DIR)/span_point.txt: $(GROUP_DIR)/6_final.odb eco/span/find_point.py | $(PLATFORM)/.done
 	mkdir -p $(SPAN_GROUP_DIR)
-	$(PYTHON) eco/span/find_point.py $< $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $@
+	$(PYTHON) eco/span/find_point.py $(GROUP_DIR)/6_final.v $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $@
 
 $(SPAN_GROUP_DIR)/span_cells.tcl: $(SPAN_GROUP_DIR)/span_logic.v $(SPAN_GROUP_DIR)/span_point.txt eco/span/patch_cells.py
 	$(PYTHON) eco/span/patch_cells.py $(SPAN_GROUP_DIR)/span_logic.v $(SPAN_GROUP_DIR)/span_point.txt $@
