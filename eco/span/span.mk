@@ -209,6 +209,7 @@ span-check-withdrawn-macro:
 SPAN_BASE_OUT := build/signoff-bench/evb_group-span-base
 .PHONY: span-cases-on-1.1
 span-cases-on-1.1: $(SPAN_SRC)/.done
+	mkdir -p $(dir $(SPAN_BASE_OUT))
 	set -o pipefail; ! $(SIGNOFF) run signoff/evb_group-span.toml -D span_design=eco/span/evb_group-base.json \
 	  -j $(SIGNOFF_CORES) --only design,bench --out $(SPAN_BASE_OUT) 2>&1 | tee $(SPAN_BASE_OUT).log
 	for case in window span_harm span_stall span_unset span_pair; do \
