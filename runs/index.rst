@@ -360,3 +360,21 @@ routing. Area is the die.
      -
      -
      -
+   * - eco-span-1
+     - evb_group, the span limit as an ECO on release 1.1's final partition: four development runs, trial sign-offs of both release 1.2 configurations
+     - ECO routed, repaired on extracted wires, final; trials: equiv on R's valid bit, the scan chains' balance, the top's frozen start and a mutant in the new logic found and fixed
+     - +0.618 (partition, sign-off)
+     - 0
+     - +0.043 (partition, sign-off)
+     - none reported (incremental)
+     - 0 router violations, 0 antenna
+     - 988,220 (partition)
+   * - release-5
+     - both levels, clean make signoff of commit 3ff5321: release 1.1 rebuilt, then the ECO of release 1.2 (a clean start of fe7ada0 stopped at once: no rule for release 1.1's final netlist, which the ECO's point search named)
+     - four configurations signed off: SIGNOFF PASS in the make (29, 30, 30 and 31 checks) and in signoff run --release of both release 1.2 configurations
+     - +0.139 (partition recovery; core_clk +0.618), +0.718 (top)
+     - 0
+     - +0.043 (partition), +0.046 (top)
+     - 0
+     - clean at both levels
+     - 988,220 and 5,157,439

@@ -31,6 +31,20 @@ final layouts pass, and the make ends with "Every sign-off step passed". One tar
 ns, with the flow on the pessimistic side (Open below). Every figure of the
 targets below names its run.
 
+**Release 1.2 is signed off.** It limits the span of the window base R, a
+weakness that release 1.1 listed, and is made as a functional ECO on
+release 1.1's routed partition: 70 cells added, none moved, resized or
+removed, one new register, and the top's layout as it was. One `make -j2
+signoff SIGNOFF_RECORD=--record` from a clean checkout of commit `3ff5321`,
+with an empty build folder, rebuilt release 1.1 at both levels, made the
+ECO on it and gives **SIGNOFF PASS at all four configurations**
+(`evb_group`, `shilka_evb`, `evb_group-span`, `shilka_evb-span`) with the
+die-area goals and the ECO's own goals; every own check on both releases'
+layouts passes ("Every sign-off step passed", runs/release-5.rst). The
+release 1.2 section below gives what changed, its figures and its listed
+misses. The flow-to-sign-off correlation of the top stays listed, with
+release 1.1's figures, since the top's layout did not change.
+
 ## Targets and results
 
 Release 1.1's figures come from its release run, `make -j2 signoff
@@ -38,7 +52,9 @@ SIGNOFF_RECORD=--record` on a clean checkout of commit `2f718a0`
 (runs/release-4.rst), release 1.0's from its release run, the same command
 on a clean checkout of commit `e2eba9d` (runs/release-1.rst), each unless
 the row names another run. runs/signoff.csv holds the recorded figures of
-release 1.1's run.
+release 1.2's run, whose release 1.1 layouts and figures equal release
+1.1's own run. Release 1.2 changes only the partition's page allocator; its
+figures against release 1.1's are in the section "Release 1.2" below.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run (1.1) |
 |---|---|---|---|---|
@@ -71,6 +87,89 @@ release 1.1's run.
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
+
+## Release 1.2
+
+Release 1.2 is commit `3ff5321`. Its figures come from one `make -j2 signoff
+SIGNOFF_RECORD=--record` on a clean checkout of that commit, with an empty
+build folder: 1 h 58 min (7,093 s) of wall time, SIGNOFF PASS at
+`evb_group` (29 checks), `shilka_evb` (30), `evb_group-span` (30) and
+`shilka_evb-span` (31), and every own check passing on both releases'
+layouts (runs/release-5.rst). After the make had written its record,
+`signoff run --release` passed on `evb_group-span` (31 checks, 291 s) and
+`shilka_evb-span` (32 checks, 778 s), each with its own `--out`. `make
+handoff-span` built release 1.2's hand-off views from the ECO's layouts and
+passed all 67 checks in 489 s, with `make check-pin-order` matching the
+released order at both levels.
+
+**What changed and why.** A run of corrupted headers, each within WINDOW of
+the one before, could carry R, and with it the walk end, any distance from
+the walk, until the modulo compares freed fragments before their event
+("Shilka-EVB specification", "Known limitations"). From release 1.2 the
+window also ends 16,383 counts above the last count compared for a walk
+request: a header beyond that is a window drop and does not move R. A span
+hold lets R rejoin the headers once a stalled walk comes back within the
+span, and once a request has been compared a stale header leaves an unset R
+unset ("Interfaces and registers", section "Span limit on the window
+base", which derives the span and the spills it takes). The last two came
+from a review of the specification change before the RTL was written
+(Design review, rows S-1 to S-17). The change is one unit, the page
+allocator; the partition's ports, pins, outline and abstract, and the top,
+are release 1.1's.
+
+**How it is made.** Release 1.1's RTL, model, benches and flow are
+unchanged, so `make` rebuilds release 1.1 exactly (its netlists were equal
+byte for byte to release 1.1's release run at every stage compared). The
+change lives in `eco/span/`: patches of the RTL, model and benches applied to
+a copy under `build/`, release 1.2's own cases, and a scripted ECO stage on
+release 1.1's final partition, which finds the five nets that the change
+joins in the release's netlist and proves each equal to its expression by
+SAT, adds the synthesized patch in free sites with every other cell locked,
+joins the new register to the nearest clock leaf with room and to the scan
+chain with room, routes only the changed nets, repairs on the extracted
+wires, fills and writes the views (runs/eco-span-1.rst). Release 1.1 has no
+spare cells, so this is an all-layer ECO; "Integration notes" says what a
+metal-only change would need.
+
+**The re-released case.** Release 1.2's copy of the partition case `window`
+(`eco/span/cases/window.txt`) differs from the released one in exactly the
+58 records that `model/span_probe.py --span 16383 --rule hold` lists, all
+in trace `window_creep` (24 fates, 34 window-base and register reads), and
+in its header line; `make test-compare-window` checks it record by record
+(2,190 records, 58 differ, 58 listed) and fails on its bad case. Every other
+released partition case and every top run is read unchanged. Five more
+partition cases (`span_harm`, `span_longest`, `span_stall`, `span_unset`,
+`span_pair`) run in the window run, so the bench keeps twelve runs, and the
+top bench has an eleventh run, `span_hold`. On release 1.1's RTL the
+re-released case fails (first `walk_last is 1/18233, expected 1/17233`), as
+do span_harm (`walk_last is 1/32101, expected 1/16101`, the walk end carried
+past half the count space), span_stall, span_unset and span_pair, and
+span_longest passes (`make span-cases-on-1.1`). On release 1.2 all pass; the
+released benches' figures are unchanged (walk latency 5, append and walk
+rates 2.00, 15,549 cycles in the workload run, the top's runs as released).
+
+**The ECO's figures**, release 1.1 against release 1.2 (sign-off of the
+release run; flat timing from `make flat-timing` on both):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Partition cells | 19,827 placed, 2,985 registers | 19,897 placed (70 added, 0 removed, resized or moved), 2,986 registers |
+| Nets rerouted in the partition | | 442 (113 that the patch and its repair give a new pin, the rest neighbours that the router moved; goal at most 500) |
+| Partition `core_clk` setup, slow | +0.713 ns | +0.618 ns (`compared_event[3]`, which now drives the span test as well, to `u_index.pair_earliest[0]`) |
+| Partition recovery, slow | +0.146 ns | +0.139 ns |
+| Partition hold, fast | +0.042 ns | +0.043 ns |
+| Partition clock tree | 1.646 ns mean insertion, skew 0.192 ns | 1.653 ns, skew 0.191 ns |
+| Top `core_clk`, `out_clk`, `reg_clk` setup, slow | +0.718, +1.540, +21.815 ns | +0.718, +1.540, +21.815 ns |
+| Top hold, fast (`core_clk`, `out_clk`, `reg_clk`) | +0.050, +0.149, +0.152 ns | +0.046 (a source link's port into `u_group3`, from the partition's new views), +0.149, +0.152 ns |
+| Flat, both levels | setup +0.712 ns, hold +0.041 ns; 15,389 core sinks, skew 0.522 ns | setup +0.618 ns, hold +0.042 ns; 15,393 core sinks, latest 2.327 ns, skew 0.529 ns |
+| Power, typical, sustained workload | partition 25.88 mW; top 125.37 mW | partition 25.89 mW; top 125.42 mW |
+| Paths through the new logic (the ECO's extracted wires) | | worst setup +1.333 ns, worst hold +0.261 ns (the span hold's scan link); five of each, with drivers, loads and slews, in runs/excerpts/evb_group-span-paths-3ff5321.txt |
+| Coverage, mutants | partition 99.39% and 99.66%, 27 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | partition 99.39% and 99.67%, 27 of 30 and 20 of 20; top 99.50% and 99.45%, 26 of 30 and 19 of 20 |
+| Scan chains of a partition | 747, 747, 747, 744 | 747, 747, 747, 745; all 20 of the top shift on the final netlists |
+
+Listed misses of release 1.2: the flow-to-sign-off correlation of the top
+(unchanged from release 1.1, Open below). The weaknesses that the review,
+the benches and the ECO's runs found and did not close are listed in Open.
 
 ## Release 1.1
 
@@ -151,40 +250,61 @@ at 2,651.04 x 1,945.44 um (5,157,439 um2).
 Closed: the specification (`doc/`), the protocol models, the reference model,
 the whole RTL at full size, both testbenches with coverage and mutants in CI,
 constraints by mode at both levels, both levels from RTL to GDS with SIGNOFF
-PASS at each and every own check passing (release 1.0 and release 1.1, each
-in one clean run of its commit), the eight findings of release 1.1 (rows
-V1-1 to V1-8 in "Design review"; V1-2 but for the top's `core_clk` and
-`out_clk`), the `out_clk` margin of +1.0 ns, the stand-alone hand-off SDCs,
-the ECO as the last stage of the top's chain, the hand-off views (`make
-handoff`), the pin order of both levels as released and the rebanked
-memory map with its bench check, and the integration notes
-(`doc/integration.rst`).
+PASS at each and every own check passing (release 1.0, release 1.1 and
+release 1.2, each in one clean run of its commit), the eight findings of
+release 1.1 (rows V1-1 to V1-8 in "Design review"; V1-2 but for the top's
+`core_clk` and `out_clk`), the `out_clk` margin of +1.0 ns, the stand-alone
+hand-off SDCs, the ECO as the last stage of the top's chain, the hand-off
+views (`make handoff`, and `make handoff-span` for release 1.2), the pin
+order of both levels as released and the rebanked memory map with its bench
+check, and the integration notes (`doc/integration.rst`). Release 1.2
+closes the creep of the window base once a walk request has been compared,
+with the span hold and the unset-R rule that the review of its
+specification asked for (rows S-1 and S-2), as a functional ECO on release
+1.1's routed partition with its own sign-off at both levels.
 
 Open:
 
 - the flow-to-sign-off correlation of the top: its global-route slack lies
   0.226 ns (`core_clk`) and 0.172 ns (`out_clk`) below sign-off's, against
-  0.1 ns. With legalization no longer pushing cells, the flow now reads the
+  0.1 ns (`signoff/pending`, release 1.1's run in runs/release-4.rst; the
+  top's layout is the same in release 1.2, and no flow stage of the top ran
+  again). With legalization no longer pushing cells, the flow reads the
   top slow, by 0.151 and 0.061 ns on average over each clock's 100 worst
-  endpoints. The layer table fits this run's extraction as before, and the
-  difference comes from single-drive gates on long nets in the band and
-  from the clock wires' estimate. The attempts are listed in
-  runs/release-4.rst; the best figure was -0.113 ns (release-3). A tighter
-  slew target for repair at global route, with only the changed cells
-  moving, has not been tried;
+  endpoints, from single-drive gates on long nets in the band and from the
+  clock wires' estimate. The best figure was -0.113 ns (release-3). A
+  tighter slew target for repair at global route, with only the changed
+  cells moving, has not been tried;
 - the source links take hold buffers in the edge channels, because the port
   budgets count from the top's mean clock arrival, about 0.3 ns before the
   partitions' input registers;
-- a known weakness of the specification: the window base can creep after a
-  long run of corrupt in-window headers (specification, Known limitations).
-  A span limit on it is not built: the released partition case `window`
-  (trace `window_creep`) expects R to follow such a run past half the count
-  space from the walk, so any rule that closes the creep fails a released
-  case, and the released benches must pass unchanged. `model/span_probe.py`
-  shows which records a span limit changes (runs/span-1.rst: 24 fates and 58
-  records of that case at a span of 16,382, nothing in any other case or top
-  run). The limit needs a release of the partition's bench inputs that
-  expects it;
+- what the span limit does not close ("Shilka-EVB specification", "Known
+  limitations"): R that crept or was set before the first compare after a
+  core reset; a partition left behind by the walk, whose R can then read as
+  ahead of it (row S-3); inside the span a run of corrupted headers still
+  carries R up to 16,383 counts ahead; the window flag does not tell a span
+  drop from any other window drop, and the ID register reads the same in
+  both releases. Release 1.1's own RTL keeps the creep;
+- tests that the review asked for and that are not written: the sweep of a
+  header against a compare (row S-7), the stall at the top (S-1 in the top
+  bench) and S-4's second half with requests up to 989 (a wrap half stands
+  in). The benches see the span hold only through the verdicts that follow
+  it; a core reset that clears the hold shows at no port; the top run
+  `span_hold` admits a header by the hold but ends before its event is
+  built (that would take 16,381 more events); `span_stall` does not show a
+  rejoin clearing the hold (`span_unset` does);
+- the protocol models were not run on the adopted rule (they checked a
+  different span rule at SPAN 1 and WINDOW 1);
+- a difference found while the specification was revised: at a distance of
+  exactly 32,768 from the last compared count, the walk's head test in the
+  RTL (`behind()` in `evb_walk`) keeps a queued head that the reference
+  model frees; no released or release 1.2 case reaches it, and the
+  specification's "Index unit" wording is left as released;
+- the ECO's detailed router moved the wires of 329 neighbours besides the
+  113 nets that the patch touches (442 rerouted, goal at most 500, which
+  comes from the development runs' counts rather than from the patch alone);
+  holding every other wire was not tried. The five worst paths through the
+  new logic come from the ECO's own extraction, not from sign-off's;
 - mutant survivors that no port test separates, with their reasons
   (runs/mutants-1.rst).
 
@@ -211,7 +331,10 @@ chains' end rule among them), the withdrawn macro, scan shift through every
 chain of both levels, a four-state simulation in which no control output is
 unknown after reset, the proof of the CSR's split event counter, flat
 timing, TopMetal2 spacing, the memory map and the flow-to-sign-off
-correlation.
+correlation. For release 1.2 it also runs `signoff run --only
+lock,design,bench` on `evb_group-span` and `shilka_evb-span`, on the
+patched copy, and compares the re-released window case with the released
+one record by record, with its bad case.
 
 Other targets:
 
@@ -228,7 +351,7 @@ Other targets:
 | `make pin-order`, `make check-pin-order` | the pin order of both levels from the final layouts, against `doc/pins/` |
 | `make check-memory-map` | the store and index macros after a known append, against the memory map |
 | `make ir-regions`, `make ir-maps` | the top's worst IR drop by region, and a map of each supply net, from its sign-off run |
-| `make signoff` | every level to GDS, both whole sign-off runs, then the own checks on the final layouts; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
+| `make signoff` | every level to GDS, both whole sign-off runs, the own checks on the final layouts, then release 1.2's ECO and its two sign-off runs and own checks; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
 | `make check-event-counter` | proof by k-induction that the CSR's event counter, split at bit 16, reads as one 32-bit counter |
@@ -237,7 +360,14 @@ Other targets:
 | `make synth-evb_group PAGES=128` | synthesis at another page count, in its own folder |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` | rewrites the bench inputs from the reference model |
-| `python3 model/span_probe.py --span N` | the records of the released cases that a span limit of N counts on the window base would change, written under `build/span_probe` (exit 1 if any) |
+| `python3 model/span_probe.py --span N --rule R` | the records of the released cases that a span limit of N counts on the window base would change under rule `window`, `keep` or `hold` (release 1.2's), written under `build/span_probe` (exit 1 if any) |
+| `make span-src` | release 1.2's copy of the RTL, model and benches under `build/eco/span/src`, with the patches of `eco/span` applied |
+| `make span-eco`, `make span-views`, `make span-top` | release 1.2's ECO on release 1.1's final partition (`build/evb_group-span`), its views one session a corner, and release 1.1's top streamed with it (`build/shilka_evb-span`) |
+| `make span-bench` | `signoff run --only lock,design,bench` on release 1.2's configurations |
+| `make span-cases-on-1.1` | release 1.2's partition cases on release 1.1's RTL with release 1.2's bench: every case but `span_longest` must fail |
+| `make test-find-point`, `make test-compare-window` | the ECO points found and proved in release 1.1's final netlist, and the re-released window case compared record by record with the released one, each with its bad case |
+| `make handoff-span` | release 1.2's hand-off views from the ECO's layouts, with the pin-order check |
+| `make runs/evb_group-span.png` | placement by unit of the ECO's partition |
 | `make pictures` | placement by unit of both levels, the top's band and mouth, and the `core_clk` trees, under runs/ |
 
 Results depend on the thread count. The partition's stages run at four
@@ -259,4 +389,5 @@ copy under `build/` without the withdrawn 1024x64 macro.
 - `doc/design_review.rst`: the review table
 - `doc/protocol_models.rst`: the Murphi models and what they settled
 - `doc/integration.rst`: notes for chip integration
+- `eco/span/`: release 1.2's change (patches, cases, the ECO stage and its scripts)
 - `runs/`: run records, report excerpts and layout pictures
