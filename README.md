@@ -312,7 +312,7 @@ Open:
 
 | Level | Die | Pictures |
 |---|---|---|
-| `evb_group` | 1,250.88 x 790.02 um | runs/evb_group.png (placement by unit), runs/evb_group-core_clk.png |
+| `evb_group` | 1,250.88 x 790.02 um | runs/evb_group.png (placement by unit), runs/evb_group-core_clk.png; release 1.2's ECO: runs/evb_group-span.png |
 | `shilka_evb` | 2,651.04 x 1,945.44 um | runs/shilka_evb.png (placement by unit), runs/shilka_evb-band.png (the band and the spine's mouth; release 1.0's in runs/shilka_evb-band-release-1.0.png), runs/shilka_evb-core_clk.png |
 
 ## Using the repository
@@ -368,6 +368,7 @@ Other targets:
 | `make test-find-point`, `make test-compare-window` | the ECO points found and proved in release 1.1's final netlist, and the re-released window case compared record by record with the released one, each with its bad case |
 | `make handoff-span` | release 1.2's hand-off views from the ECO's layouts, with the pin-order check |
 | `make runs/evb_group-span.png` | placement by unit of the ECO's partition |
+| `python3 eco/span/span_paths.py build/evb_group-span/reports build/evb_group/6_final.v OUT RUN` | the five worst setup and hold paths through the ECO's logic, stage by stage, as in runs/excerpts/ |
 | `make pictures` | placement by unit of both levels, the top's band and mouth, and the `core_clk` trees, under runs/ |
 
 Results depend on the thread count. The partition's stages run at four
