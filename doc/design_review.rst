@@ -388,7 +388,9 @@ Span limit on the window base
 
 Rows S-1 to S-17 come from a review of the specification change that adds the
 span limit on the window base for release 1.2. The review read the
-specification change only, before the RTL change was written. It read in full
+specification change only, and none of the RTL: a first RTL draft of the
+plain span rule was written beside it, and the RTL of the adopted rule after
+it. It read in full
 the requirements, the architecture plan and its design review, the change
 itself, "Interfaces and registers" and "Protocol models". It read "Shilka-EVB
 specification" in part (units and data flow, the partition pipeline up to

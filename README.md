@@ -112,7 +112,7 @@ hold lets R rejoin the headers once a stalled walk comes back within the
 span, and once a request has been compared a stale header leaves an unset R
 unset ("Interfaces and registers", section "Span limit on the window
 base", which derives the span and the spills it takes). The last two came
-from a review of the specification change before the RTL was written
+from a review of the specification change, which read none of the RTL
 (Design review, rows S-1 to S-17). The change is one unit, the page
 allocator; the partition's ports, pins, outline and abstract, and the top,
 are release 1.1's.
