@@ -48,7 +48,7 @@ ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-
     check-scan-shift test-check-scan-shift check-xprop test-check-xprop check-event-counter test-check-event-counter \
     test-flat-timing \
     test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation \
-    span-bench test-compare-window
+    span-bench test-compare-window power-bench test-clock-power
 
 # Layout pictures for the README and runs/
 # Each level's layout is dumped once, and every picture of it is drawn from
@@ -82,12 +82,17 @@ pictures: runs/evb_group.png runs/shilka_evb.png runs/shilka_evb-band.png runs/e
 # release 1.2's, the ECO on them (eco/span/span.mk). Every step runs even when one
 # before it fails, and the target fails at the end if any did.
 # SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
-.PHONY: signoff signoff-evb_group signoff-shilka_evb signoff-checks
+.PHONY: signoff signoff-1.2 signoff-reset signoff-evb_group signoff-shilka_evb signoff-checks
 SIGNOFF_RECORD ?=
 SIGNOFF_MISSES := build/signoff/misses.txt
 
-signoff: signoff-evb_group signoff-shilka_evb signoff-checks \
-         signoff-evb_group-span signoff-shilka_evb-span signoff-checks-span
+signoff: signoff-evb_group-power signoff-shilka_evb-power signoff-checks-power
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "Misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "Every sign-off step passed"
+
+# Releases 1.1 and 1.2 again, each signed off as it was released
+signoff-1.2: signoff-evb_group signoff-shilka_evb signoff-checks \
+             signoff-evb_group-span signoff-shilka_evb-span signoff-checks-span
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "Misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "Every sign-off step passed"
 
@@ -116,3 +121,6 @@ signoff-checks: | signoff-evb_group signoff-shilka_evb
 check-withdrawn-macro-final:
 	scripts/check_withdrawn_macro.sh $(GROUP_DIR)/6_final.v $(TOP_DIR)/6_final.v \
 	  build/signoff/evb_group/layout/final.v build/signoff/shilka_evb/layout/final.v
+
+# Release 1.3, built and signed off by make signoff
+include flow/power.mk

@@ -568,3 +568,169 @@ spares, and only Metal1 to Metal5 and their vias would change, which the
 frozen check of the base layers holds. The flop would still need a place on
 a clock leaf below the fanout limit, so a spare flop should sit on a leaf
 with room. The top needs nothing in either case.
+
+Release 1.3: clock power recovery
+---------------------------------
+
+Release 1.3 keeps release 1.2's function, ports, pins, outline and
+floorplan, and builds both levels again with smaller clock trees. This
+section is the plan, written from the measurements of record power-1 in
+"Runs" before the first full run of either level; the results are in the
+same record and the README.
+
+Where the clock power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_power.py`` reads a sign-off run's power tables (each
+instance's internal, switching and leakage power, the cells that sign-off
+groups as clock cells, the activity annotation, the final netlist and the
+typical-corner parasitics) and splits the clock network's power by part. A
+tree cell's share is its internal and leakage power and the switching power
+of its input pin, which its driver charges. The clock wires and the sinks'
+clock pins take the rest of each clock net's switching power, shared by
+capacitance. The parts add up to sign-off's ``clock_power_mw``. On release
+1.2's final layouts (its release run, record release-5 in "Runs"), at the
+typical corner with the workload's activity:
+
+======================  =====================  =====================
+Part                    Partition              Top (own cells)
+======================  =====================  =====================
+root and trunk          281 cells, 2.116 mW    327 cells, 2.420 mW
+leaf buffers            611 cells, 4.560 mW    742 cells, 4.236 mW
+skew-repair delay       37 cells, 0.645 mW     33 cells, 0.043 mW
+dummy loads             66 cells, 0.228 mW     168 cells, 0.256 mW
+clock gates             95 cells, 0.235 mW     32 cells, 0.083 mW
+clock wires             1.155 mW               1.394 mW
+sink pins               0.761 mW               0.805 mW
+clock network           1,090 cells, 9.700 mW  1,302 cells, 9.235 mW
+======================  =====================  =====================
+
+Every buffer of both trees but the dummy loads and the top's own delay
+cells is ``sg13g2_buf_16``: given a list of buffers, the tree builder took
+the largest for the root, the leaf clusters and every level between
+("Sink buffer is sg13g2_buf_16" in its log). A ``sg13g2_buf_16`` has an
+input capacitance of 17.0 fF, about as much as the eight flop clock pins
+that a leaf may drive, and the largest internal energy of the buffers. The
+buffers, not the wires or the sinks, take three quarters of each level's
+clock power.
+
+In the partition 1,467 sinks run free and 1,522 sit behind 95 clock gates,
+whose enables are open 17% of the cycles on the average of their sinks (the
+packers' and the walk's and capture's gates 39 to 42%, the 64 link-row gates
+almost never). At the top 1,626 sinks run free and 2,080 sit behind 32 gates,
+the event FIFO's entries, open 3.4% of the cycles.
+
+The estimate before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full runs are slow, so ideas are judged at the clock tree stage:
+``scripts/clock_power_estimate.tcl`` writes the same tables from a stage's
+database, with the level's fitted wire parasitics on placement estimates and
+the workload's activity of a sign-off run, annotated down the clock network
+from each source and each gate's output. On release 1.2's trees (the
+partition's tree is release 1.1's with one more flop) it reads 9.527 mW for
+the partition against sign-off's 9.694 mW on the same tree after routing
+(-1.7%), and 9.178 mW for the top against 9.234 mW (-0.6%), most of the
+difference in the wires. At the top the estimate must read the partition's
+final timing views, as sign-off does: the flow's views of the placed
+partition present its whole clock net at the clock pin and read 3.6 mW of
+sink pins instead of 0.8 mW.
+
+Candidates
+~~~~~~~~~~
+
+Each candidate was built at the clock tree stage on release 1.1's placed
+layouts of both levels, with release 1.1's timing repair after it, and
+estimated as above. Figures at the slow corner; the partition's skew is over
+its flops and macro clock pins.
+
+======================================  =========  ==========  ======  ===========
+Partition tree (root, tree, leaf)       Clock mW   Insertion   Skew    Setup, hold
+======================================  =========  ==========  ======  ===========
+release: buf_16, buf_16, buf_16         9.527      1.62-1.83   0.210   +0.022 +0.080
+buf_16, buf_8, buf_4                    5.892      1.87-2.15   0.279   +0.026 +0.081
+buf_16, buf_4, buf_4                    5.653      2.25-2.53   0.278   +0.055 +0.080
+buf_8, buf_8, buf_2                     4.527      1.92-2.20   0.279   +0.293 +0.080
+buf_8, buf_4, buf_2                     4.097      2.25-2.53   0.277   +0.121 +0.081
+buf_8, buf_8, buf_4 (chosen)            4.807      1.74-2.01   0.272   +0.286 +0.080
+======================================  =========  ==========  ======  ===========
+
+The top, with release 1.1's partition views (a flop of a partition arrives
+1.25 to 1.46 ns after its clock pin), its own core flops' figures:
+
+======================================  =========  ==========  ======  ===========
+Top tree (root, tree, leaf)             Clock mW   Insertion   Skew    Setup, hold
+======================================  =========  ==========  ======  ===========
+release: buf_16, buf_16, buf_16         9.178      1.96-2.12   0.164   +0.059 +0.071
+buf_16, buf_8, buf_4 (chosen)           5.162      1.99-2.29   0.305   +0.018 +0.073
+buf_16, buf_8, buf_2                    about 4.8  1.98-2.31   0.329   +0.013 +0.072
+buf_16, buf_4, buf_4                    4.543      2.29-2.81   0.521   +0.001 +0.070
+======================================  =========  ==========  ======  ===========
+
+What each candidate saves and costs:
+
+- The leaf buffer, ``sg13g2_buf_4`` for ``sg13g2_buf_16``: 3.1 mW in the
+  partition and 2.5 mW at the top. A leaf drives at most eight sinks within
+  60 um, about 30 fF, so the four-drive buffer keeps the sinks' edges sharp;
+  the two-drive buffer saves another 0.4 mW a level but adds insertion and
+  slew for little.
+- The tree above the leaves, ``sg13g2_buf_8``: with four-drive leaves each
+  trunk buffer drives about a tenth of the input capacitance it did, and the
+  eight-drive buffer saves 1.1 mW in the partition and 1.2 mW at the top.
+  The four-drive buffer saves more in the partition but puts 0.3 to 0.5 ns
+  more insertion on the tree and, at the top, doubles the skew of the top's
+  own flops; it is not taken.
+- The root: the partition's root drives a short trunk from its clock pin and
+  takes ``sg13g2_buf_8``; the top's root drives the trunk from the south edge
+  through the south channel and keeps ``sg13g2_buf_16``, as do the trunk
+  buffers at the band's centre that the top's script places.
+- Dummy loads: 0.23 mW in the partition and 0.26 mW at the top, all of them
+  taken out (the tree builder's -dont_use_dummy_load). The skew they served
+  is left to the balance step that follows the tree builder, which adds
+  delay cells only where a whole subtree is early.
+- Skew-repair delay cells: the partition's 37 cells of 0.645 mW are the tree
+  builder's own latency balance of the free registers against the deeper
+  gated subtrees; with the smaller buffers they cost about 0.40 mW (51
+  cells) and are kept, since the skew needs them. The top's 33 cells take
+  0.04 mW and stay.
+- Leaf clusters: the cluster size is already the kit's fanout limit of 8,
+  and the leaves hold 4.9 sinks on the average because the sinks behind each
+  gate form clusters of their own. A larger diameter merges few clusters
+  (the gated sinks lie together already) and lengthens the leaf wires; it
+  is not taken, for an expected saving under 0.1 mW.
+- Clock gates and their sinks: the gated subtrees take 2.2 mW of the
+  partition's 9.7 mW; the smaller buffers cut them in the same proportion as
+  the rest. Moving more sinks behind gates would need enables that the RTL
+  does not have, and no register in the power report loads on every cycle
+  where an enable exists, so the RTL does not change.
+- Balancing the top against a lower partition insertion: the top's own delay
+  cells take 0.04 mW, and its tree's depth comes from the builder's balance
+  of the FIFO's gated subtrees, so a lower partition insertion would save
+  little. The chosen partition tree is 0.12 to 0.18 ns slower than
+  release 1.2's, and the top's balance step moves the top's flops after it.
+
+Expected figures, at the clock tree stage: the partition's clock network
+from 9.70 to about 4.8 mW (-50%) and its power from 25.89 to about 21 mW;
+the top's own clock network from 9.24 to about 5.2 mW (-44%) and the top
+from 125.4 to about 101 mW. The goals in sign-off are 20% below release
+1.2: ``clock_power_mw`` at most 7.76 mW for the partition and 7.38 mW for
+the top, and ``power_mw`` at most 23.9 and 115.5 mW.
+
+Costs to watch in the full runs:
+
+- Insertion: the partition's flops arrive about 0.15 ns later than in
+  release 1.2, well inside its 3.2 ns budget; flat insertion stays under
+  3 ns against 5.1 ns. The partition's 3.2 ns and 0.35 ns budgets stay as
+  specified.
+- Skew: 0.27 ns in the partition at the clock tree stage (0.35 ns budget),
+  0.31 ns over the top's own flops; flat skew must stay within 0.7 ns
+  (release 1.2: 0.529 ns). A longer uncommon path adds on-chip variation to
+  each path across it, about 5% of the extra insertion.
+- Hold: the smaller buffers change the launch and capture times of the short
+  paths, and hold repair at the fast corner may add buffers; the count is
+  compared with release 1.2's.
+- Slew: the clock transition limit of the specification ("Clock insertion
+  and skew") is held at every register and macro clock pin.
+- The partitions' clock pins at the top, scan shift, and the gated
+  subtrees' balance: the same scripts build and balance them; the design
+  review of this plan lists what it found.

@@ -17,6 +17,8 @@ STORE_RAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 # The planned page count builds in build/evb_group; any other in its own folder
 GROUP_DIR ?= build/evb_group$(if $(filter-out 64,$(PAGES)),-pages$(PAGES))
 TOP_DIR   ?= build/shilka_evb
+# The partition's early abstract that the top's floorplan reads
+GROUP_ABSTRACT ?= build/evb_group/abstract
 
 # RTL file lists come from each level's design description
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
@@ -150,7 +152,7 @@ $(TOP_DIR)/1_synth.v: flow/common/synth.tcl $(TOP_RTL) | $(PLATFORM)/.done
 	  $(YOSYS) -q -l $(TOP_DIR)/logs/1_synth.log -c flow/common/synth.tcl
 	@cat $(TOP_DIR)/reports/synth_cells.txt
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v build/evb_group/abstract/evb_group.lef flow/common/open.tcl \
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(GROUP_ABSTRACT)/evb_group.lef flow/common/open.tcl \
                             flow/shilka_evb/pins.tcl doc/pins/shilka_evb.txt flow/shilka_evb/fences.tcl \
                             flow/shilka_evb/settings.tcl flow/shilka_evb/floorplan.tcl flow/shilka_evb/pdn.tcl \
                             constraints/shilka_evb.func.sdc constraints/shilka_evb.scan.sdc

@@ -6,6 +6,11 @@ set platform build/platform
 file mkdir $out/reports
 set tie_repair placement
 source flow/$level/settings.tcl
+# A later implementation of a level changes some settings in a file of its
+# own, flow/LEVEL/variant_NAME.tcl, read after the level's (FLOW_VARIANT=NAME).
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source flow/$level/variant_$::env(FLOW_VARIANT).tcl
+}
 
 # Corners
 # Setup is repaired at the slow corner and hold at the fast one, both with the
@@ -248,6 +253,25 @@ proc split_clock_fanout {limit buffer} {
     }
   }
   return $inserted
+}
+
+# Options of the tree builder beyond the ones that every level gives it. A
+# level may name the buffer of the leaf clusters and that of the tree above
+# them, and build without dummy loads. Without these settings the tree
+# builder takes one buffer for every level of the tree, the largest that it
+# characterizes.
+proc cts_tree_options {} {
+  set options {}
+  if {[info exists ::cts_sink_buffer]} {
+    lappend options -sink_clustering_buffer $::cts_sink_buffer
+  }
+  if {[info exists ::cts_tree_buffer]} {
+    lappend options -tree_buf $::cts_tree_buffer
+  }
+  if {[info exists ::cts_dummy_loads] && !$::cts_dummy_loads} {
+    lappend options -dont_use_dummy_load
+  }
+  return $options
 }
 
 proc save_stage {stage} {

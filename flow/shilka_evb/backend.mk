@@ -61,7 +61,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_eco_route.odb flow/shilka_evb/final.tcl $
 # The partitions stay black boxes until their own GDS exists.
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/shilka_evb/stream_gds.py
 	klayout -zz -r flow/shilka_evb/stream_gds.py -rd design=shilka_evb -rd folder=$(TOP_DIR) \
-	  -rd platform=$(PLATFORM) -rd partition_lef=build/evb_group/abstract/evb_group.lef \
+	  -rd platform=$(PLATFORM) -rd partition_lef=$(GROUP_ABSTRACT)/evb_group.lef \
 	  -rd partition_gds=$(GROUP_DIR)/6_final.gds >$(TOP_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail $(TOP_DIR)/logs/6_gds.log; exit 1; }
 

@@ -26,7 +26,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -repair_clock_nets
+  -repair_clock_nets {*}[cts_tree_options]
 split_clock_fanout $clock_fanout_limit $cts_root_buffer
 
 # Trunk of the core clock

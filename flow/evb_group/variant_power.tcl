@@ -1,0 +1,14 @@
+# Release 1.3: the partition's clock tree for power
+# The tree builder takes the largest buffer of its list for every level
+# unless told otherwise, and sg13g2_buf_16 presents as much capacitance as
+# the eight flops of a leaf. The leaves take the four-drive buffer and the
+# levels above them the eight-drive one, which keeps the insertion within
+# 0.2 ns of release 1.2's ("Integration notes", "Release 1.3: clock power
+# recovery").
+
+# Clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
+set cts_dummy_loads 0
