@@ -627,3 +627,106 @@ traces named in the last column are release 1.2 partition cases
        names and adds to the window drop.
      - release 1.2 partition case window, and trace span_stall (to be
        written)
+
+Clock power recovery
+--------------------
+
+Rows P-1 to P-6 come from a review of the plan of release 1.3 ("Integration
+notes", "Release 1.3: clock power recovery", and the clock transition
+paragraph of the specification's "Clock insertion and skew"), before the
+first full run of either level. The review read the requirements, the
+architecture plan and its design review, the plan, and for context the
+released specification and integration notes. It also read the flow's clock
+tree scripts, settings and constraints, and the clock tree stage's reports
+of the chosen candidates and of release 1.2. It ran its own probe scripts on
+copies of the candidates' databases at all three corners, the flow's
+partition view script on the chosen partition's tree, and the top's clock
+tree stage with those views. Rows P-5 and P-6 rest on reasoning, the others
+on those runs and reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Nothing holds the partition to its own budgets of 3.2 ns insertion and
+       0.35 ns skew. Flat timing judges only the 5.1 ns and 0.7 ns limits,
+       and the flow's clock report only prints the partition's skew. The
+       chosen tree reads 0.272 ns at the clock tree stage, and release 1.2's
+       rose by 0.041 ns from that stage to the final layout, which would put
+       release 1.3 at about 0.31 ns.
+     - moderate
+     - Sign-off's ``clock_latency_ns`` and ``clock_skew_ns`` of the partition
+       are goals of ``evb_group-power`` at 3.2 and 0.35 ns, and the record
+       gives the flow's final clock report, which counts the macro clock
+       pins too.
+     - sign-off of ``evb_group-power`` (goals), release 1.3's release run
+   * - P-2
+     - With four-drive leaves the macro clock pins arrive after the flops
+       (lagging their mean by 0.076 to 0.161 ns), where release 1.2's bank 0
+       led. The balance step then chases the index macro and adds seven
+       delay cells to the flops. Hold at the macro inputs worsens before
+       repair (-0.554 to -0.634 ns at ``u_arb.u_bank0.u_macro/A_DIN[36]``),
+       hold buffers rise from 268 to 301, and the read path loses 0.116 ns
+       of setup slack (1.266 to 1.150 ns).
+     - moderate
+     - The balance aims at the latest flop (``cts_balance_to_flops``) and
+       leaves the later macros where they are; the lag stays inside the
+       0.35 ns budget, and the specification's macro paragraph now gives it.
+       The hold buffers and read-path slack are compared in the record.
+     - clock tree stage of the release run; sign-off setup and hold
+   * - P-3
+     - The tree builder clusters only the sinks at a clock's root. Every
+       gated net (95 in the partition, 32 at the top) and the top's
+       ``out_clk`` and ``reg_clk`` get the tree buffer as their leaves: 416
+       of the partition's 610 leaves stay ``sg13g2_buf_8``, and the top's
+       FIFO entries hang on ``sg13g2_buf_8`` and ``sg13g2_buf_16`` leaves.
+       The plan's statements on the leaf buffer, the gated subtrees' saving
+       (-40% and -29%, not the whole networks' -50% and -44%), the input
+       capacitance (22% and 50% of ``sg13g2_buf_16``'s) and the two-drive
+       buffer's saving were wrong.
+     - minor
+     - Every tree buffer whose loads are all sinks is sized down to the leaf
+       buffer after the tree builder (``resize_clock_leaves``): 416 leaves in
+       the partition, whose clock estimate falls from 4.880 to 4.581 mW. The
+       plan's text is corrected.
+     - clock tree stage of the release run, ``scripts/clock_power.py``
+   * - P-4
+     - The top's candidate was built on release 1.1's partition views.
+       Release 1.3's views put the partition's flops 1.390 to 1.648 ns after
+       its clock pin (release 1.1: 1.247 to 1.456 ns). On the candidate's
+       tree without a new balance, 23 of 128 ``src_data`` pins fall under the
+       0.07 ns hold margin (worst 0.060 ns at ``u_group1/src_data[7]``).
+       Balanced again on the new views, the top's own flops read 2.090 to
+       2.292 ns, the domain's skew with the partitions' flops 0.358 ns
+       (release 1.2: 0.303 ns), and eight hold buffers go into the edge
+       channels. Flat skew then comes to about 0.58 ns against 0.7 ns.
+     - minor
+     - The top is built on release 1.3's partition views, as the flow's
+       order gives, and the plan quotes the domain's skew. Flat skew is
+       judged by ``make flat-timing``.
+     - ``make flat-timing`` on release 1.3's sign-off runs
+   * - P-5
+     - The plan put the on-chip variation of a longer clock path at 5% of the
+       extra insertion. The early and late derates apply to launch and
+       capture in opposite senses, so a path whose two branches both lengthen
+       by an amount d loses 0.1 d, 0.012 to 0.018 ns in the partition.
+     - minor
+     - The sentence is corrected.
+     - review of the text
+   * - P-6
+     - The flow's hold margins (0.08 ns partition, 0.07 ns top) and its fitted
+       clock wire parasitics were measured on release 1.2's trees of
+       sixteen-drive buffers. Weaker drivers make the arrivals more sensitive
+       to the wire estimate, which already accounts for part of the top's
+       listed correlation miss.
+     - moderate
+     - The margins stay, and release 1.3's sign-off hold and correlation
+       figures are compared with release 1.2's in the record. Fitting the
+       parasitics again on release 1.3's layouts is listed as open.
+     - release run, ``make correlation``

@@ -656,7 +656,10 @@ buf_8, buf_8, buf_4 (chosen)            4.807      1.74-2.01   0.272   +0.286 +0
 ======================================  =========  ==========  ======  ===========
 
 The top, with release 1.1's partition views (a flop of a partition arrives
-1.25 to 1.46 ns after its clock pin), its own core flops' figures:
+1.25 to 1.46 ns after its clock pin), its own core flops' figures. Built
+again on release 1.3's views (1.39 to 1.65 ns), the chosen top tree puts its
+own flops at 2.09 to 2.29 ns and the domain with the partitions' flops at
+0.358 ns of skew, with eight hold buffers in the edge channels:
 
 ======================================  =========  ==========  ======  ===========
 Top tree (root, tree, leaf)             Clock mW   Insertion   Skew    Setup, hold
@@ -672,11 +675,16 @@ What each candidate saves and costs:
 - The leaf buffer, ``sg13g2_buf_4`` for ``sg13g2_buf_16``: 3.1 mW in the
   partition and 2.5 mW at the top. A leaf drives at most eight sinks within
   60 um, about 30 fF, so the four-drive buffer keeps the sinks' edges sharp;
-  the two-drive buffer saves another 0.4 mW a level but adds insertion and
-  slew for little.
-- The tree above the leaves, ``sg13g2_buf_8``: with four-drive leaves each
-  trunk buffer drives about a tenth of the input capacitance it did, and the
-  eight-drive buffer saves 1.1 mW in the partition and 1.2 mW at the top.
+  the two-drive buffer saves another 0.28 mW in the partition and about
+  0.36 mW at the top, but adds insertion and slew. The tree builder
+  clusters only the sinks at a clock's root, so the leaves of every gated
+  net, and of ``out_clk`` and ``reg_clk`` at the top, get the tree's buffer.
+  Every tree buffer whose loads are all sinks is therefore sized down to the
+  leaf buffer after the tree is built (416 leaves in the partition, 0.30 mW).
+- The tree above the leaves, ``sg13g2_buf_8``: the input capacitance of a
+  four-drive buffer is 3.70 fF and of an eight-drive one 8.57 fF, against
+  17.05 fF, and the eight-drive buffer saves 1.1 mW in the partition and
+  1.2 mW at the top.
   The four-drive buffer saves more in the partition but puts 0.3 to 0.5 ns
   more insertion on the tree and, at the top, doubles the skew of the top's
   own flops; it is not taken.
@@ -699,8 +707,8 @@ What each candidate saves and costs:
   (the gated sinks lie together already) and lengthens the leaf wires; it
   is not taken, for an expected saving under 0.1 mW.
 - Clock gates and their sinks: the gated subtrees take 2.2 mW of the
-  partition's 9.7 mW; the smaller buffers cut them in the same proportion as
-  the rest. Moving more sinks behind gates would need enables that the RTL
+  partition's 9.7 mW; with their leaves sized down they fall to 1.16 mW at
+  the clock tree stage. Moving more sinks behind gates would need enables that the RTL
   does not have, and no register in the power report loads on every cycle
   where an enable exists, so the RTL does not change.
 - Balancing the top against a lower partition insertion: the top's own delay
@@ -708,9 +716,14 @@ What each candidate saves and costs:
   of the FIFO's gated subtrees, so a lower partition insertion would save
   little. The chosen partition tree is 0.12 to 0.18 ns slower than
   release 1.2's, and the top's balance step moves the top's flops after it.
+- The macros: with four-drive leaves the macro clock pins arrive 0.08 to
+  0.15 ns after the flops' mean, where release 1.2's led by up to 0.04 ns.
+  The balance step aims at the latest flop and leaves the macros where they
+  are, since delaying the flops after them costs hold buffers at the macro
+  inputs. The read path gives up the lag from its 1.2 ns of slack.
 
 Expected figures, at the clock tree stage: the partition's clock network
-from 9.70 to about 4.8 mW (-50%) and its power from 25.89 to about 21 mW;
+from 9.70 to about 4.6 mW (-53%) and its power from 25.89 to about 20.5 mW;
 the top's own clock network from 9.24 to about 5.2 mW (-44%) and the top
 from 125.4 to about 101 mW. The goals in sign-off are 20% below release
 1.2: ``clock_power_mw`` at most 7.76 mW for the partition and 7.38 mW for
@@ -722,13 +735,19 @@ Costs to watch in the full runs:
   release 1.2, well inside its 3.2 ns budget; flat insertion stays under
   3 ns against 5.1 ns. The partition's 3.2 ns and 0.35 ns budgets stay as
   specified.
-- Skew: 0.27 ns in the partition at the clock tree stage (0.35 ns budget),
-  0.31 ns over the top's own flops; flat skew must stay within 0.7 ns
-  (release 1.2: 0.529 ns). A longer uncommon path adds on-chip variation to
-  each path across it, about 5% of the extra insertion.
+- Skew: 0.24 ns in the partition at the clock tree stage (0.35 ns budget,
+  now a goal of sign-off); at the top, on release 1.3's partition views, the
+  core domain with the partitions' flops spreads over about 0.36 ns at that
+  stage (release 1.2: 0.303 ns), and flat skew must stay within 0.7 ns
+  (release 1.2: 0.529 ns, about 0.58 ns expected). The early and late
+  derates act on launch and capture in opposite senses, so a path whose two
+  branches both lengthen by d loses 0.1 d, 0.012 to 0.018 ns in the
+  partition.
 - Hold: the smaller buffers change the launch and capture times of the short
-  paths, and hold repair at the fast corner may add buffers; the count is
-  compared with release 1.2's.
+  paths, and hold repair at the fast corner adds buffers (296 at the
+  partition's clock tree stage against release 1.2's 268); the count is
+  compared with release 1.2's. The flow's hold margins were measured on
+  release 1.2's trees, and stay.
 - Slew: the clock transition limit of the specification ("Clock insertion
   and skew") is held at every register and macro clock pin.
 - The partitions' clock pins at the top, scan shift, and the gated

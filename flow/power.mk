@@ -138,3 +138,9 @@ runs/evb_group-power-core_clk.png runs/shilka_evb-power-core_clk.png: runs/%-pow
 .PHONY: pictures-power
 pictures-power: runs/evb_group-power.png runs/shilka_evb-power.png runs/evb_group-power-core_clk.png \
                 runs/shilka_evb-power-core_clk.png
+
+# Release 1.3's hand-off views, from its final layouts, and its pin order
+# against the released one
+.PHONY: handoff-power
+handoff-power:
+	$(MAKE) --no-print-directory handoff GROUP_DIR=$(POWER_GROUP_DIR) TOP_DIR=$(POWER_TOP_DIR) PIN_DIR=build/pin_order-power

@@ -16,6 +16,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets {*}[cts_tree_options]
 split_clock_fanout $clock_fanout_limit $cts_root_buffer
+if {[info exists cts_resize_leaves] && $cts_resize_leaves} {
+  resize_clock_leaves $cts_sink_buffer
+}
 legalize
 
 # Constraints on the built tree
@@ -58,6 +61,17 @@ proc balance_clock_tree {window buffer rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [clock_sink_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    # A level may balance to its latest flop and leave later macro clock
+    # pins where they are, rather than delay the flops after them.
+    if {[info exists ::cts_balance_to_flops] && $::cts_balance_to_flops} {
+      set flop_times {}
+      dict for {pin time} $arrivals {
+        if {![is_macro_pin $pin]} {
+          lappend flop_times $time
+        }
+      }
+      set latest [tcl::mathfunc::max {*}$flop_times]
+    }
     set floor [expr {$latest - $window}]
 
     # Latest sink below every sink and tree cell, and the clock input of each

@@ -274,6 +274,41 @@ proc cts_tree_options {} {
   return $options
 }
 
+# The tree builder clusters only the sinks at a clock's root, so the leaves
+# of every gated net and of clocks without a register tree get the tree's
+# buffer. Each buffer of the tree whose loads are all sinks is sized down to
+# the leaf buffer, where it is larger.
+proc resize_clock_leaves {buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  regexp {_(\d+)$} $buffer - size
+  set resized 0
+  foreach inst [$block getInsts] {
+    set current [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_buf_(\d+)$} $current - drive]} continue
+    if {$drive <= $size} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]] ||
+          [string match {sg13g2_inv_*} [[[$iterm getInst] getMaster] getName]] ||
+          [string match {sg13g2_*lgcp_*} [[[$iterm getInst] getMaster] getName]]} {
+        incr tree
+      } else {
+        incr sinks
+      }
+    }
+    if {$tree || !$sinks} continue
+    $inst swapMaster $master
+    incr resized
+  }
+  flow_note "clock leaves: $resized buffers sized down to $buffer"
+  return $resized
+}
+
 proc save_stage {stage} {
   global out
   global_connect

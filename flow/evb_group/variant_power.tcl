@@ -12,3 +12,8 @@ set cts_root_buffer sg13g2_buf_8
 set cts_tree_buffer sg13g2_buf_8
 set cts_sink_buffer sg13g2_buf_4
 set cts_dummy_loads 0
+# The gated nets' leaves take the leaf buffer too, and the balance after the
+# tree aims at the latest flop, since the macros now arrive after the flops
+# and delaying flops to follow them only costs hold buffers at the macros.
+set cts_resize_leaves 1
+set cts_balance_to_flops 1

@@ -28,6 +28,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets {*}[cts_tree_options]
 split_clock_fanout $clock_fanout_limit $cts_root_buffer
+if {[info exists cts_resize_leaves] && $cts_resize_leaves} {
+  resize_clock_leaves $cts_sink_buffer
+}
 
 # Trunk of the core clock
 # The port's wire runs up the south channel, which has no rows, to a root

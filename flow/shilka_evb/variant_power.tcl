@@ -12,3 +12,5 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_tree_buffer sg13g2_buf_8
 set cts_sink_buffer sg13g2_buf_4
 set cts_dummy_loads 0
+# The gated nets' leaves and out_clk's take the leaf buffer too
+set cts_resize_leaves 1
