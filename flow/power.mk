@@ -144,3 +144,18 @@ pictures-power: runs/evb_group-power.png runs/shilka_evb-power.png runs/evb_grou
 .PHONY: handoff-power
 handoff-power:
 	$(MAKE) --no-print-directory handoff GROUP_DIR=$(POWER_GROUP_DIR) TOP_DIR=$(POWER_TOP_DIR) PIN_DIR=build/pin_order-power
+
+# The flow-to-sign-off correlation on release 1.3's layouts. The comparison
+# reads each level by its plain name, so those names point at release 1.3's
+# folders.
+CORRELATION_POWER_LEVELS := build/correlation-power/levels
+.PHONY: correlation-power
+correlation-power:
+	rm -rf $(CORRELATION_POWER_LEVELS)
+	mkdir -p $(CORRELATION_POWER_LEVELS)/signoff
+	ln -s ../../evb_group-power $(CORRELATION_POWER_LEVELS)/evb_group
+	ln -s ../../shilka_evb-power $(CORRELATION_POWER_LEVELS)/shilka_evb
+	ln -s ../../../signoff/evb_group-power $(CORRELATION_POWER_LEVELS)/signoff/evb_group
+	ln -s ../../../signoff/shilka_evb-power $(CORRELATION_POWER_LEVELS)/signoff/shilka_evb
+	FLOW_VARIANT=power $(MAKE) --no-print-directory correlation LEVEL_DIR=$(CORRELATION_POWER_LEVELS) \
+	  CORRELATION_OUT=build/correlation/power

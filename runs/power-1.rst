@@ -92,3 +92,31 @@ Every candidate but the release builds without dummy loads. The top's rows
 give its own core flops, on release 1.1's partition views. The option
 ``-delay_buffer_derate 0`` was tried on two partition candidates and changed
 nothing: the tree builder's own balance buffers (``delaybuf_*``) stayed.
+
+Release 1.3's own trees at the clock tree stage
+-----------------------------------------------
+
+Release 1.3's partition (release 1.2's RTL, synthesized to the same netlist
+as release 1.2's, byte for byte) placed and built with the chosen options,
+then with the design review's fixes (rows P-2 and P-3): the gated nets'
+leaves sized down and the balance aimed at the latest flop. The top was
+built on that partition's first views. Estimates with release 1.2's
+workload activity, the top's with release 1.2's final partition views.
+
+==============================  =========  =========  =====  ======  =====  ======
+Build                           Clock mW   Insertion  Skew   Setup   Hold   Hold
+                                                                            buffers
+==============================  =========  =========  =====  ======  =====  ======
+partition, chosen options       4.880      1.71-1.96  0.242  +0.736  0.080  296
+partition, with the fixes       4.581      1.72-1.96  0.238  +0.755  0.083  296
+top, chosen options             (views)    2.09-2.40  0.303  +0.434  0.070  8
+top, with the fixes             4.597      2.09-2.40  0.305  +0.434  0.070  7
+==============================  =========  =========  =====  ======  =====  ======
+
+The top's insertion and skew are those of the core domain with the
+partitions' flops. Sizing the leaves down took 416 buffers in the partition
+and 560 at the top to ``sg13g2_buf_4``. In the partition the macro clock
+pins lag the flops' mean by 0.079 to 0.150 ns. The partition reached global
+route at +0.102 ns after repair with no overflow, and the top at +0.612 ns
+with no overflow (both before the fixes, which change only the leaves'
+buffers).
