@@ -378,3 +378,12 @@ routing. Area is the die.
      - 0
      - clean at both levels
      - 988,220 and 5,157,439
+   * - power-1
+     - both levels, release 1.2's clock networks from its release run, the clock tree stage's estimate, and clock tree candidates built at that stage on release 1.1's placements and on release 1.3's
+     - clock tree stage (release 1.3: partition and top to global route)
+     - +0.755 (partition), +0.434 (top), at the clock tree stage
+     - 0
+     - +0.083 (partition), +0.070 (top)
+     - 0 at global route, both levels
+     - not routed
+     - 988,220 and 5,157,439
