@@ -59,7 +59,7 @@ power_check_args = CHECKS_DIR=$(POWER_CHECKS_DIR) SCAN_GROUP_NETLIST=$(POWER_GRO
   GROUP_RTL="$(SPAN_GROUP_RTL)" MAP_OUT=$(POWER_CHECKS_DIR)/memory_map
 POWER_OWN_CHECKS := check-scan-shift span-check-xprop-rtl check-xprop-evb_group check-xprop-shilka_evb \
                     check-event-counter flat-timing power-check-floorplan check-topmetal2-gds power-ir-regions \
-                    check-memory-map power-check-withdrawn-macro power-check-pin-order clock-power
+                    check-memory-map power-check-withdrawn-macro power-check-pin-order power-check-partition-pins clock-power
 
 signoff-checks-power: | signoff-evb_group-power signoff-shilka_evb-power
 	mkdir -p build/signoff
@@ -71,7 +71,12 @@ power-own-checks:
 	    || echo "make $$check (release 1.3)" >> $(SIGNOFF_MISSES); \
 	done
 
-.PHONY: power-check-floorplan power-ir-regions power-check-withdrawn-macro power-check-pin-order
+.PHONY: power-check-floorplan power-ir-regions power-check-withdrawn-macro power-check-pin-order \
+        power-check-partition-pins
+# The partition's pin list from its final views, against release 1.2's
+power-check-partition-pins:
+	cmp $(SPAN_GROUP_DIR)/views/evb_group.pins $(POWER_GROUP_DIR)/views/evb_group.pins
+
 power-check-floorplan:
 	FLOW_VARIANT=power FLOW_LEVEL=evb_group CHECK_DATABASE=$(POWER_GROUP_DIR)/6_final.odb $(run_openroad) scripts/check_floorplan.tcl
 	FLOW_VARIANT=power FLOW_LEVEL=shilka_evb CHECK_DATABASE=$(POWER_TOP_DIR)/6_final.odb $(run_openroad) scripts/check_floorplan.tcl

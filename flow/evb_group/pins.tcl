@@ -8,6 +8,13 @@ proc port_names {patterns} {
   return $names
 }
 
+# A later implementation puts every signal pin back where the released
+# layout has it, so the top's wiring and the abstract carry over.
+if {[info exists released_pin_order]} {
+  place_released_pins $released_pin_order $pin_depth
+  return
+}
+
 set block [ord::get_db_block]
 set pin_units [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]

@@ -17,3 +17,10 @@ set cts_dummy_loads 0
 # and delaying flops to follow them only costs hold buffers at the macros.
 set cts_resize_leaves 1
 set cts_balance_to_flops 1
+
+# Pins
+# The pin placer follows the netlist and the placement, so release 1.2's
+# netlist would move release 1.1's pins. They are placed from the released
+# order instead.
+set released_pin_order doc/pins/evb_group.txt
+set pin_depth 0.72
