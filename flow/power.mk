@@ -15,14 +15,16 @@ power_flow = FLOW_VARIANT=power $(MAKE) --no-print-directory GROUP_DIR=$(POWER_G
 $(POWER_GROUP_DIR)/4_cts.odb: flow/evb_group/variant_power.tcl
 $(POWER_TOP_DIR)/2_floorplan.odb $(POWER_TOP_DIR)/4_cts.odb: flow/shilka_evb/variant_power.tcl
 
-# Both levels in one run of the flow's rules, so that no two runs build the
-# same folder. The flow's own rules decide what is out of date.
+# The partition, then the top, each in a run of the flow's rules that waits
+# for the one before, so that no two runs build the same folder and the
+# partition's sign-off need not wait for the top. The flow's own rules
+# decide what is out of date.
 .PHONY: power-layouts power-partition
-power-layouts: $(SPAN_SRC)/.done | $(PLATFORM)/.done
-	+$(power_flow) $(POWER_GROUP_DIR)/6_final.gds $(POWER_GROUP_DIR)/views/evb_group.lef $(POWER_TOP_DIR)/6_final.gds
-
 power-partition: $(SPAN_SRC)/.done | $(PLATFORM)/.done
 	+$(power_flow) $(POWER_GROUP_DIR)/6_final.gds $(POWER_GROUP_DIR)/views/evb_group.lef
+
+power-layouts: power-partition
+	+$(power_flow) $(POWER_TOP_DIR)/6_final.gds
 
 # Sign-off of release 1.3 at both levels, held to release 1.2's final layouts
 .PHONY: signoff-evb_group-power signoff-shilka_evb-power signoff-checks-power power-own-checks
@@ -30,7 +32,7 @@ signoff-reset:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_MISSES)
 
-signoff-evb_group-power: power-layouts $(SPAN_GROUP_DIR)/6_final.odb | signoff-reset
+signoff-evb_group-power: power-partition $(SPAN_GROUP_DIR)/6_final.odb | signoff-reset
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/evb_group-power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/evb_group-power \
 	  || echo "signoff run signoff/evb_group-power.toml" >> $(SIGNOFF_MISSES)

@@ -82,7 +82,7 @@ $(SPAN_GROUP_DIR)/6_final.gds: $(SPAN_GROUP_DIR)/6_final.odb flow/common/stream_
 
 # The partition's views from the ECO's layout, one session a corner, and the
 # abstract and pin list held to release 1.1's
-$(SPAN_GROUP_DIR)/views/evb_group.lef: $(SPAN_GROUP_DIR)/6_final.odb flow/evb_group/views.tcl
+$(SPAN_GROUP_DIR)/views/evb_group.lef: $(SPAN_GROUP_DIR)/6_final.odb $(GROUP_DIR)/views/evb_group.lef flow/evb_group/views.tcl
 	mkdir -p $(SPAN_GROUP_DIR)/views
 	for corner in $(GROUP_CORNERS); do \
 	  FLOW_LEVEL=evb_group FLOW_OUT=$(SPAN_GROUP_DIR) FLOW_CORNER=$$corner \
