@@ -8,12 +8,8 @@
 
 POWER_GROUP_DIR := build/evb_group-power
 POWER_TOP_DIR   := build/shilka_evb-power
-# The top is built on the partition's final views, not on the early abstract
-# of its placement: the final layout's obstructions can reach past the
-# placed one's (a via at the core's edge), and sign-off holds the top to the
-# views that it reads.
 power_flow = FLOW_VARIANT=power $(MAKE) --no-print-directory GROUP_DIR=$(POWER_GROUP_DIR) TOP_DIR=$(POWER_TOP_DIR) \
-  GROUP_ABSTRACT=$(POWER_GROUP_DIR)/views GROUP_RTL="$(SPAN_GROUP_RTL)" TOP_RTL="$(SPAN_TOP_RTL)"
+  GROUP_ABSTRACT=$(POWER_GROUP_DIR)/abstract GROUP_RTL="$(SPAN_GROUP_RTL)" TOP_RTL="$(SPAN_TOP_RTL)"
 
 # The variant's settings reach the stages that read them
 $(POWER_GROUP_DIR)/4_cts.odb: flow/evb_group/variant_power.tcl

@@ -150,5 +150,26 @@ source flow/$level/pins.tcl
 source flow/$level/pdn.tcl
 check_supplies
 
+# Margins without pins
+# A level may keep signal wires out of the margins between its core and the
+# die edges that hold no pins. A wire or via there reaches past the placed
+# layout's abstract, on which the top is built, so the final abstract would
+# differ from it.
+if {[info exists routing_keepout_edges]} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  foreach edge $routing_keepout_edges {
+    switch $edge {
+      north { set box [list [$die xMin] [$core yMax] [$die xMax] [$die yMax]] }
+      east  { set box [list [$core xMax] [$die yMin] [$die xMax] [$die yMax]] }
+      default { flow_fail "no routing keep-out for edge $edge" }
+    }
+    foreach layer $routing_keepout_layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    }
+  }
+  flow_note "signal routing kept out of the $routing_keepout_edges margins on $routing_keepout_layers"
+}
+
 save_stage 2_floorplan
 report_design_area

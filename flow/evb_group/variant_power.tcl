@@ -24,3 +24,10 @@ set cts_balance_to_flops 1
 # order instead.
 set released_pin_order doc/pins/evb_group.txt
 set pin_depth 0.72
+
+# Routing
+# No signal wire in the north and east margins, which hold no pins, so the
+# final abstract ends where the placed one does (a Via2 on the core's east
+# edge once reached 0.145 um past it).
+set routing_keepout_edges {north east}
+set routing_keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -4,7 +4,7 @@
 # notes", "Release 1.3: clock power recovery").
 
 # Views of the partition
-set hardened_blocks {evb_group build/evb_group-power/views}
+set hardened_blocks {evb_group build/evb_group-power/abstract}
 set partition_timing_views build/shilka_evb-power/partition_views
 
 # Clock tree
