@@ -665,7 +665,8 @@ on those runs and reports.
        are goals of ``evb_group-power`` at 3.2 and 0.35 ns, and the record
        gives the flow's final clock report, which counts the macro clock
        pins too.
-     - sign-off of ``evb_group-power`` (goals), release 1.3's release run
+     - sign-off of ``evb_group-power`` (goals): 1.791 ns and 0.293 ns, and
+       the flow's final report 0.293 ns with the macros (record release-6)
    * - P-2
      - With four-drive leaves the macro clock pins arrive after the flops
        (lagging their mean by 0.076 to 0.161 ns), where release 1.2's bank 0
@@ -679,7 +680,9 @@ on those runs and reports.
        leaves the later macros where they are; the lag stays inside the
        0.35 ns budget, and the specification's macro paragraph now gives it.
        The hold buffers and read-path slack are compared in the record.
-     - clock tree stage of the release run; sign-off setup and hold
+     - release 1.3's partition: macros 0.018 to 0.090 ns after the flops'
+       mean on the final layout, 298 hold buffers (release 1.2: 281), setup
+       +0.554 ns and hold +0.062 ns at sign-off (record release-6)
    * - P-3
      - The tree builder clusters only the sinks at a clock's root. Every
        gated net (95 in the partition, 32 at the top) and the top's
@@ -695,7 +698,9 @@ on those runs and reports.
        buffer after the tree builder (``resize_clock_leaves``): 416 leaves in
        the partition, whose clock estimate falls from 4.880 to 4.581 mW. The
        plan's text is corrected.
-     - clock tree stage of the release run, ``scripts/clock_power.py``
+     - ``scripts/clock_power.py`` on release 1.3's partition: 610 leaves,
+       all ``sg13g2_buf_4``, gated subtrees and gates 1.220 mW (record
+       release-6)
    * - P-4
      - The top's candidate was built on release 1.1's partition views.
        Release 1.3's views put the partition's flops 1.390 to 1.648 ns after

@@ -753,3 +753,11 @@ Costs to watch in the full runs:
 - The partitions' clock pins at the top, scan shift, and the gated
   subtrees' balance: the same scripts build and balance them; the design
   review of this plan lists what it found.
+
+Where release 1.3 stands: its partition is signed off with the power goals
+(4.789 mW of clock network and 20.883 mW in all, record release-6 in
+"Runs"), and its top is not yet. The top's first sign-off failed the
+macro check, since a via on the partition's east core edge made the final
+abstract reach past the early one that the top was built on, so the
+partition now keeps its signal wires out of its pin-free north and east
+margins.

@@ -387,3 +387,12 @@ routing. Area is the die.
      - 0 at global route, both levels
      - not routed
      - 988,220 and 5,157,439
+   * - release-6
+     - both levels, release 1.3: clean make signoff of 61116d7 (frozen pins failed at the partition) and of 6ae2ce1 (stopped at release 1.2's view check), the latter continued with e96a604 and f2b8325; partition signed off, the top's sign-off failed its macro check and its rebuild stopped at global route
+     - partition signed off: SIGNOFF PASS evb_group-power in the make (30 checks) and in signoff run --release (31); top not signed off
+     - +0.554 (partition)
+     - 0
+     - +0.062 (partition)
+     - 0 (partition)
+     - clean (partition)
+     - 988,220 (partition)

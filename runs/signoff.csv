@@ -15,6 +15,22 @@ evb_group,setup_slack_ns,0.146387
 evb_group,synth_cells,16710
 evb_group,timed_endpoints,18814
 evb_group,wire_length_um,1.04675e+06
+evb_group-power,bench_append_cycles_per_line,2
+evb_group-power,bench_cycles,15549
+evb_group-power,bench_walk_cycles_per_line,2
+evb_group-power,bench_walk_latency_cycles,5
+evb_group-power,cell_area_um2,348305
+evb_group-power,core_area_um2,971252
+evb_group-power,die_area_um2,988220
+evb_group-power,excepted_endpoints,0
+evb_group-power,exceptions,4
+evb_group-power,hold_slack_ns,0.062277
+evb_group-power,period_ns,9.708
+evb_group-power,power_mw,20.8826
+evb_group-power,setup_slack_ns,0.553881
+evb_group-power,synth_cells,16737
+evb_group-power,timed_endpoints,18820
+evb_group-power,wire_length_um,1.00215e+06
 evb_group-span,bench_append_cycles_per_line,2
 evb_group-span,bench_cycles,15549
 evb_group-span,bench_walk_cycles_per_line,2

@@ -45,6 +45,15 @@ release 1.2 section below gives what changed, its figures and its listed
 misses. The flow-to-sign-off correlation of the top stays listed, with
 release 1.1's figures, since the top's layout did not change.
 
+**Release 1.3 is in progress, not released.** It recovers clock power on
+release 1.2's function with smaller clock trees at both levels. Its
+partition is signed off: `SIGNOFF PASS evb_group-power` in a continued
+release run and again with `signoff run --release` (31 checks), with the
+clock network at 4.789 mW against release 1.2's 9.700 mW (-50.6%) and the
+partition at 20.883 mW against 25.894 mW. The top of release 1.3 is not
+signed off yet, and no clean run of a final commit has been made; the
+release 1.3 section below gives the runs, the figures and what is left.
+
 ## Targets and results
 
 Release 1.1's figures come from its release run, `make -j2 signoff
@@ -87,6 +96,111 @@ figures against release 1.1's are in the section "Release 1.2" below.
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
 cells at the first synthesis (runs/pages-choice.rst).
+
+## Release 1.3
+
+Release 1.3 recovers clock power at both levels on release 1.2's function.
+The plan, written from the measurements before the first full run, is in
+"Integration notes", section "Release 1.3: clock power recovery"; its
+candidates and the baseline are in runs/power-1.rst, and the runs toward
+the release in runs/release-6.rst.
+
+**What changed and why.** The clock networks took 9.700 mW of the
+partition's 25.894 mW and 9.235 mW of the top's own 21.8 mW, and three
+quarters of that in their buffers: given a list of buffers, the tree
+builder had taken `sg13g2_buf_16`, whose input alone loads its driver as
+much as eight flops, for the root, every level and every leaf. Release 1.3
+builds both trees from `sg13g2_buf_8` above `sg13g2_buf_4` leaves (the
+partition's root `sg13g2_buf_8`, the top's `sg13g2_buf_16` for its trunk
+from the south edge), without dummy loads, sizes the gated nets' leaves
+down as well, which the tree builder leaves at the tree buffer, and
+balances the partition to its latest flop, since the macros now arrive
+after the flops. A review of the plan before the first full run found six
+faults (Design review, rows P-1 to P-6), and the last two of these
+changes come from it. The RTL, benches, cases, synthesis, floorplan, pins,
+grid and constraints are release 1.2's; the synthesized netlists of both
+levels equal release 1.2's byte for byte, so no power report asked for an
+RTL change.
+
+**How head carries each release.** `rtl/`, `model/` and `tb/` stay release
+1.1's, and release 1.2's RTL, model and benches are made by applying the
+locked patches of `eco/span/` to a copy under `build/eco/span/src` (`make
+span-src`). Release 1.3 is built from that copy with the flow's own rules,
+in `build/evb_group-power` and `build/shilka_evb-power`, with the settings
+of `flow/LEVEL/variant_power.tcl` read after each level's own. So the
+patches stay the one source of release 1.2's function, release 1.1 still
+rebuilds exactly from the same files (its partition's final netlist and
+DEF were equal byte for byte in release 1.3's runs), and release 1.3
+differs only where its variant files and the guarded clock tree procedures
+say. To rebuild: release 1.3 is `make -j2 signoff` on head, which also
+builds release 1.1's layouts and release 1.2's ECO as the start that its
+frozen checks read; releases 1.1 and 1.2 are `make -j2 signoff-1.2` on
+head, or `make -j2 signoff` on commit `3ff5321` (release 1.2) or `2f718a0`
+(release 1.1).
+
+**Where it stands.** Two clean runs of `make -j2 signoff
+SIGNOFF_RECORD=--record` failed and were fixed, and the second was
+continued in its own build folder (runs/release-6.rst):
+
+- `61116d7`: the partition's sign-off failed `frozen`: its pin placer
+  follows the netlist, and release 1.2's netlist moved 263 of the released
+  pins. Release 1.3's partition now takes its pins from the released order,
+  as the top does;
+- `6ae2ce1`: stopped where release 1.2's ECO views are compared with
+  release 1.1's, which `make signoff` no longer built; fixed in `e96a604`
+  and continued: `SIGNOFF PASS evb_group-power: 30 passed`, then `signoff
+  run --release` on it, `SIGNOFF PASS evb_group-power: 31 passed`. The
+  top's sign-off failed `macros`: a Via2 on the partition's east core edge
+  makes the final abstract's obstructions reach 0.145 um past the early
+  abstract that the top was built on;
+- `f2b8325` built the top on the partition's final views instead, and its
+  repair at global route failed to legalize 78 long-wire buffers over the
+  partitions (DPL-0036). `9ce36f1` keeps signal wires out of the
+  partition's pin-free north and east margins, so both abstracts end at the
+  core, and builds the top on the early abstract again. That commit has not
+  yet run at the top.
+
+The partition of release 1.3 against release 1.2's (sign-off of each
+release run; the clock network by `scripts/clock_power.py`,
+runs/excerpts/evb_group-clock-power-1.2.txt and -1.3.txt):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Clock network, typical, workload | 9.700 mW, 1,090 cells | 4.789 mW (-50.6%), 1,069 cells (goal at most 7.76 mW) |
+| Root and trunk buffers | 2.116 mW, 281 `buf_16` | 1.139 mW, 302 `buf_8` and 15 `buf_4` |
+| Leaf buffers | 4.560 mW, 611 `buf_16` | 1.140 mW, 610 `buf_4` |
+| Skew-repair delay cells | 0.645 mW, 37 | 0.363 mW, 47 |
+| Dummy loads | 0.228 mW, 66 | none |
+| Clock gates | 0.235 mW, 95 | 0.233 mW, 95 |
+| Clock wires, sink pins | 1.155 mW, 0.761 mW | 1.153 mW, 0.761 mW |
+| Levels from the port to a sink | up to 13 clock cells | up to 14 |
+| Partition power, typical | 25.894 mW | 20.883 mW (goal at most 23.9 mW) |
+| `core_clk` setup, slow | +0.618 ns | +0.554 ns (`u_arb.append_data[32]`) |
+| Recovery, slow | +0.139 ns | +1.343 ns |
+| Hold, fast | +0.043 ns | +0.062 ns |
+| Clock insertion (mean) and skew | 1.653 ns, 0.191 ns | 1.791 ns, 0.293 ns (goals at most 3.2 and 0.35 ns) |
+| Flow's final clock report, flops and macros | 1.564 to 1.815 ns, skew 0.251 ns | 1.739 to 2.032 ns, skew 0.293 ns |
+| Clock slew at the sinks, typical | 47 ps | 70 ps (limit 150 ps) |
+| Hold buffers | 281 | 298 |
+| Utilization, logic cells and every cell | 53.2% and 66.3%; clock tree 7.54 points | 53.0% and 61.6%; clock tree 3.04 points |
+| IR drop | 0.042% | 0.026% |
+| Coverage, mutants | 99.39% and 99.67%, 27 of 30 and 20 of 20 | the same |
+
+At the top, the clock tree stage of the development and clean runs on the
+early abstract estimated its own clock network at 4.6 mW against 9.2 mW
+(runs/power-1.rst); no sign-off figure of the top exists yet. Pictures of
+the partition's core clock tree, by level from the port:
+runs/evb_group-core_clk.png (release 1.1 and 1.2) and
+runs/evb_group-power-core_clk.png (release 1.3).
+
+What is left of release 1.3: the top on `9ce36f1` (or later) and its
+sign-off with the goals (`clock_power_mw` at most 7.38 mW, `power_mw` at
+most 115.5 mW); the own checks that need the top (flat timing with the
+partition budgets, TopMetal2 spacing, IR regions, scan shift and the
+floorplan of the top, the clock power script on both levels); one clean
+`make -j2 signoff SIGNOFF_RECORD=--record` of the final commit with
+`signoff run --release` on both configurations; `make handoff-power`; and
+the correlation on the new layouts (`make correlation-power`).
 
 ## Release 1.2
 
@@ -265,6 +379,14 @@ specification asked for (rows S-1 and S-2), as a functional ECO on release
 
 Open:
 
+- release 1.3 (section above): the top is not signed off, and no clean run
+  of a final commit has been made. The partition keeps its wires out of
+  its pin-free margins from `9ce36f1` on, which has not run at either level
+  (a development run of the partition was started); the top's own checks,
+  flat timing with the partition's clock budgets, the hand-off views and
+  the correlation on release 1.3's layouts are not run. The flow's hold
+  margins and fitted clock wire parasitics were measured on release 1.2's
+  trees and were not fitted again (row P-6);
 - the flow-to-sign-off correlation of the top: its global-route slack lies
   0.226 ns (`core_clk`) and 0.172 ns (`out_clk`) below sign-off's, against
   0.1 ns (`signoff/pending`, release 1.1's run in runs/release-4.rst; the
@@ -312,7 +434,7 @@ Open:
 
 | Level | Die | Pictures |
 |---|---|---|
-| `evb_group` | 1,250.88 x 790.02 um | runs/evb_group.png (placement by unit), runs/evb_group-core_clk.png; release 1.2's ECO: runs/evb_group-span.png |
+| `evb_group` | 1,250.88 x 790.02 um | runs/evb_group.png (placement by unit), runs/evb_group-core_clk.png; release 1.2's ECO: runs/evb_group-span.png; release 1.3: runs/evb_group-power.png and runs/evb_group-power-core_clk.png |
 | `shilka_evb` | 2,651.04 x 1,945.44 um | runs/shilka_evb.png (placement by unit), runs/shilka_evb-band.png (the band and the spine's mouth; release 1.0's in runs/shilka_evb-band-release-1.0.png), runs/shilka_evb-core_clk.png |
 
 ## Using the repository
@@ -334,7 +456,9 @@ timing, TopMetal2 spacing, the memory map and the flow-to-sign-off
 correlation. For release 1.2 it also runs `signoff run --only
 lock,design,bench` on `evb_group-span` and `shilka_evb-span`, on the
 patched copy, and compares the re-released window case with the released
-one record by record, with its bad case.
+one record by record, with its bad case. For release 1.3 it runs `signoff
+run --only lock,design,bench` on `evb_group-power` and `shilka_evb-power`
+and the clock power script on a small case and its bad case.
 
 Other targets:
 
@@ -351,7 +475,14 @@ Other targets:
 | `make pin-order`, `make check-pin-order` | the pin order of both levels from the final layouts, against `doc/pins/` |
 | `make check-memory-map` | the store and index macros after a known append, against the memory map |
 | `make ir-regions`, `make ir-maps` | the top's worst IR drop by region, and a map of each supply net, from its sign-off run |
-| `make signoff` | every level to GDS, both whole sign-off runs, the own checks on the final layouts, then release 1.2's ECO and its two sign-off runs and own checks; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
+| `make signoff` | release 1.3: both levels to GDS in `build/evb_group-power` and `build/shilka_evb-power`, with release 1.1's layouts and release 1.2's ECO built as the start that release 1.3's frozen check reads, sign-off of `evb_group-power` and `shilka_evb-power`, and the own checks on release 1.3's layouts; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
+| `make signoff-1.2` | release 1.1 and release 1.2 built and signed off as they were released (four configurations, with their own checks) |
+| `make power-partition`, `make power-layouts` | release 1.3's partition, and then its top, through the flow's own rules with `FLOW_VARIANT=power` (the settings of `flow/LEVEL/variant_power.tcl`) |
+| `make power-bench`, `make power-own-checks`, `make handoff-power`, `make correlation-power` | release 1.3's function checks, its own checks on the final layouts, its hand-off views with the pin order, and the flow-to-sign-off correlation on its layouts |
+| `make clock-power`, `make test-clock-power` | the clock-network power of each level by part from its sign-off run (`scripts/clock_power.py`), and its bad case |
+| `scripts/clock_power_estimate.tcl` | the same tables from a flow stage's database, with the level's fitted parasitics on placement and a sign-off run's activity (environment in its header) |
+| `python3 scripts/clock_slacks.py build/signoff/NAME` | the worst setup, recovery and hold slack of each clock in a sign-off run |
+| `make pictures-power` | placement by unit and the `core_clk` tree of both levels of release 1.3, under runs/ |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
 | `make check-event-counter` | proof by k-induction that the CSR's event counter, split at bit 16, reads as one 32-bit counter |
