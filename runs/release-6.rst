@@ -79,8 +79,15 @@ Its north and east margins, which hold no pins, get routing obstructions on
 Metal1 to Metal5 at the floorplan, so no signal wire or via reaches past the
 core there, and the top goes back to the early abstract of the placed
 partition, on which the top of the second run routed and met every check
-but that one. A development run of the partition with the obstructions is
-in progress as this record is written; its result is below.
+but that one.
+
+Development run of ``9ce36f1`` (01:43 to 03:08), in the development build
+folder, not a clean run: the partition from synthesis with the obstructions
+(its final abstract now equals the early one, ``cmp`` silent), its sign-off
+(``SIGNOFF PASS evb_group-power: 30 passed``, every figure equal to the
+continued run's above), the top from synthesis on the partition's early
+abstract, started once the partition was placed, and the top's sign-off:
+every check that had finished passed (``macros``, ``frozen``, ``slack``, ``power``, ``lvs``, ``mutants`` among them), and DRC was still running when this record was written, so the run has no verdict here.
 
 Release 1.3's partition
 -----------------------

@@ -1,42 +1,38 @@
 #!/usr/bin/env python3
-"""Worst setup, recovery and hold slack of each clock in a sign-off run.
+"""Worst setup and hold slack of each path group in a sign-off run.
 
-Reads the timing tables of sign-off's run folder (timing/MODE/CORNER/sta.tsv)
-and gives, for each mode and corner, the worst slack of each check by the
-clock of its endpoint register. Endpoints on other pins (ports, memory and
-clock gate inputs, and the pins of a hardened block) count together as
-"other". Fails on a missing table or one without slack rows.
+Reads sign-off's path reports (timing/MODE/CORNER/setup.rpt and hold.rpt) of
+a run folder and gives, for each mode and corner, the worst slack of each
+path group (each capture clock, and the asynchronous and path delay groups)
+with its endpoint. Fails on a missing report or one without paths.
 
 Usage: clock_slacks.py RUN_FOLDER [--modes func] [--corners slow_1p08V_125C fast_1p32V_m40C]
 """
 
 import argparse
-import collections
 import os
+import re
 import sys
 
 
-def worst_by_clock(table):
-    if not os.path.isfile(table):
-        raise SystemExit(f"clock_slacks: FAIL missing {table}")
-    clock_of = {}
-    slacks = []
-    with open(table) as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "sink" and len(fields) >= 4:
-                clock_of[fields[2].rsplit("/", 1)[0]] = fields[1]
-            elif fields[0] == "slack" and len(fields) >= 6:
-                slacks.append((fields[1], fields[2], float(fields[4]), fields[5]))
-    if not slacks:
-        raise SystemExit(f"clock_slacks: FAIL no slack rows in {table}")
+def worst_by_group(report):
+    if not os.path.isfile(report):
+        raise SystemExit(f"clock_slacks: FAIL missing {report}")
     worst = {}
-    for kind, check, slack, endpoint in slacks:
-        instance = endpoint.rsplit("/", 1)[0] if "/" in endpoint else endpoint
-        clock = clock_of.get(instance, "other")
-        key = (check, clock)
-        if key not in worst or slack < worst[key][0]:
-            worst[key] = (slack, endpoint)
+    with open(report) as handle:
+        text = handle.read()
+    for path in text.split("Startpoint:")[1:]:
+        group = re.search(r"Path Group: (.+)", path)
+        slack = re.search(r"(-?[\d.]+)\s+slack", path)
+        endpoint = re.search(r"Endpoint: (\S+)", path)
+        if not (group and slack and endpoint):
+            raise SystemExit(f"clock_slacks: FAIL unread path in {report}")
+        name = group.group(1).strip()
+        value = float(slack.group(1))
+        if name not in worst or value < worst[name][0]:
+            worst[name] = (value, endpoint.group(1))
+    if not worst:
+        raise SystemExit(f"clock_slacks: FAIL no paths in {report}")
     return worst
 
 
@@ -46,13 +42,14 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func"])
     parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
     args = parser.parse_args()
-    print(f"Worst slack by check and clock, written by scripts/clock_slacks.py from {args.folder}")
+    print(f"Worst slack by path group, written by scripts/clock_slacks.py from {args.folder}")
     for mode in args.modes:
         for corner in args.corners:
-            worst = worst_by_clock(os.path.join(args.folder, "timing", mode, corner, "sta.tsv"))
-            print(f"\n{mode} {corner}")
-            for (check, clock), (slack, endpoint) in sorted(worst.items()):
-                print(f"  {check:<14}{clock:<10}{slack:+10.4f} ns  {endpoint}")
+            for check in ("setup", "hold"):
+                worst = worst_by_group(os.path.join(args.folder, "timing", mode, corner, f"{check}.rpt"))
+                print(f"\n{mode} {corner} {check}")
+                for group, (slack, endpoint) in sorted(worst.items()):
+                    print(f"  {group:<14}{slack:+10.4f} ns  {endpoint}")
     return 0
 
 

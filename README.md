@@ -51,8 +51,9 @@ partition is signed off: `SIGNOFF PASS evb_group-power` in a continued
 release run and again with `signoff run --release` (31 checks), with the
 clock network at 4.789 mW against release 1.2's 9.700 mW (-50.6%) and the
 partition at 20.883 mW against 25.894 mW. The top of release 1.3 is not
-signed off yet, and no clean run of a final commit has been made; the
-release 1.3 section below gives the runs, the figures and what is left.
+signed off yet (its development sign-off had passed every check but DRC, which was still running when this was written), and no clean run of a final commit has been
+made; the release 1.3 section below gives the runs, the figures and what is
+left.
 
 ## Targets and results
 
@@ -157,8 +158,10 @@ continued in its own build folder (runs/release-6.rst):
   repair at global route failed to legalize 78 long-wire buffers over the
   partitions (DPL-0036). `9ce36f1` keeps signal wires out of the
   partition's pin-free north and east margins, so both abstracts end at the
-  core, and builds the top on the early abstract again. That commit has not
-  yet run at the top.
+  core, and builds the top on the early abstract again. A development run
+  of that commit (not a clean run) rebuilt the partition, whose final
+  abstract now equals the early one and whose sign-off figures equal those
+  below, and the top: its sign-off had passed every check that had finished (macros and frozen among them) and DRC was still running when this was written, so it has no verdict yet. Its figures below come from that run's tables.
 
 The partition of release 1.3 against release 1.2's (sign-off of each
 release run; the clock network by `scripts/clock_power.py`,
@@ -186,9 +189,19 @@ runs/excerpts/evb_group-clock-power-1.2.txt and -1.3.txt):
 | IR drop | 0.042% | 0.026% |
 | Coverage, mutants | 99.39% and 99.67%, 27 of 30 and 20 of 20 | the same |
 
-At the top, the clock tree stage of the development and clean runs on the
-early abstract estimated its own clock network at 4.6 mW against 9.2 mW
-(runs/power-1.rst); no sign-off figure of the top exists yet. Pictures of
+The top of that development run against release 1.2's (sign-off's path
+reports and power tables; runs/excerpts/shilka_evb-slacks-1.2.txt and
+-1.3.txt):
+
+| Figure | Release 1.2 | Release 1.3, development run |
+|---|---|---|
+| Clock network of the top's own cells, typical | 9.235 mW, 1,302 cells | 4.673 mW (-49.4%), from sign-off's power tables of the run in progress |
+| Top power with four partitions, typical | 125.42 mW (own cells 21.85 mW) | 100.85 mW (own cells 17.32 mW), from the same tables (goal at most 115.5 mW) |
+| Setup, slow: `core_clk`, `out_clk`, `reg_clk` | +0.718, +1.540, +21.815 ns | +0.631, +2.085, +21.897 ns |
+| Hold, fast: `core_clk`, `out_clk`, `reg_clk` | +0.046, +0.149, +0.152 ns | +0.070 (a source link into `u_group3`), +0.129, +0.159 ns |
+| Recovery and removal, slow and fast | +5.067 and +0.382 ns | +5.279 and +0.368 ns |
+| Flow's final clock report, core domain with the partitions' flops | 1.798 to 2.139 ns, skew 0.341 ns | 1.952 to 2.368 ns, skew 0.416 ns |
+| Hold buffers of the top | 116 | 9 | Pictures of
 the partition's core clock tree, by level from the port:
 runs/evb_group-core_clk.png (release 1.1 and 1.2) and
 runs/evb_group-power-core_clk.png (release 1.3).
