@@ -87,7 +87,7 @@ folder, not a clean run: the partition from synthesis with the obstructions
 (``SIGNOFF PASS evb_group-power: 30 passed``, every figure equal to the
 continued run's above), the top from synthesis on the partition's early
 abstract, started once the partition was placed, and the top's sign-off:
-every check that had finished passed (``macros``, ``frozen``, ``slack``, ``power``, ``lvs``, ``mutants`` among them), and DRC was still running when this record was written, so the run has no verdict here.
+``SIGNOFF PASS shilka_evb-power: 31 passed`` (DRC 3,297 s), with ``frozen`` 4 of 4, ``macros`` 7 of 7 and the goals: ``clock_power_mw`` 4.673 mW (at most 7.38) and ``power_mw`` 100.85 mW (at most 115.5).
 
 Release 1.3's partition
 -----------------------

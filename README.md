@@ -50,10 +50,12 @@ release 1.2's function with smaller clock trees at both levels. Its
 partition is signed off: `SIGNOFF PASS evb_group-power` in a continued
 release run and again with `signoff run --release` (31 checks), with the
 clock network at 4.789 mW against release 1.2's 9.700 mW (-50.6%) and the
-partition at 20.883 mW against 25.894 mW. The top of release 1.3 is not
-signed off yet (its development sign-off had passed every check but DRC, which was still running when this was written), and no clean run of a final commit has been
-made; the release 1.3 section below gives the runs, the figures and what is
-left.
+partition at 20.883 mW against 25.894 mW. Its top passed sign-off in a
+development run of the final flow (`SIGNOFF PASS shilka_evb-power: 31
+passed`, the top's clock network 4.673 mW against 9.235 mW and the top at
+100.85 mW against 125.42 mW), not in a release run: no clean run of a final
+commit has been made. The release 1.3 section below gives the runs, the
+figures and what is left.
 
 ## Targets and results
 
@@ -161,7 +163,7 @@ continued in its own build folder (runs/release-6.rst):
   core, and builds the top on the early abstract again. A development run
   of that commit (not a clean run) rebuilt the partition, whose final
   abstract now equals the early one and whose sign-off figures equal those
-  below, and the top: its sign-off had passed every check that had finished (macros and frozen among them) and DRC was still running when this was written, so it has no verdict yet. Its figures below come from that run's tables.
+  below, and the top: `SIGNOFF PASS shilka_evb-power: 31 passed` with the power goals. The own checks that need the top, the hand-off and the correlation were not run on it in this session.
 
 The partition of release 1.3 against release 1.2's (sign-off of each
 release run; the clock network by `scripts/clock_power.py`,
@@ -195,13 +197,15 @@ reports and power tables; runs/excerpts/shilka_evb-slacks-1.2.txt and
 
 | Figure | Release 1.2 | Release 1.3, development run |
 |---|---|---|
-| Clock network of the top's own cells, typical | 9.235 mW, 1,302 cells | 4.673 mW (-49.4%), from sign-off's power tables of the run in progress |
-| Top power with four partitions, typical | 125.42 mW (own cells 21.85 mW) | 100.85 mW (own cells 17.32 mW), from the same tables (goal at most 115.5 mW) |
+| Clock network of the top's own cells, typical | 9.235 mW, 1,302 cells | 4.673 mW (-49.4%), goal at most 7.38 mW |
+| Top power with four partitions, typical | 125.42 mW (own cells 21.85 mW) | 100.85 mW (own cells 17.32 mW) (goal at most 115.5 mW) |
 | Setup, slow: `core_clk`, `out_clk`, `reg_clk` | +0.718, +1.540, +21.815 ns | +0.631, +2.085, +21.897 ns |
 | Hold, fast: `core_clk`, `out_clk`, `reg_clk` | +0.046, +0.149, +0.152 ns | +0.070 (a source link into `u_group3`), +0.129, +0.159 ns |
 | Recovery and removal, slow and fast | +5.067 and +0.382 ns | +5.279 and +0.368 ns |
 | Flow's final clock report, core domain with the partitions' flops | 1.798 to 2.139 ns, skew 0.341 ns | 1.952 to 2.368 ns, skew 0.416 ns |
-| Hold buffers of the top | 116 | 9 | Pictures of
+| Hold buffers of the top | 116 | 9 |
+| Top clock insertion (mean), skew, slew at the sinks (sign-off) | 1.837 ns, 0.204 ns, 39 ps | 2.094 ns, 0.328 ns, 103 ps (limit 150 ps) |
+| IR drop, top | 0.062% | 0.077% | Pictures of
 the partition's core clock tree, by level from the port:
 runs/evb_group-core_clk.png (release 1.1 and 1.2) and
 runs/evb_group-power-core_clk.png (release 1.3).
