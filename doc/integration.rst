@@ -756,7 +756,9 @@ Costs to watch in the full runs:
 
 Where release 1.3 stands: its partition is signed off with the power goals
 (4.789 mW of clock network and 20.883 mW in all, record release-6 in
-"Runs"), and its top is not yet. The top's first sign-off failed the
+"Runs"), and its top passed sign-off in a development run (4.673 mW of
+clock network, 100.85 mW for the block), not yet in a release run. The
+top's first sign-off failed the
 macro check, since a via on the partition's east core edge made the final
 abstract reach past the early one that the top was built on, so the
 partition now keeps its signal wires out of its pin-free north and east

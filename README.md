@@ -396,10 +396,10 @@ specification asked for (rows S-1 and S-2), as a functional ECO on release
 
 Open:
 
-- release 1.3 (section above): the top is not signed off, and no clean run
-  of a final commit has been made. The partition keeps its wires out of
-  its pin-free margins from `9ce36f1` on, which has not run at either level
-  (a development run of the partition was started); the top's own checks,
+- release 1.3 (section above): no clean run of a final commit has been
+  made. The partition keeps its wires out of its pin-free margins from
+  `9ce36f1` on, and both levels of that commit passed sign-off only in a
+  development run; the top's own checks,
   flat timing with the partition's clock budgets, the hand-off views and
   the correlation on release 1.3's layouts are not run. The flow's hold
   margins and fitted clock wire parasitics were measured on release 1.2's
