@@ -733,5 +733,9 @@ on those runs and reports.
      - moderate
      - The margins stay, and release 1.3's sign-off hold and correlation
        figures are compared with release 1.2's in the record. Fitting the
-       parasitics again on release 1.3's layouts is listed as open.
-     - release run, ``make correlation``
+       parasitics again on release 1.3's layouts is listed as open. In
+       release 1.3's release run, sign-off hold is +0.062 ns (partition)
+       and +0.070 ns (top); the top's global-route slack lies within 0.1 ns
+       of sign-off's on every clock, and the partition's ``core_clk`` lies
+       0.151 ns below it, listed as a miss.
+     - release run of ``224fc5f``, ``make correlation-power``

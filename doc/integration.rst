@@ -754,12 +754,18 @@ Costs to watch in the full runs:
   subtrees' balance: the same scripts build and balance them; the design
   review of this plan lists what it found.
 
-Where release 1.3 stands: its partition is signed off with the power goals
-(4.789 mW of clock network and 20.883 mW in all, record release-6 in
-"Runs"), and its top passed sign-off in a development run (4.673 mW of
-clock network, 100.85 mW for the block), not yet in a release run. The
-top's first sign-off failed the
-macro check, since a via on the partition's east core edge made the final
-abstract reach past the early one that the top was built on, so the
-partition now keeps its signal wires out of its pin-free north and east
-margins.
+Where release 1.3 stands: both levels are signed off with the power goals
+in one clean run of commit ``224fc5f`` (record release-7 in "Runs"): 4.789
+mW of clock network and 20.883 mW in all at the partition, 4.673 mW of
+clock network and 100.85 mW for the block at the top. The top's first
+sign-off (record release-6) failed the macro check, since a via on the
+partition's east core edge made the final abstract reach past the early
+one that the top was built on, so the partition now keeps its signal wires
+out of its pin-free north and east margins. Flat, the core skew came out
+at 0.625 ns, above the 0.58 ns that this plan expected and within the 0.7
+ns limit, and the partition gained 17 hold buffers (298 against 281). The
+flow's clock wire parasitics, fitted on release 1.2's trees, now read the
+partition's clock trunk up to 46% heavier than sign-off's extraction, and
+the partition's global-route slack lies 0.151 ns below sign-off's, past
+the 0.1 ns of the correlation target; fitting them again on release 1.3's
+layouts comes next.

@@ -389,10 +389,19 @@ routing. Area is the die.
      - 988,220 and 5,157,439
    * - release-6
      - both levels, release 1.3: clean make signoff of 61116d7 (frozen pins failed at the partition) and of 6ae2ce1 (stopped at release 1.2's view check), the latter continued with e96a604 and f2b8325; partition signed off, the top's sign-off failed its macro check and its rebuild stopped at global route
-     - partition signed off: SIGNOFF PASS evb_group-power in the make (30 checks) and in signoff run --release (31); top not signed off
+     - partition signed off: SIGNOFF PASS evb_group-power in the make (30 checks) and in signoff run --release (31); top not signed off; a development run of 9ce36f1 then passed at both levels
      - +0.554 (partition)
      - 0
      - +0.062 (partition)
      - 0 (partition)
      - clean (partition)
      - 988,220 (partition)
+   * - release-7
+     - both levels, release 1.3: clean make signoff of commit 224fc5f (release 1.1 rebuilt and release 1.2's ECO made as the frozen start), then signoff run --release on both release 1.3 configurations, its hand-off and correlation
+     - both levels signed off: SIGNOFF PASS evb_group-power (30 checks) and shilka_evb-power (31) in the make, and in signoff run --release (31 and 32)
+     - +0.554 (partition), +0.631 (top), +0.554 flat
+     - 0
+     - +0.062 (partition), +0.070 (top), +0.062 flat
+     - 0
+     - clean at both levels
+     - 988,220 and 5,157,439

@@ -160,3 +160,7 @@ top, the top's floorplan and scan shift), ``make handoff-power``,
 second clean run, built on the early abstract, had passed 27 checks of its
 sign-off and failed ``macros`` when it was stopped during DRC; its
 figures were not kept.
+
+The development run's own checks on the top, its hand-off and its
+correlation were run afterwards, and the clean run of ``224fc5f`` that
+released 1.3, with byte-equal layouts, is in runs/release-7.rst.

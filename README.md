@@ -45,17 +45,22 @@ release 1.2 section below gives what changed, its figures and its listed
 misses. The flow-to-sign-off correlation of the top stays listed, with
 release 1.1's figures, since the top's layout did not change.
 
-**Release 1.3 is in progress, not released.** It recovers clock power on
-release 1.2's function with smaller clock trees at both levels. Its
-partition is signed off: `SIGNOFF PASS evb_group-power` in a continued
-release run and again with `signoff run --release` (31 checks), with the
-clock network at 4.789 mW against release 1.2's 9.700 mW (-50.6%) and the
-partition at 20.883 mW against 25.894 mW. Its top passed sign-off in a
-development run of the final flow (`SIGNOFF PASS shilka_evb-power: 31
-passed`, the top's clock network 4.673 mW against 9.235 mW and the top at
-100.85 mW against 125.42 mW), not in a release run: no clean run of a final
-commit has been made. The release 1.3 section below gives the runs, the
-figures and what is left.
+**Release 1.3 is signed off.** It recovers clock power on release 1.2's
+function with smaller clock trees at both levels. One `make -j2 signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit `224fc5f`, with an
+empty build folder, built release 1.1's layouts and release 1.2's ECO as
+the start that release 1.3's frozen checks read, built release 1.3 at both
+levels and gives **SIGNOFF PASS at `evb_group-power` and
+`shilka_evb-power`** with their power goals; every own check on release
+1.3's layouts passes, and `signoff run --release` passes on both
+(runs/release-7.rst). The clock network falls from 9.700 to 4.789 mW
+(-50.6%) in each partition and from 9.235 to 4.673 mW (-49.4%) in the
+top's own cells, and the block from 125.42 to 100.85 mW at the typical
+corner. One target is missed and listed: the partition's flow-to-sign-off
+correlation on `core_clk` (-0.151 ns against 0.1 ns), while the top's,
+listed since release 1.1, meets it on release 1.3's layout. The release
+1.3 section below gives what changed, the figures before and after, and
+the listed misses.
 
 ## Targets and results
 
@@ -67,6 +72,9 @@ the row names another run. runs/signoff.csv holds the recorded figures of
 release 1.2's run, whose release 1.1 layouts and figures equal release
 1.1's own run. Release 1.2 changes only the partition's page allocator; its
 figures against release 1.1's are in the section "Release 1.2" below.
+Release 1.3 changes the clock trees of both levels; its figures against
+release 1.2's, at each level and flat, are in the section "Release 1.3",
+from its release run of commit `224fc5f` (runs/release-7.rst).
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run (1.1) |
 |---|---|---|---|---|
@@ -102,11 +110,20 @@ cells at the first synthesis (runs/pages-choice.rst).
 
 ## Release 1.3
 
-Release 1.3 recovers clock power at both levels on release 1.2's function.
-The plan, written from the measurements before the first full run, is in
-"Integration notes", section "Release 1.3: clock power recovery"; its
-candidates and the baseline are in runs/power-1.rst, and the runs toward
-the release in runs/release-6.rst.
+Release 1.3 is commit `224fc5f`. Its figures come from one `make -j2
+signoff SIGNOFF_RECORD=--record` on a clean checkout of that commit, with
+an empty build folder: 2 h 13 min (7,959 s) of wall time, `SIGNOFF PASS
+evb_group-power: 30 passed` and `SIGNOFF PASS shilka_evb-power: 31 passed`
+with the power goals, and every own check on release 1.3's layouts passing
+(runs/release-7.rst). After the make had written its record, `signoff run
+--release` passed on `evb_group-power` (31 checks, 398 s) and `shilka_evb-power`
+(32 checks, 748 s), each with its own `--out`. `make handoff-power` built release
+1.3's hand-off views from its final layouts and passed all 67 checks in
+7 min 32 s, with the pin order of both levels as released. The plan,
+written from the measurements before the first full run, is in "Integration notes", section "Release
+1.3: clock power recovery"; its candidates and the baseline are in
+runs/power-1.rst, and the failed runs toward the release in
+runs/release-6.rst.
 
 **What changed and why.** The clock networks took 9.700 mW of the
 partition's 25.894 mW and 9.235 mW of the top's own 21.8 mW, and three
@@ -120,7 +137,13 @@ down as well, which the tree builder leaves at the tree buffer, and
 balances the partition to its latest flop, since the macros now arrive
 after the flops. A review of the plan before the first full run found six
 faults (Design review, rows P-1 to P-6), and the last two of these
-changes come from it. The RTL, benches, cases, synthesis, floorplan, pins,
+changes come from it. Two more changes came from the release runs
+(runs/release-6.rst): the partition places its pins from the released
+order (`doc/pins/evb_group.txt`), as the top does, since its pin placer
+follows the netlist; and it keeps signal wires out of its pin-free north
+and east margins, so that its final abstract ends at the core as the early
+one does and the top, built on the early abstract, matches the final views
+that sign-off reads. The RTL, benches, cases, synthesis, floorplan, pins,
 grid and constraints are release 1.2's; the synthesized netlists of both
 levels equal release 1.2's byte for byte, so no power report asked for an
 RTL change.
@@ -141,31 +164,7 @@ frozen checks read; releases 1.1 and 1.2 are `make -j2 signoff-1.2` on
 head, or `make -j2 signoff` on commit `3ff5321` (release 1.2) or `2f718a0`
 (release 1.1).
 
-**Where it stands.** Two clean runs of `make -j2 signoff
-SIGNOFF_RECORD=--record` failed and were fixed, and the second was
-continued in its own build folder (runs/release-6.rst):
-
-- `61116d7`: the partition's sign-off failed `frozen`: its pin placer
-  follows the netlist, and release 1.2's netlist moved 263 of the released
-  pins. Release 1.3's partition now takes its pins from the released order,
-  as the top does;
-- `6ae2ce1`: stopped where release 1.2's ECO views are compared with
-  release 1.1's, which `make signoff` no longer built; fixed in `e96a604`
-  and continued: `SIGNOFF PASS evb_group-power: 30 passed`, then `signoff
-  run --release` on it, `SIGNOFF PASS evb_group-power: 31 passed`. The
-  top's sign-off failed `macros`: a Via2 on the partition's east core edge
-  makes the final abstract's obstructions reach 0.145 um past the early
-  abstract that the top was built on;
-- `f2b8325` built the top on the partition's final views instead, and its
-  repair at global route failed to legalize 78 long-wire buffers over the
-  partitions (DPL-0036). `9ce36f1` keeps signal wires out of the
-  partition's pin-free north and east margins, so both abstracts end at the
-  core, and builds the top on the early abstract again. A development run
-  of that commit (not a clean run) rebuilt the partition, whose final
-  abstract now equals the early one and whose sign-off figures equal those
-  below, and the top: `SIGNOFF PASS shilka_evb-power: 31 passed` with the power goals. The own checks that need the top, the hand-off and the correlation were not run on it in this session.
-
-The partition of release 1.3 against release 1.2's (sign-off of each
+**The partition**, release 1.2 against release 1.3 (sign-off of each
 release run; the clock network by `scripts/clock_power.py`,
 runs/excerpts/evb_group-clock-power-1.2.txt and -1.3.txt):
 
@@ -191,33 +190,75 @@ runs/excerpts/evb_group-clock-power-1.2.txt and -1.3.txt):
 | IR drop | 0.042% | 0.026% |
 | Coverage, mutants | 99.39% and 99.67%, 27 of 30 and 20 of 20 | the same |
 
-The top of that development run against release 1.2's (sign-off's path
-reports and power tables; runs/excerpts/shilka_evb-slacks-1.2.txt and
--1.3.txt):
+**The top**, release 1.2 against release 1.3 (sign-off's tables and path
+reports; runs/excerpts/shilka_evb-clock-power-1.2.txt and -1.3.txt,
+shilka_evb-slacks-1.2.txt and -1.3.txt, shilka_evb-clock-tree-1.3.txt):
 
-| Figure | Release 1.2 | Release 1.3, development run |
+| Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Clock network of the top's own cells, typical | 9.235 mW, 1,302 cells | 4.673 mW (-49.4%), goal at most 7.38 mW |
-| Top power with four partitions, typical | 125.42 mW (own cells 21.85 mW) | 100.85 mW (own cells 17.32 mW) (goal at most 115.5 mW) |
+| Clock network of the top's own cells, typical | 9.235 mW, 1,302 cells | 4.673 mW (-49.4%), 1,135 cells (goal at most 7.38 mW) |
+| Root and trunk buffers | 2.420 mW, 327 `buf_16` | 1.234 mW, 307 `buf_8`, 38 `buf_16`, 8 `buf_4` |
+| Leaf buffers | 4.236 mW, 742 `buf_16` | 1.091 mW, 738 `buf_4`, 2 `buf_16`, 1 `buf_8` |
+| Skew-repair delay cells | 0.043 mW, 33 | 0.157 mW, 9 `buf_16` |
+| Dummy loads | 0.256 mW, 168 | none |
+| Clock gates | 0.083 mW, 32 | 0.083 mW, 32 |
+| Clock wires, sink pins | 1.394 mW, 0.805 mW | 1.312 mW, 0.797 mW |
+| By clock: `core_clk`, `out_clk`, `reg_clk` | 7.446, 1.708, 0.082 mW | 3.861, 0.777, 0.036 mW |
+| Levels from the port to a sink, `core_clk` | up to 13 clock cells | up to 14 |
+| Top power with four partitions, typical | 125.42 mW (own cells 21.85 mW) | 100.85 mW (own cells 17.32 mW; goal at most 115.5 mW) |
 | Setup, slow: `core_clk`, `out_clk`, `reg_clk` | +0.718, +1.540, +21.815 ns | +0.631, +2.085, +21.897 ns |
 | Hold, fast: `core_clk`, `out_clk`, `reg_clk` | +0.046, +0.149, +0.152 ns | +0.070 (a source link into `u_group3`), +0.129, +0.159 ns |
 | Recovery and removal, slow and fast | +5.067 and +0.382 ns | +5.279 and +0.368 ns |
+| Top clock insertion (mean), skew, slew at the sinks (sign-off) | 1.837 ns, 0.204 ns, 39 ps | 2.094 ns, 0.328 ns, 103 ps (limit 150 ps) |
 | Flow's final clock report, core domain with the partitions' flops | 1.798 to 2.139 ns, skew 0.341 ns | 1.952 to 2.368 ns, skew 0.416 ns |
 | Hold buffers of the top | 116 | 9 |
-| Top clock insertion (mean), skew, slew at the sinks (sign-off) | 1.837 ns, 0.204 ns, 39 ps | 2.094 ns, 0.328 ns, 103 ps (limit 150 ps) |
-| IR drop, top | 0.062% | 0.077% | Pictures of
-the partition's core clock tree, by level from the port:
-runs/evb_group-core_clk.png (release 1.1 and 1.2) and
-runs/evb_group-power-core_clk.png (release 1.3).
+| IR drop, top (worst region) | 0.062% | 0.077% (VDD, north spine) |
 
-What is left of release 1.3: the top on `9ce36f1` (or later) and its
-sign-off with the goals (`clock_power_mw` at most 7.38 mW, `power_mw` at
-most 115.5 mW); the own checks that need the top (flat timing with the
-partition budgets, TopMetal2 spacing, IR regions, scan shift and the
-floorplan of the top, the clock power script on both levels); one clean
-`make -j2 signoff SIGNOFF_RECORD=--record` of the final commit with
-`signoff run --release` on both configurations; `make handoff-power`; and
-the correlation on the new layouts (`make correlation-power`).
+**Flat across both levels** (`make flat-timing`, every copy of the
+partition on its own extraction; per clock by `scripts/clock_slacks.py
+--flat`, runs/excerpts/flat-slacks-1.2.txt and -1.3.txt):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Setup, slow: `core_clk`, `out_clk`, `reg_clk` | +0.618, +1.540, +21.815 ns | +0.554, +2.085, +21.897 ns |
+| Hold, fast: `core_clk`, `out_clk`, `reg_clk` | +0.042, +0.149, +0.152 ns | +0.062, +0.129, +0.159 ns |
+| `core_clk` over all 15,393 core sinks (limits 5.1 ns, 0.7 ns) | 1.626 to 2.327 ns, skew 0.529 ns | 1.766 to 2.577 ns, skew 0.625 ns |
+| `out_clk`, `reg_clk` | 0.958 to 1.149 ns, 0.705 to 0.816 ns | 1.011 to 1.192 ns, 0.738 to 0.850 ns |
+
+No clock's worst slack at either level or flat falls more than 0.1 ns
+below release 1.2's: the largest fall is the top's `core_clk` setup, 0.087
+ns. Pictures of the core clock trees, by level from the port:
+runs/evb_group-core_clk.png and runs/shilka_evb-core_clk.png (releases
+1.1 and 1.2), runs/evb_group-power-core_clk.png and
+runs/shilka_evb-power-core_clk.png (release 1.3); placement by unit in
+runs/evb_group-power.png and runs/shilka_evb-power.png.
+
+**Flow-to-sign-off correlation on release 1.3's layouts** (`make
+correlation-power`, runs/excerpts/correlation-1.3.txt): the top's
+global-route slack now lies within 0.1 ns of sign-off's on every clock
+(`core_clk` -0.046 ns, `out_clk` -0.092 ns; release 1.2: -0.226 and
+-0.172 ns), so the top's listed miss does not hold on release 1.3's
+layout. The partition's `core_clk` now misses it: -0.151 ns (release 1.2:
+-0.053 ns), with the flow pessimistic, by 0.064 ns on average over the 100
+worst endpoints (release 1.2: 0.028 ns optimistic). On the worst path,
+`u_arb.append_data[32]`, the flow puts the launch clock 0.099 ns and the
+capture clock 0.070 ns later than sign-off, 0.021 ns of the gap after the
+common path's credit, and reads the trunk's nets up to 46% heavier (47.5
+against 32.5 fF) while the leaf nets agree within 6%; the data path reads
+0.130 ns slower, 0.057 ns of it spread over the stages that both paths
+share and the rest where the flow's and sign-off's worst paths take
+different branches of the same cone. The flow's clock wire parasitics were
+fitted on release 1.2's trees of sixteen-drive buffers (row P-6) and were
+not fitted again.
+
+**Listed misses of release 1.3.** The partition's flow-to-sign-off
+correlation on `core_clk` (-0.151 ns against 0.1 ns, above), in
+`signoff/pending`. No attempt to close it was made in this release. Not
+misses, but given up against release 1.2 and within the release's
+allowance: the flat core skew rose from 0.529 to 0.625 ns (limit 0.7 ns),
+the top's `core_clk` setup fell by 0.087 ns and the partition's by 0.064
+ns, the clock trees have one level more, and the partition has 17 hold
+buffers more.
 
 ## Release 1.2
 
@@ -392,28 +433,27 @@ check, and the integration notes (`doc/integration.rst`). Release 1.2
 closes the creep of the window base once a walk request has been compared,
 with the span hold and the unset-R rule that the review of its
 specification asked for (rows S-1 and S-2), as a functional ECO on release
-1.1's routed partition with its own sign-off at both levels.
+1.1's routed partition with its own sign-off at both levels. Release 1.3
+recovers half the clock-network power of both levels (rows P-1 to P-6),
+signed off at both levels with its power goals in one clean run of its
+commit, with its own checks, hand-off views and pin order as released.
 
 Open:
 
-- release 1.3 (section above): no clean run of a final commit has been
-  made. The partition keeps its wires out of its pin-free margins from
-  `9ce36f1` on, and both levels of that commit passed sign-off only in a
-  development run; the top's own checks,
-  flat timing with the partition's clock budgets, the hand-off views and
-  the correlation on release 1.3's layouts are not run. The flow's hold
-  margins and fitted clock wire parasitics were measured on release 1.2's
-  trees and were not fitted again (row P-6);
-- the flow-to-sign-off correlation of the top: its global-route slack lies
-  0.226 ns (`core_clk`) and 0.172 ns (`out_clk`) below sign-off's, against
-  0.1 ns (`signoff/pending`, release 1.1's run in runs/release-4.rst; the
-  top's layout is the same in release 1.2, and no flow stage of the top ran
-  again). With legalization no longer pushing cells, the flow reads the
-  top slow, by 0.151 and 0.061 ns on average over each clock's 100 worst
-  endpoints, from single-drive gates on long nets in the band and from the
-  clock wires' estimate. The best figure was -0.113 ns (release-3). A
-  tighter slew target for repair at global route, with only the changed
-  cells moving, has not been tried;
+- the flow-to-sign-off correlation (`signoff/pending`): on release 1.3's
+  layouts the partition's `core_clk` global-route slack lies 0.151 ns below
+  sign-off's, against 0.1 ns (the flow pessimistic by 0.064 ns on average
+  over the 100 worst endpoints), from the trunk's clock nets, which the
+  flow reads up to 46% heavier than extracted, and from the data path's
+  estimate (section "Release 1.3"); the top of release 1.3 meets it on
+  every clock. On release 1.1's and 1.2's layouts the top's `core_clk` and
+  `out_clk` lie 0.226 and 0.172 ns below (release 1.1's run in
+  runs/release-4.rst; the top is the same in release 1.2), from
+  single-drive gates on long nets in the band and the clock wires'
+  estimate; the best figure there was -0.113 ns (release-3). A tighter slew
+  target for repair at global route has not been tried;
+- the flow's hold margins and fitted clock wire parasitics were measured on
+  release 1.2's trees and were not fitted again on release 1.3's (row P-6);
 - the source links take hold buffers in the edge channels, because the port
   budgets count from the top's mean clock arrival, about 0.3 ns before the
   partitions' input registers;
@@ -452,7 +492,7 @@ Open:
 | Level | Die | Pictures |
 |---|---|---|
 | `evb_group` | 1,250.88 x 790.02 um | runs/evb_group.png (placement by unit), runs/evb_group-core_clk.png; release 1.2's ECO: runs/evb_group-span.png; release 1.3: runs/evb_group-power.png and runs/evb_group-power-core_clk.png |
-| `shilka_evb` | 2,651.04 x 1,945.44 um | runs/shilka_evb.png (placement by unit), runs/shilka_evb-band.png (the band and the spine's mouth; release 1.0's in runs/shilka_evb-band-release-1.0.png), runs/shilka_evb-core_clk.png |
+| `shilka_evb` | 2,651.04 x 1,945.44 um | runs/shilka_evb.png (placement by unit), runs/shilka_evb-band.png (the band and the spine's mouth; release 1.0's in runs/shilka_evb-band-release-1.0.png), runs/shilka_evb-core_clk.png; release 1.3: runs/shilka_evb-power.png and runs/shilka_evb-power-core_clk.png |
 
 ## Using the repository
 
@@ -498,7 +538,7 @@ Other targets:
 | `make power-bench`, `make power-own-checks`, `make handoff-power`, `make correlation-power` | release 1.3's function checks, its own checks on the final layouts, its hand-off views with the pin order, and the flow-to-sign-off correlation on its layouts |
 | `make clock-power`, `make test-clock-power` | the clock-network power of each level by part from its sign-off run (`scripts/clock_power.py`), and its bad case |
 | `scripts/clock_power_estimate.tcl` | the same tables from a flow stage's database, with the level's fitted parasitics on placement and a sign-off run's activity (environment in its header) |
-| `python3 scripts/clock_slacks.py build/signoff/NAME` | the worst setup, recovery and hold slack of each clock in a sign-off run |
+| `python3 scripts/clock_slacks.py build/signoff/NAME`, `... --flat build/flat_timing-power` | the worst setup, recovery and hold slack of each clock in a sign-off run, or across both levels in `make flat-timing`'s reports |
 | `make pictures-power` | placement by unit and the `core_clk` tree of both levels of release 1.3, under runs/ |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
