@@ -29,7 +29,7 @@
       "+test=dr6",
       "+test=dr7",
       "+test=store",
-      "+test=window",
+      "+test=window +then=span_harm,span_longest,span_stall,span_unset,span_pair",
       "+test=stale",
       "+test=csr",
       "+test=backpressure",

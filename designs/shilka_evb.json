@@ -67,7 +67,8 @@
       "+test=reset_alone",
       "+test=sweep_fifo",
       "+test=sweep_register",
-      "+test=reset_random +seed=21 +verilator+rand+reset+2 +verilator+seed+21"
+      "+test=reset_random +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=span_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,11 @@ WINDOW_RESET = 0x400
 WINDOW_MASK = 0x3FFF
 COUNTER_LIMIT = 0xFFFF
 
+# Release 1.2: once a walk request has been compared, the window ends SPAN
+# counts above the last count compared, and a header refused for the span
+# that the window of R would have taken sets the span hold
+SPAN = 16383
+
 # Admission outcomes, in the order the partition checks them
 STORED = "stored"
 DROP_WINDOW = "window"
@@ -364,6 +369,7 @@ class Partition:
     def reset(self):
         self.window = WINDOW_RESET
         self.base = None
+        self.span_hold = False
         self.last_request = None
         self.flags = 0
         self.free_pages = self.pages
@@ -377,8 +383,28 @@ class Partition:
 
     # admission
 
-    def in_window(self, count):
+    def beyond_span(self, count):
+        """Count more than SPAN, and less than half the count space, above the last compared count."""
+        return (self.last_request is not None and below(self.last_request, count)
+                and (count - self.last_request) % COUNT_MODULUS > SPAN)
+
+    def at_or_below_compared(self, count):
+        """Count at or below the last compared count."""
+        return self.last_request is not None and not below(self.last_request, count)
+
+    def above_base(self, count):
+        return self.base is None or below(self.base, count)
+
+    def near_base(self, count):
         return self.base is None or count_distance(self.base, count) <= self.window
+
+    def in_window(self, count):
+        """The window of R, which ends at the span and which the span hold opens upward up to the span."""
+        if self.beyond_span(count):
+            return False
+        if self.span_hold and self.above_base(count) and not self.at_or_below_compared(count):
+            return True
+        return self.near_base(count)
 
     def pages_for(self, lines):
         return -(-lines // self.page_lines)
@@ -392,12 +418,16 @@ class Partition:
         lines = fragment_line_count(len(payload))
 
         if not self.in_window(count):
+            if self.beyond_span(count) and self.above_base(count) and self.near_base(count):
+                self.span_hold = True
             outcome = DROP_WINDOW
         else:
-            if self.base is None or below(self.base, count):
+            # once a request has been compared, a stale header leaves an unset R unset
+            if self.above_base(count) and not (self.base is None and self.at_or_below_compared(count)):
                 self.base = count
+                self.span_hold = False
             queued = self.queue_depth(source)
-            if self.last_request is not None and not below(self.last_request, count):
+            if self.at_or_below_compared(count):
                 outcome = DROP_STALE
             elif lines > MAX_FRAGMENT_LINES:
                 outcome = DROP_LENGTH
