@@ -180,9 +180,12 @@ module evb_walk #(
     assign found_second[index] = use1;
     assign found_page[index]   = use1 ? head1[32*index+8 +: PAGE_BITS] : head0[32*index+8 +: PAGE_BITS];
     assign found_lines[index]  = use1 ? head1[32*index +: 8] : head0[32*index +: 8];
-    // Once a count is compared, a head of that count can only be a duplicate
-    // or a fragment that was still arriving, so it is freed at once
-    assign settled0            = !compare && (event0 == request_event);
+    // Once a count is compared, a head at or below it is freed at once: one
+    // of that count can only be a duplicate or a fragment that was still
+    // arriving, and one exactly 32,768 counts away is at or below it too
+    // (specification, "Event counts"), which behind() alone leaves out. The
+    // two differ from the count in bit 15 at most.
+    assign settled0            = !compare && (event0[14:0] == request_event[14:0]);
     assign stale_head[index]   = threshold_valid && head0_valid[index] && (behind0 || settled0);
   end
 
