@@ -18,7 +18,7 @@ include scripts/handoff.mk
 include scripts/correlation.mk
 -include model/protocol/model.mk
 -include flow/shilka_evb/backend.mk
-include eco/span/span.mk
+include scripts/clock_power.mk
 
 # Test inputs written by the reference model
 cases:
@@ -47,8 +47,7 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
     check-scan-shift test-check-scan-shift check-xprop test-check-xprop check-event-counter test-check-event-counter \
     test-flat-timing \
-    test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation \
-    span-bench test-compare-window power-bench test-clock-power
+    test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation test-clock-power
 
 # Layout pictures for the README and runs/
 # Each level's layout is dumped once, and every picture of it is drawn from
@@ -77,22 +76,15 @@ runs/evb_group-core_clk.png runs/shilka_evb-core_clk.png: runs/%-core_clk.png: $
 pictures: runs/evb_group.png runs/shilka_evb.png runs/shilka_evb-band.png runs/evb_group-core_clk.png \
           runs/shilka_evb-core_clk.png
 
-# Sign-off of every level from a clean checkout, then the project's own
-# checks on the final layouts and netlists: release 1.1's layouts, then
-# release 1.2's, the ECO on them (eco/span/span.mk). Every step runs even when one
+# Sign-off of both levels from a clean checkout, then the project's own
+# checks on the final layouts and netlists. Every step runs even when one
 # before it fails, and the target fails at the end if any did.
 # SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
-.PHONY: signoff signoff-1.2 signoff-reset signoff-evb_group signoff-shilka_evb signoff-checks
+.PHONY: signoff signoff-evb_group signoff-shilka_evb signoff-checks
 SIGNOFF_RECORD ?=
 SIGNOFF_MISSES := build/signoff/misses.txt
 
-signoff: signoff-evb_group-power signoff-shilka_evb-power signoff-checks-power
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "Misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
-	@echo "Every sign-off step passed"
-
-# Releases 1.1 and 1.2 again, each signed off as it was released
-signoff-1.2: signoff-evb_group signoff-shilka_evb signoff-checks \
-             signoff-evb_group-span signoff-shilka_evb-span signoff-checks-span
+signoff: signoff-evb_group signoff-shilka_evb signoff-checks
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "Misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "Every sign-off step passed"
 
@@ -107,8 +99,8 @@ signoff-shilka_evb: $(TOP_DIR)/6_final.gds | signoff-evb_group
 	$(SIGNOFF) run signoff/shilka_evb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/shilka_evb \
 	  || echo "signoff run signoff/shilka_evb.toml" >> $(SIGNOFF_MISSES)
 
-OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop check-event-counter flat-timing check-floorplan check-topmetal2-gds ir-regions \
-                      check-withdrawn-macro-final
+OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop check-event-counter flat-timing check-floorplan check-topmetal2-gds \
+                      ir-regions check-memory-map check-withdrawn-macro-final check-pin-order clock-power
 
 signoff-checks: | signoff-evb_group signoff-shilka_evb
 	mkdir -p build/signoff
@@ -121,6 +113,3 @@ signoff-checks: | signoff-evb_group signoff-shilka_evb
 check-withdrawn-macro-final:
 	scripts/check_withdrawn_macro.sh $(GROUP_DIR)/6_final.v $(TOP_DIR)/6_final.v \
 	  build/signoff/evb_group/layout/final.v build/signoff/shilka_evb/layout/final.v
-
-# Release 1.3, built and signed off by make signoff
-include flow/power.mk

@@ -6,6 +6,18 @@ synth = "build/evb_group/1_synth.v"
 odb = "build/evb_group/6_final.odb"
 gds = "build/evb_group/6_final.gds"
 
+# The partition's own clock budgets of the specification ("Clock insertion
+# and skew"): insertion at most 3.2 ns and skew at most 0.35 ns, as sign-off
+# reads them at the registers. The flow's clock report of the final layout
+# counts the macro clock pins as well.
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.2
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.35
+
 # Store banks: the kit's timing views, whose output capacitance limit is
 # stated in the library's own unit (the flow platform's copies give it in
 # farads, which reads as zero)

@@ -16,6 +16,8 @@ gds = "build/shilka_evb/6_final.gds"
 name = "evb_group"
 lef = "$partition_views/evb_group.lef"
 gds = "build/evb_group/6_final.gds"
+# The partition's own sign-off run, whose power the block's total takes
+report = "build/signoff/evb_group/report.json"
 lib = { slow = "$partition_views/evb_group_slow.lib", typical = "$partition_views/evb_group_typ.lib", fast = "$partition_views/evb_group_fast.lib" }
 
 # Memories inside the partition, with the same views as at its own level

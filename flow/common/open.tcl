@@ -6,11 +6,6 @@ set platform build/platform
 file mkdir $out/reports
 set tie_repair placement
 source flow/$level/settings.tcl
-# A later implementation of a level changes some settings in a file of its
-# own, flow/LEVEL/variant_NAME.tcl, read after the level's (FLOW_VARIANT=NAME).
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
-  source flow/$level/variant_$::env(FLOW_VARIANT).tcl
-}
 
 # Corners
 # Setup is repaired at the slow corner and hold at the fast one, both with the

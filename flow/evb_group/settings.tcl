@@ -26,6 +26,10 @@ set south_control_pins {core_rst_n spill_open csr_valid csr_write csr_addr[*] cs
                         scan_en test_mode scan_in[*] scan_out[*]}
 set clock_pin core_clk
 set clock_pin_inset 20.0
+# The pin placer follows the netlist and the placement, so a new netlist
+# would move the released pins. They are placed from the released order.
+set released_pin_order doc/pins/evb_group.txt
+set pin_depth 0.72
 
 # Power grid: width, pitch and offset of each strap layer
 set rail_width 0.44
@@ -45,8 +49,20 @@ set scan_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_ou
 # Clock tree
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold
 # at most eight sinks and the root gets a buffer every 100 um.
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+# The tree builder takes the largest buffer of its list for every level
+# unless told otherwise, and sg13g2_buf_16 presents as much capacitance as
+# the eight flops of a leaf. So the leaves take the four-drive buffer and the
+# levels above them the eight-drive one ("Integration notes", "Clock trees").
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
+set cts_dummy_loads 0
+# The gated nets' leaves take the leaf buffer too, and the balance after the
+# tree aims at the latest flop, since the macros arrive after the flops and
+# delaying flops to follow them only costs hold buffers at the macros.
+set cts_resize_leaves 1
+set cts_balance_to_flops 1
 set cts_cluster_size 8
 # Fanout limit of a clock net, the kit's Liberty default_max_fanout
 set clock_fanout_limit 8
@@ -78,6 +94,11 @@ set grt_setup_margin 0.1
 # limit at sign-off. So the margin is the top's, from the spread of long
 # nets (runs/rc-calibration-1.rst).
 set grt_repair_margin 40
+# No signal wire in the north and east margins, which hold no pins, so the
+# final abstract ends where the placed one does (a Via2 on the core's east
+# edge once reached 0.145 um past it).
+set routing_keepout_edges {north east}
+set routing_keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 

@@ -105,8 +105,16 @@ set scan_chain_clocks {core_clk core_clk out_clk reg_clk}
 # partition with its own tree built, which give its clock insertion as clock
 # tree path arcs.
 set partition_timing_views build/shilka_evb/partition_views
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The root keeps sg13g2_buf_16 for the trunk from the south edge, and the
+# levels below take smaller buffers, as in the partition ("Integration
+# notes", "Clock trees").
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
+set cts_dummy_loads 0
+# The gated nets' leaves and out_clk's take the leaf buffer too
+set cts_resize_leaves 1
 set cts_cluster_size 8
 # Fanout limit of a clock net, the kit's Liberty default_max_fanout
 set clock_fanout_limit 8

@@ -1,49 +1,0 @@
-{
-  "top": "evb_group",
-  "files": [
-    "build/eco/span/src/rtl/evb_sync.sv",
-    "build/eco/span/src/rtl/evb_reset_sync.sv",
-    "build/eco/span/src/rtl/evb_clock_gate.sv",
-    "build/eco/span/src/rtl/evb_store_bank.sv",
-    "build/eco/span/src/rtl/evb_index_ram.sv",
-    "build/eco/span/src/rtl/evb_src_port.sv",
-    "build/eco/span/src/rtl/evb_line_packer.sv",
-    "build/eco/span/src/rtl/evb_page_alloc.sv",
-    "build/eco/span/src/rtl/evb_bank_arb.sv",
-    "build/eco/span/src/rtl/evb_index.sv",
-    "build/eco/span/src/rtl/evb_walk.sv",
-    "build/eco/span/src/rtl/evb_group_csr.sv",
-    "build/eco/span/src/rtl/evb_group.sv"
-  ],
-  "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 9.708, "target_ns": 9.708}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "bench": {
-    "top": "evb_group_tb",
-    "files": ["build/eco/span/src/tb/evb_group_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases/evb_group", "eco/span/cases"],
-    "seconds": 10,
-    "plusargs": [
-      "+test=workload",
-      "+test=dr6",
-      "+test=dr7",
-      "+test=store",
-      "+test=window +cases=eco/span/cases/ +then=span_harm,span_longest,span_stall,span_unset,span_pair",
-      "+test=stale",
-      "+test=csr",
-      "+test=backpressure",
-      "+test=reset",
-      "+test=hunt",
-      "+test=drops",
-      "+test=random"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/span/src/model/evb_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/evb_group.func.sdc"]},
-  "goal": {"figure": "bench_walk_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
