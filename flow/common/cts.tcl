@@ -128,14 +128,14 @@ report_clock_tree 4_cts_balanced
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -repair_tns 100
+repair_setup_ports -repair_tns 100
 repair_hold $hold_margin
 legalize
 
 # Hold buffers crowd the store channel, where legalizing moves cells far
 # enough to lose setup again.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_setup_ports -repair_tns 100
 legalize
 check_placement -verbose
 

@@ -9,7 +9,7 @@ optimize_mirroring
 # Legalizing moves cells off their timed places, so setup is repaired once
 # more on the legal placement.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_setup_ports -repair_tns 100
 legalize
 global_connect
 check_placement -verbose

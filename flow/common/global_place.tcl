@@ -31,7 +31,7 @@ if {$tie_repair eq "placement"} {
   repair_tie_fanout sg13g2_tielo/L_LO
   repair_tie_fanout sg13g2_tiehi/L_HI
 }
-repair_timing -setup -repair_tns 100
+repair_setup_ports -repair_tns 100
 estimate_parasitics -placement
 report_stage 3_2_repaired
 check_constrained

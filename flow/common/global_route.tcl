@@ -16,7 +16,7 @@ report_stage 5_1_routed
 # Repair
 # Cells that repair adds or moves are rerouted incrementally.
 repair_design -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+repair_setup_ports -setup_margin $grt_setup_margin -repair_tns 100
 repair_hold $hold_margin
 global_route -start_incremental
 legalize

@@ -140,6 +140,23 @@ proc repair_setup {margin} {
   }
 }
 
+# Setup repair with a level's own budgets on some input ports, for a
+# figure that sign-off must keep above the constraints' own. The ports'
+# budgets are raised while repair runs, and the constraints are read again
+# after it, so reports keep the specification's values.
+proc repair_setup_ports {args} {
+  global repair_input_delays
+  if {![info exists repair_input_delays]} {
+    repair_timing -setup {*}$args
+    return
+  }
+  foreach {port clock delay} $repair_input_delays {
+    set_input_delay {*}[at_mean_arrival $clock] -max $delay [get_ports $port]
+  }
+  repair_timing -setup {*}$args
+  read_flow_constraints
+}
+
 proc repair_hold {margin} {
   global repair_dont_use
   if {[info exists repair_dont_use]} {

@@ -39,6 +39,11 @@ set sram_metal5_strap {2.0 15.12 4.0}
 # Placement
 set place_density 0.65
 set port_buffer sg13g2_buf_4
+# Setup repair at every stage times the core reset 1.3 ns later than its
+# budget of half the period (4.854 ns), so its fanout tree keeps the
+# recovery slack of release 1.3 (+1.343 ns). Repair against the budget alone
+# left a tree of eight one-drive buffers and +0.27 ns at global route.
+set repair_input_delays {core_rst_n core_clk 6.154}
 set place_options {}
 set signal_layers {Metal2 Metal5}
 
