@@ -29,8 +29,8 @@
       "+test=dr6",
       "+test=dr7",
       "+test=store",
-      "+test=window +then=span_harm,span_longest,span_stall,span_unset,span_pair",
-      "+test=stale",
+      "+test=window +then=span_harm,span_longest,span_stall,span_unset,span_pair,span_sweep,span_short_walk",
+      "+test=stale +then=count_half,count_distances",
       "+test=csr",
       "+test=backpressure",
       "+test=reset",

@@ -68,7 +68,8 @@
       "+test=sweep_fifo",
       "+test=sweep_register",
       "+test=reset_random +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
-      "+test=span_hold"
+      "+test=span_hold",
+      "+test=span_rejoin"
     ]
   },
   "spec": "doc/specification.rst",

@@ -432,7 +432,9 @@ traces named in the last column are release 1.2 partition cases
        one moves R and clears the hold. R stops at 17,382 with the hold set,
        and header 19,001, arriving once C is 2,618, moves R and is admitted.
        The hold shows in no register.
-     - release 1.2 partition case span_stall
+     - release 1.2 partition case span_stall, and top bench, run
+       span_rejoin (the walk resumed with the hold set, up to the event of
+       the header that it admits)
    * - S-2
      - With C held and R unset, a stale header sets R anywhere. Partition 1
        has had no header since the core reset while the walk compared up to

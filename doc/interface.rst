@@ -654,7 +654,7 @@ Requests that meet
    * - Walk request arriving during a core reset
      - Not accepted: ``walk_req_ready`` is low in reset.
    * - Header near the span and a walk request compared at about the same time
-     - A header is judged against the last count compared when its verdict is given, for the span and the stale test alike. A header whose last byte arrives within the admission pipeline's few cycles of a request's ``walk_sum_valid`` pulse may be judged against that request's count or against the count compared before it, and either outcome is allowed. With C = 1,000 before the request of 1,001, R = 17,000 and WINDOW at 1,024, a header of 17,384 is then either a window drop that sets the span hold, or admitted with R moved to 17,384.
+     - A header is judged against the last count compared before the edge that registers its verdict, for the span and the stale test alike. The verdict is registered 3 cycles after the edge that takes the header's last byte, and up to 9 cycles after it when headers of the other sources wait for the same admission slot. A compare registers its count at the edge that raises ``walk_sum_valid``. A header whose last byte is taken 3 to 8 cycles before that edge may therefore be judged against the request's count or against the count compared before it, and either outcome is allowed, but the verdict, R and the span hold all follow the same count. One taken 9 or more cycles before that edge is judged against the count before, and one taken 2 cycles before it or later against the request's count or a later one. A last header byte that waits in the source port, for the verdict of the fragment before it on the link or for a line buffer, delays the verdict by as many cycles. With C = 1,000 before the request of 1,001, R = 17,000 and WINDOW at 1,024, a header of 17,384 is then either a window drop that sets the span hold, or admitted with R moved to 17,384.
    * - Header beyond the span while the store or the source's queue is full
      - A window drop, as for any header outside the window. The window flag is set, with the drop flag and counter, and R stays. The span hold is set if the header lies above R and within WINDOW of it, or R is unset.
    * - Header inside the span while the span hold is set and the store or the source's queue is full

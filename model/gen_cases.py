@@ -2,6 +2,7 @@
 """Writes the case files of the partition testbench from the reference model."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -1697,11 +1698,337 @@ def case_span_pair():
     return c
 
 
+def case_count_half():
+    """Heads exactly half the count space, 32,768 counts, from the last compared count.
+
+    Such a head is at or below the last compared count C, so it is freed as
+    stale once its compare is done, and a later request of its count finds
+    nothing. First the walk jumps from 1,000 to 33,768 past a stored head of
+    1,000. Then a fragment of 1,001 whose count is compared while it arrives
+    is indexed after the walk has jumped to 33,769. After a core reset a source
+    holds 1,000 ahead of 33,768, and the request of 33,768 meets the head of
+    1,000 first. That head is not below the request, so the source is absent
+    in the summary, and both entries are freed as stale after the compare.
+    """
+    c = Case("count_half", 18, 20000)
+    c.start()
+
+    # C set by a built event, and a head one above it
+    c.fragment(0, 999, c.payload(5))
+    c.checkpoint()
+    c.request(999)
+    c.fragment(0, 1000, c.payload(20))
+    c.checkpoint()
+
+    # the walk jumps to exactly 32,768 above the head
+    summary = c.request(33768)
+    c.checkpoint()
+    assert summary.present == 0 and c.model.stale_count[0] == 1
+    summary = c.request(1000)
+    c.checkpoint()
+    assert summary.present == 0
+
+    # a late fragment indexed exactly 32,768 above C
+    c.fragment(1, 1001, c.payload(3))
+    c.sync()
+    c.open_fragment(2, 1001, c.payload(900))
+    c.wait_bytes(2, 40)
+    deps = [c.applied[0], c.applied[1], c.applied[2] - 1, c.applied[3]]
+    c.request(1001, flags=0, deps=deps)
+    c.request(33769, flags=0, deps=deps)
+    c.wait_walk()
+    c.read(m.REG_FREE_PAGES)
+    c.close_fragment(2)
+    c.checkpoint()
+    assert c.model.stale_count[2] == 1 and c.model.queue_depth(2) == 0
+
+    # after a core reset, two heads 32,768 apart on one source, with headers
+    # on another source carrying R between them
+    c.reset()
+    c.released()
+    c.hunt_gap()
+    c.check_reset_values()
+    c.write(m.REG_WINDOW, m.WINDOW_MASK)
+    for source, count in ((0, 1000), (1, 17000), (1, 33000), (0, 33768)):
+        c.fragment(source, count, c.payload(c.rng.randrange(12)))
+        c.wait_sources()
+    c.checkpoint()
+    summary = c.request(33768)
+    c.checkpoint()
+    assert summary.present == 0 and c.model.stale_count[0] == 2
+    return c
+
+
+def case_count_distances():
+    """Headers and heads at the distances from C where the event-count rules change.
+
+    A header d counts above the last compared count C is judged by d alone
+    when R is unset: stale at 32,768 and 32,769, a window drop at 16,384 and
+    32,767, and admitted at 16,383. With R set near it, one at 32,767 is a
+    window drop that sets the span hold, and ones at 32,768 and 32,769 are
+    stale and move R. One at 32,768 outside the window of R is a window drop.
+    The walk jumps to put C there. After a core reset heads are stored before
+    the first compare, 16,384, 32,767 and 32,769 above the first request. The
+    first two are kept and built later, and the last is below the request and
+    freed as stale at its compare.
+    """
+    c = Case("count_distances", 19, 20000)
+    c.start()
+
+    # R unset with C at 1,000
+    for count in range(990, 1001):
+        c.request(count)
+    c.checkpoint()
+    for source, distance, expect in ((1, 32769, m.DROP_STALE), (2, 32767, m.DROP_WINDOW),
+                                     (3, 16384, m.DROP_WINDOW), (0, 16383, m.STORED)):
+        c.fragment(source, 1000 + distance, c.payload(3), expect=expect)
+        c.wait_sources()
+        c.idle(16)
+        c.check_last()
+        c.read(m.REG_WINDOW_BASE)
+        c.read(m.REG_STALE_COUNT + source)
+        c.read(m.REG_DROP_COUNT + source)
+    c.checkpoint()
+    assert c.model.base == 17383 and not c.model.span_hold
+    c.request(17383)
+    c.checkpoint()
+
+    # the walk jumps so that R lies 32,668 above C
+    c.request(50251)
+    c.checkpoint()
+    for source, count, expect in ((1, 17482, m.DROP_WINDOW), (2, 17483, m.DROP_STALE), (3, 17484, m.DROP_STALE)):
+        c.fragment(source, count, c.payload(4), expect=expect)
+        c.wait_sources()
+        c.idle(16)
+        c.check_last()
+        c.read(m.REG_WINDOW_BASE)
+        c.read(m.REG_STALE_COUNT + source)
+        c.read(m.REG_DROP_COUNT + source)
+        if count == 17482:
+            assert c.model.span_hold
+    assert c.model.base == 17484 and not c.model.span_hold
+    c.checkpoint()
+
+    # 32,768 above C and 32,768 from R
+    c.request(17484)
+    c.checkpoint()
+    c.fragment(0, 50252, c.payload(2), expect=m.DROP_WINDOW)
+    c.checkpoint()
+
+    # heads stored before the first compare after a core reset
+    c.reset()
+    c.released()
+    c.hunt_gap()
+    c.check_reset_values()
+    c.write(m.REG_WINDOW, m.WINDOW_MASK)
+    first = 5000
+    heads = ((0, 16384), (1, 32767), (3, 32769))
+    for source, distance in heads:
+        c.fragment(source, first + distance, c.payload(c.rng.randrange(20)))
+        c.wait_sources()
+    c.checkpoint()
+    summary = c.request(first)
+    c.checkpoint()
+    assert summary.present == 0 and c.model.stale_count == [0, 0, 0, 1]
+    for _, distance in heads:
+        c.request(first + distance)
+    c.checkpoint()
+    return c
+
+
+# Cycles from the edge that takes a header's last byte to the edge that
+# registers its verdict: 3 alone, 9 when judged last of four headers taken
+# together
+VERDICT_FIRST = 3
+VERDICT_LAST = 9
+SWEEP_LEADS = range(VERDICT_LAST + 3, VERDICT_FIRST - 8, -1)
+SWEEP_REQUEST_DELAY = 14
+
+
+def span_sweep_trial(c, lead, contended):
+    """Header 17,384 meets the compare of 1,001, its last byte taken lead cycles before the edge that
+    raises walk_sum_valid.
+
+    Against C = 1,000 the header lies 16,384 above C, so it is a window drop
+    that sets the span hold and leaves R at 17,000. Against 1,001 it is stored
+    and moves R. Two headers after the compare show which count was used for R
+    and the hold as well as for the verdict. Header 16,300 on source 1 lies
+    700 below R = 17,000 and 1,084 below R = 17,384, so it is stored only after
+    the window drop. Once request 2,000 is compared, header 18,100 on source 2
+    is stored after either verdict, through the hold 1,100 above R = 17,000 or
+    716 above R = 17,384. With contended set, window drops on the other three
+    sources are taken at the same edge as 17,384, and the round robin judges
+    17,384 last.
+    """
+    trial, probe, follower, other = 0, 1, 2, 3
+    header = 1000 + m.SPAN + 1
+
+    # C = 1,000 and R = 17,000, window flags set on both links that may see a window drop
+    c.reset()
+    c.released()
+    c.hunt_gap()
+    c.request(1000)
+    c.fragment(follower, 17000, b"")
+    c.wait_sources()
+    c.fragment(probe, 40000, b"", expect=m.DROP_WINDOW)
+    c.wait_sources()
+    c.fragment(trial, 40000, b"", expect=m.DROP_WINDOW)
+    c.sync()
+
+    # the header and the request, both timed from one falling edge
+    gap = SWEEP_REQUEST_DELAY - 2 - lead
+    deps = list(c.applied)
+    if contended:
+        for source in (probe, follower, other):
+            c.fragment(source, 40000, b"", gap=gap, check=SAME_EDGE, expect=m.DROP_WINDOW)
+        c.flush()
+    start = copy.deepcopy(c.model)
+    earlier = copy.deepcopy(c.model)
+    c.raw(trial, m.fragment_bytes(header, b""), gap=gap, count=header, fate=UNDECIDED, lines=1,
+          check=SAME_EDGE if contended else 0)
+    c.history[trial][-1] = header
+    c.request(1001, flags=ISOLATED, delay=SWEEP_REQUEST_DELAY, deps=deps)
+    later = c.model
+    assert earlier.receive(trial, header, b"") == m.DROP_WINDOW
+    earlier.request(1001)
+    assert later.receive(trial, header, b"") == m.STORED
+    assert earlier.base == 17000 and earlier.span_hold and later.base == header and not later.span_hold
+
+    # the probes
+    c.wait_sources()
+    c.wait_walk()
+    c.raw(probe, m.fragment_bytes(16300, b""), count=16300, fate=UNDECIDED, lines=1)
+    c.history[probe][-1] = 16300
+    assert earlier.receive(probe, 16300, b"") == m.STORED
+    assert later.receive(probe, 16300, b"") == m.DROP_WINDOW
+    c.wait_sources()
+    c.idle(8)
+    assert c.request(2000).present == 0 and earlier.request(2000).present == 0
+    c.fragment(follower, 18100, b"")
+    c.sync()
+    assert earlier.receive(follower, 18100, b"") == m.STORED
+    assert earlier.base == later.base == 18100
+
+    # the stored set of either verdict, and only the one that the lead allows
+    judged = (trial, probe, follower)
+    masks = []
+    for model in (earlier, later):
+        stored = sum(1 << s for s in judged if model.stored_count[s] != start.stored_count[s])
+        dropped = sum(1 << s for s in judged if model.drop_count[s] != start.drop_count[s])
+        assert stored | dropped == 7 and model.flags == start.flags | dropped
+        assert model.free_pages == start.free_pages - bin(stored).count("1")
+        masks.append(stored)
+    if lead >= VERDICT_LAST:
+        allowed = masks[:1]
+    elif lead < VERDICT_FIRST:
+        allowed = masks[1:]
+    else:
+        allowed = masks
+    before = " ".join("%d 1 %d %d %d" % (s, start.stored_count[s], start.drop_count[s], start.queue_depth(s))
+                      for s in judged)
+    c.emit("# lead %d%s" % (lead, ", contended" if contended else ""))
+    c.emit("J %d %03x %d %s %d %s" % (start.free_pages, start.flags, len(judged), before, len(allowed),
+                                      " ".join(str(a) for a in allowed)))
+
+    # the walk builds what was stored, and R is the same after either verdict
+    c.choice_request(16300, {probe: b""})
+    c.choice_request(17000, {follower: b""})
+    c.choice_request(header, {trial: b""})
+    c.choice_request(18100, {follower: b""})
+    c.wait_walk()
+    c.wait_busy()
+    c.emit("L 1 18100")
+    c.read(m.REG_FREE_PAGES, expect=PAGES)
+    for source in judged:
+        c.read(m.REG_QUEUE_DEPTH + source, expect=0)
+
+
+def case_span_sweep():
+    """Review row S-7: a header at the span's edge swept across the compare that moves the edge.
+
+    Each trial starts from a core reset and takes the last byte of header
+    17,384 from 12 cycles before to 4 cycles after the edge that raises the
+    summary of request 1,001, first on a quiet partition and then behind three
+    headers taken with it. From 9 cycles before that edge the header must be
+    judged against 1,000, from 2 cycles before against 1,001, and in between
+    against either one.
+    """
+    c = Case("span_sweep", 20, 60000)
+    c.start()
+    for contended in (False, True):
+        for lead in SWEEP_LEADS:
+            span_sweep_trial(c, lead, contended)
+    return c
+
+
+def case_span_short_walk():
+    """Review row S-4, second case: the walk of the spill before ends at C = 989.
+
+    Counts 990 to 999 of the spill before are never sent, so its walk ends at
+    989. The next two spills of 8,191 counts each, 1,000 to 9,190 and 9,191 to
+    17,381, arrive before their walk begins, every 512th count and the first
+    spill's last count on source 1, then 17,370 to 17,381 on source 2. Header
+    17,372 lies 16,383 above C and is stored. Headers 17,373 to 17,381 lie
+    16,384 to 16,392 above C and are window drops, the first of them sets the
+    span hold, and R stays at 17,372. The walk then builds the first spill. A
+    header of 18,500, 1,128 above R, is a window drop while the walk stands at
+    2,024, and the same count on another source is stored through the hold
+    once the walk has compared 2,536. R rejoins the headers there, and the walk
+    builds the rest.
+    """
+    c = Case("span_short_walk", 21, 30000)
+    c.start()
+
+    # the spill before, walked up to 989
+    for count in (985, 987, 989):
+        c.fragment(0, count, c.payload(c.rng.randrange(12)))
+    c.checkpoint()
+    for count in range(985, 990):
+        c.request(count)
+    c.checkpoint()
+    assert c.model.last_request == 989 and c.model.base == 989
+
+    # two spills of 8,191 counts, the last nine headers beyond the span
+    first = list(range(1000, 9190, 512)) + [9190]
+    second = list(range(9191, 17370, 512))
+    tail = list(range(17370, 17382))
+    for count in first + second:
+        c.fragment(1, count, c.payload(c.rng.randrange(20)))
+    c.wait_sources()
+    for count in tail:
+        beyond = (count - 989) % m.COUNT_MODULUS > m.SPAN
+        c.fragment(2, count, c.payload(c.rng.randrange(6)), expect=m.DROP_WINDOW if beyond else m.STORED)
+    c.checkpoint()
+    assert c.model.base == 989 + m.SPAN and c.model.span_hold and c.model.drop_count[2] == 9
+
+    # the walk comes within the span of 18,500, and the hold lets R rejoin
+    for count in first[:3]:
+        c.request(count)
+    c.wait_walk()
+    c.fragment(0, 18500, c.payload(3), expect=m.DROP_WINDOW)
+    c.wait_sources()
+    c.idle(16)
+    c.check_last()
+    c.request(first[3])
+    c.wait_walk()
+    c.fragment(3, 18500, c.payload(5))
+    c.checkpoint()
+    assert c.model.base == 18500 and not c.model.span_hold
+
+    # the rest of the walk, with no fragment for the headers refused
+    for count in first[4:] + second + tail + [18500]:
+        c.request(count)
+    c.checkpoint()
+    return c
+
+
 CASES = [
     case_workload, case_dr6, case_dr7, case_store, case_window, case_stale,
     case_csr, case_backpressure, case_reset, case_hunt, case_drops, case_random,
+    case_count_half, case_count_distances,
 ]
-SPAN_CASES = [case_span_harm, case_span_longest, case_span_stall, case_span_unset, case_span_pair]
+SPAN_CASES = [case_span_harm, case_span_longest, case_span_stall, case_span_unset, case_span_pair,
+              case_span_sweep, case_span_short_walk]
 
 
 def main():

@@ -1546,10 +1546,87 @@ def run_span_hold():
     return run
 
 
+def run_span_rejoin():
+    """Span hold at the top until the event of the header that it admits is built.
+
+    The walk builds 100, so C is 100 everywhere. With WALK_ENABLE cleared, one
+    source of each partition (1, 6, 11 and 16) sends a fragment of 101, which
+    is stored and moves R and the walk end E to 101. With WINDOW at 16,383 the
+    header of 16,484 (16,384 above C, 16,383 above R) is refused for the span
+    and sets the hold. WINDOW goes back to 1,024 and WALK_ENABLE is set
+    again, so the walk builds 101 and C becomes 101.
+
+    The header of 16,483 then lies 16,382 above C and R. It is outside the
+    window of R, so only the hold takes it. It is stored and moves R, and E
+    follows it, since the gate is low. The walk builds every count from 102 to
+    16,483, and the event of 16,483 carries the four fragments. Without the
+    hold, or with a hold that the compare of 101 clears, R stays at 101 and
+    the walk ends there.
+
+    The events of 100 to 16,483 (16,384) fill the bench's expected event
+    table, so the run starts its first walk at 100 and admits the header one
+    count below the edge of the span. Every count in between is an empty
+    event, so the walk runs at the sequencer's rate of one request in at
+    least three cycles.
+    """
+    run = Run("span_rejoin", 3000, 22)
+    rng = run.rng
+    sources = [4 * group + 1 + group for group in range(4)]
+
+    def send(count, low, high, expect):
+        plan = {source: fragment(count, random_payload(rng, low, high)) for source in sources}
+        number, arrivals = run.segment(plan)
+        run.wait_sources(number)
+        for _, source, c, payload in arrivals:
+            outcome = run.admit(source, c, payload)
+            assert outcome == expect, (source, c, outcome, expect)
+
+    def window(value):
+        for group in range(4):
+            run.reg_write(partition_address(group, model.REG_WINDOW), value)
+
+    # C set by a built event
+    run.case("span_rejoin_first_walk")
+    run.settle()
+    run.spill({source: fragment(100, random_payload(rng, 0, 12)) for source in sources})
+    run.walk()
+    run.wait_events()
+
+    # walk held at R = E = 101, and the hold set by a header beyond the span
+    run.case("span_rejoin_set")
+    run.reg_write(CONTROL, 0)
+    send(101, 1, 12, model.STORED)
+    window(model.WINDOW_MASK)
+    send(16484, 0, 6, model.DROP_WINDOW)
+    assert all(p.span_hold and p.base == 101 for p in run.partitions)
+    window(model.WINDOW_RESET)
+    run.read_partitions(offsets=[model.REG_WINDOW_BASE, model.REG_FREE_PAGES])
+
+    # the walk resumes and compares 101, which leaves the hold set
+    run.case("span_rejoin_resume")
+    run.reg_write(CONTROL, 1)
+    run.walk()
+    run.wait_events()
+    assert all(p.span_hold and p.last_request == 101 for p in run.partitions)
+
+    # the hold admits 16,483 far above R, and the walk follows it there
+    run.case("span_rejoin_walk")
+    send(16483, 1, 20, model.STORED)
+    assert all(not p.span_hold and p.base == 16483 for p in run.partitions)
+    run.walk()
+    assert run.next_count == 16484 and len(run.events) == 16384
+    run.wait_events(timeout=200_000)
+    run.wait_core(50)
+    run.read_partitions()
+    run.read_top(EVENT_COUNT)
+    run.finish_run()
+    return run
+
+
 RUNS = [run_workload, run_frames, run_wrap, run_store, run_stale, run_registers, run_reset_alone,
-        run_sweep_fifo, run_sweep_register, lambda: run_reset_random(21), run_span_hold]
+        run_sweep_fifo, run_sweep_register, lambda: run_reset_random(21), run_span_hold, run_span_rejoin]
 RUN_NAMES = ["workload", "frames", "wrap", "store", "stale", "registers", "reset_alone",
-             "sweep_fifo", "sweep_register", "reset_random", "span_hold"]
+             "sweep_fifo", "sweep_register", "reset_random", "span_hold", "span_rejoin"]
 
 
 def main():

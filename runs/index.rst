@@ -405,3 +405,21 @@ routing. Area is the die.
      - 0
      - clean at both levels
      - 988,220 and 5,157,439
+   * - counts-1
+     - evb_group, partition bench with the cases count_half and count_distances, and on twelve scratch RTLs
+     - bench: every run passes on head's RTL, and every scratch RTL fails a new case
+     -
+     -
+     -
+     -
+     -
+     -
+   * - span-top-2
+     - shilka_evb, top bench run span_rejoin (the span hold up to the event that it admits) on head's RTL and two scratch RTLs, and the top's mutants
+     - bench: every run passes on head's RTL, and both scratch RTLs fail span_rejoin; mutant 90 stays a survivor, with its cycle left free in the specification
+     -
+     -
+     -
+     -
+     -
+     -

@@ -33,7 +33,7 @@ test catches them:
      - every header shifts in fresh bytes before they are read; no port difference found
    * - top 90
      - ``src_ready`` low for one cycle when a hold starts on an idle link
-     - the lost cycle always falls inside the hold that follows, so the byte is taken on the same edge; the new per-link rate check (frames run) does not see it
+     - the specification leaves free the cycle in which ``src_ready`` falls when a source port starts to wait with a byte on an idle link ("Append path"). The earlier fall costs a front end at most one more held cycle for each wait, in traffic that the partition may throttle, and traffic that the per-link rate check (frames run) keeps unheld never makes a port wait
 
 The frames run checks the byte count and span of every one of the 16 links
 under traffic that the specification's append guarantees keep unheld; it
