@@ -67,6 +67,13 @@ module evb_walk #(
     return (distance != 16'd0) && (distance < 16'h8000);
   endfunction
 
+  // Not above the reference: a zero distance or one of 32,768 or more
+  function automatic logic settled(input logic [15:0] count, input logic [15:0] reference);
+    logic [15:0] distance;
+    distance = count - reference;
+    return (distance == 16'd0) || distance[15];
+  endfunction
+
   function automatic logic [1:0] lowest(input logic [2:0] mask);
     if (mask[0]) begin
       return 2'd0;
@@ -153,6 +160,7 @@ module evb_walk #(
   logic [3:0]                found;
   logic [3:0]                found_second;
   logic [3:0]                stale_head;
+  logic [3:0]                marked;
   logic [3:0][PAGE_BITS-1:0] found_page;
   logic [3:0][7:0]           found_lines;
   logic [1:0]                compare_first;
@@ -166,27 +174,41 @@ module evb_walk #(
     logic        use1;
     logic        none;
     logic        settled0;
+    logic        settled1;
+    logic        stale0;
+    logic        stale1;
 
     assign event0  = head0[32*index+16 +: 16];
     assign event1  = head1[32*index+16 +: 16];
     assign behind0 = behind(event0, request_event);
     assign behind1 = behind(event1, request_event);
-    assign use0    = head0_valid[index] && !behind0;
-    assign use1    = head0_valid[index] && behind0 && head1_valid[index] && !behind1;
-    assign none    = !head_loading[index] && (!head0_valid[index] || (behind0 && !head1_valid[index]));
+    // A head at or below the last compared count is stale in every cycle,
+    // also while the next request is compared, and a first head once found
+    // stale stays so until it is freed. The background release frees one
+    // chain at a time, so such a head may still wait for it while the last
+    // compared count moves on, and then reads as above it.
+    assign settled0 = compared_valid && settled(event0, compared_event);
+    assign settled1 = compared_valid && settled(event1, compared_event);
+    assign stale0   = behind0 || settled0 || marked[index];
+    assign stale1   = behind1 || settled1;
+    assign use0     = head0_valid[index] && !stale0;
+    assign use1     = head0_valid[index] && stale0 && head1_valid[index] && !stale1;
+    assign none     = !head_loading[index] && (!head0_valid[index] || (stale0 && !head1_valid[index]));
 
     assign decided[index]      = use0 || use1 || none;
     assign found[index]        = (use0 && (event0 == request_event)) || (use1 && (event1 == request_event));
     assign found_second[index] = use1;
     assign found_page[index]   = use1 ? head1[32*index+8 +: PAGE_BITS] : head0[32*index+8 +: PAGE_BITS];
     assign found_lines[index]  = use1 ? head1[32*index +: 8] : head0[32*index +: 8];
-    // Once a count is compared, a head at or below it is freed at once: one
-    // of that count can only be a duplicate or a fragment that was still
-    // arriving, and one exactly 32,768 counts away is at or below it too
-    // (specification, "Event counts"), which behind() alone leaves out. The
-    // two differ from the count in bit 15 at most.
-    assign settled0            = !compare && (event0[14:0] == request_event[14:0]);
-    assign stale_head[index]   = threshold_valid && head0_valid[index] && (behind0 || settled0);
+    assign stale_head[index]   = head0_valid[index] && ((threshold_valid && behind0) || settled0 || marked[index]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked <= 4'd0;
+    end else begin
+      marked <= head0_valid & ~pop0 & (marked | stale_head);
+    end
   end
 
   assign compare       = request_valid && !request_compared;

@@ -32,11 +32,11 @@ module evb_walk_seq (
     return (distance != 16'd0) && (distance < 16'h8000);
   endfunction
 
-  // a is at or below b modulo 65,536
+  // a is at or below b modulo 65,536, also exactly 32,768 below it
   function automatic logic count_not_above(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] distance;
     distance = b - a;
-    return distance < 16'h8000;
+    return distance <= 16'h8000;
   endfunction
 
   // Partition inputs
