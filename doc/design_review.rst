@@ -403,8 +403,9 @@ its own that follows the header judgement as the change stated it, which is
 not the reference model. Rows S-11 to S-17 are cases that it worked through
 and found to hold. Unless a row says otherwise, WINDOW is 1,024, PAGES is 64,
 C is the last count compared and a distance is (c - C) mod 65,536. The
-traces named in the last column are release 1.2 partition cases
-(eco/span/cases), run in the window run of the release 1.2 partition bench.
+traces named in the last column are partition cases of release 1.2
+(``tests/cases/evb_group``), run after the case ``window`` in the partition
+bench's window run.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +635,8 @@ Clock power recovery
 --------------------
 
 Rows P-1 to P-6 come from a review of the plan of release 1.3 ("Integration
-notes", "Release 1.3: clock power recovery", and the clock transition
+notes", the plan of release 1.3, now section "Clock trees and clock
+power", and the clock transition
 paragraph of the specification's "Clock insertion and skew"), before the
 first full run of either level. The review read the requirements, the
 architecture plan and its design review, the plan, and for context the
@@ -664,10 +666,10 @@ on those runs and reports.
        release 1.3 at about 0.31 ns.
      - moderate
      - Sign-off's ``clock_latency_ns`` and ``clock_skew_ns`` of the partition
-       are goals of ``evb_group-power`` at 3.2 and 0.35 ns, and the record
+       are goals of the partition's sign-off at 3.2 and 0.35 ns, and the record
        gives the flow's final clock report, which counts the macro clock
        pins too.
-     - sign-off of ``evb_group-power`` (goals): 1.791 ns and 0.293 ns, and
+     - sign-off of release 1.3's partition (goals): 1.791 ns and 0.293 ns, and
        the flow's final report 0.293 ns with the macros (record release-6)
    * - P-2
      - With four-drive leaves the macro clock pins arrive after the flops
@@ -740,4 +742,5 @@ on those runs and reports.
        and +0.070 ns (top); the top's global-route slack lies within 0.1 ns
        of sign-off's on every clock, and the partition's ``core_clk`` lies
        0.151 ns below it, listed as a miss.
-     - release run of ``224fc5f``, ``make correlation-power``
+     - release run of ``224fc5f``, ``make correlation`` on release 1.3's
+       layouts

@@ -14,3 +14,4 @@ hardened source-group partitions and a top, with twelve SRAM macros.
    protocol_models
    design_review
    integration
+   releases

@@ -38,14 +38,15 @@ so that the budgets on both sides of each port add up to one period. The
 block keeps its insertion delay at most 5.1 ns from each clock port, and the
 skew over all core-domain flops and macro clock pins at most 0.7 ns.
 
-Measured on the final layouts of both levels, read flat with sign-off's
-extracted parasitics (``make flat-timing`` in the release run, record
-release-1 in "Runs"), as the late arrivals at the slow corner with their
-spread, and the earliest early arrival. Release 1.1's release run (record
-release-4) read, the same way, ``core_clk`` at most 2.319 ns with a spread
-of 0.522 ns over 15,389 sinks (one register more, in the event counter),
-``out_clk`` at most 1.149 ns over 170 flops and ``reg_clk`` at most 0.816
-ns; the table gives release 1.0's:
+The table gives release 1.0's figures, measured on the final layouts of
+both levels and read flat with sign-off's extracted parasitics (``make
+flat-timing`` in its release run, record release-1 in "Runs"), as the late
+arrivals at the slow corner with their spread, and the earliest early
+arrival. The smaller clock trees of release 1.3 arrive later. Its release
+run (record release-7) read ``core_clk`` between 1.766 and 2.577 ns over
+15,393 sinks with a core skew of 0.625 ns, ``out_clk`` at most 1.192 ns
+and ``reg_clk`` at most 0.850 ns. "Releases" gives these figures for each
+release.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,8 @@ ns; the table gives release 1.0's:
 The mean arrivals that the port budgets count from are, at the slow and the
 fast corner, 2.227 and 0.955 ns for ``core_clk``, 1.185 and 0.527 ns for
 ``out_clk``, and 0.814 and 0.346 ns for ``reg_clk`` (the top's sign-off in
-the same run).
+release 1.0's run). The hand-off SDCs give the arrivals of the layout that
+they were written from.
 
 Port budgets
 ------------
@@ -214,18 +216,19 @@ two cycles, for example with many short fragments. A front end needs enough
 buffering for that.
 
 The window only guards against a corrupted header far from the current
-counts. One that lands inside the window still moves the walk end. In release
-1.1 a series of them can carry the window base away from the walk, as
-described in "Shilka-EVB specification", section "Known limitations", and
-control software can compare WINDOW_BASE of each partition with the next count
-in WALK_STATUS between spills, and give a core reset if they drift apart.
+counts. One that lands inside the window still moves the walk end, and a
+series of them can carry the window base up to 16,383 counts ahead of the
+walk, as described in "Shilka-EVB specification", section "Known
+limitations". Control software can compare WINDOW_BASE of each partition
+with the next count in WALK_STATUS between spills, and give a core reset if
+they drift apart.
 
 Walk and span
 -------------
 
-From release 1.2 each partition refuses a header that lies more than 16,383
-counts above the last count that it has compared for a walk request
-("Interfaces and registers", section "Span limit on the window base"). The
+Each partition refuses a header that lies more than 16,383 counts above the
+last count that it has compared for a walk request ("Interfaces and
+registers", section "Span limit on the window base"). The
 chip must therefore keep the walk close enough to the headers. When the last
 header of a spill arrives, the walk must have compared the count before the
 first header of the previous spill. Two spills in a row that together span at
@@ -256,8 +259,8 @@ beyond the span. A WINDOW_BASE that stays more than WINDOW below the next
 count to build while those of the other partitions move on means that the
 walk has left the partition behind, and that its next headers will be window
 drops ("Shilka-EVB specification", section "Known limitations"). A core reset
-clears it. The ID register reads the same in releases 1.1 and 1.2, so software
-cannot tell from it whether the span applies.
+clears it. The ID register reads the same as in release 1.1, which had no
+span limit, so software cannot tell from it whether the span applies.
 
 Pins and neighbors
 ------------------
@@ -281,9 +284,10 @@ to 16 east of it, the serializer and the control bus north of it. The pin
 order of each level is written from its final layout by ``make handoff``,
 which fails when it differs from the committed lists. For each edge it gives
 every pin in order along it, with its name, centre, layer and width, so that
-the neighbors can place their pins to match. The top's flow places every
-pin from its committed list, which holds release 1.0's order, so a chip that
-placed release 1.0 keeps its wiring to the block. The top's pins are on Metal3 on
+the neighbors can place their pins to match. The flow of each level places
+every pin from its committed list, which holds the released order (release
+1.0's at the top), so a chip that placed release 1.0 keeps its wiring to the
+block. The top's pins are on Metal3 on
 the west and east edges, on Metal2 and Metal4 on the north edge and on
 Metal2 on the south edge. On the
 south edge the three clock pins keep at least 3.84 um clear on each side.
@@ -304,22 +308,23 @@ straps and rings where they run beside the block's straps along its edges as
 much as inside the block.
 
 The block's static IR drop limit of 2% per rail is measured from its supply
-pins. The chip's own drop down to those pins comes on top of it. On the final
-layout the worst drop is 0.179% (2.14 mV) on VDD and 0.117% (1.40 mV) on
-VSS, both in the north spine, and 0.035% inside a partition (the release
-run, record release-1 in "Runs").
+pins. The chip's own drop down to those pins comes on top of it. On release
+1.3's final layouts the worst drop is 0.077% on VDD and 0.076% on VSS, both
+in the north spine, and 0.026% inside a partition (its release run, record
+release-7 in "Runs").
 
-The block's power at the typical corner (1.20 V, 25 C) is 126.8 mW: the top's
-own cells take 23.1 mW and each partition 25.93 mW, from the partition's own
+The block's power at the typical corner (1.20 V, 25 C) is 100.85 mW in
+release 1.3's release run (record release-7 in "Runs"): the top's own cells
+take 17.32 mW and each partition 20.883 mW, from the partition's own
 sign-off run. Sign-off computes it on the final netlists with extracted
 parasitics and the activity of the sustained workload run of each level's
 bench (``test=workload``, mode ``func``, every clock at its functional
 period; 100% of the pins annotated at each level). Glitches are not counted, since
 the activity comes from a simulation without cell delays. The top's clock
-network takes 11.0 mW of its 23.1 mW. Of each partition's 25.93 mW, its
-clock network takes 9.76 mW and its three SRAMs 6.18 mW. Leakage is
-0.007 mW for the top's cells and 0.006 mW a partition at this corner (the
-release run, record release-1 in "Runs").
+network takes 4.673 mW of its 17.32 mW, and each partition's 4.789 mW. In
+release 1.0's run the three SRAMs of a partition took 6.18 mW, and leakage
+was 0.007 mW for the top's cells and 0.006 mW a partition at this corner
+(record release-1).
 
 Resets
 ------
@@ -361,11 +366,11 @@ pins are on the south edge.
      - Contents
    * - 4g to 4g + 3 (g = 0 to 3)
      - ``core_clk``
-     - 744 to 747 each
+     - 745 to 747 each
      - partition ``u_group<g>``, four balanced chains
    * - 16, 17
      - ``core_clk``
-     - 1,718 each
+     - 1,719 and 1,718
      - the top's core-domain registers, west and east of their median
    * - 18
      - ``out_clk``
@@ -376,10 +381,10 @@ pins are on the south edge.
      - 95
      - the register domain
 
-The longest chain sets the shift time: 1,718 cycles at 40 ns, or
-68.7 us a pattern. The chains were flushed on the final netlists of
-both levels (``make check-scan-shift``, the release run, record release-1 in "Runs"). No test patterns were
-generated.
+The longest chain sets the shift time: 1,719 cycles at 40 ns, or
+68.8 us a pattern. The chains are flushed on the final netlists of both
+levels in every release run (``make check-scan-shift``, the latest in record
+release-7 in "Runs"). No test patterns were generated.
 
 Hand-off views
 --------------
@@ -431,33 +436,24 @@ Netlists, GDS and SPEF are never kept in the repository.
 Sign-off state
 --------------
 
-Release 1.1 comes from one ``make signoff`` on a clean checkout of commit
-``2f718a0``, which rebuilt both levels from the RTL to GDS (the release run,
-record release-4 in "Runs"). It gives SIGNOFF PASS at both levels, and
-``signoff run --release`` passes at both levels (30 and 31 checks). The
-top's worst ``out_clk`` setup path, from ``evt_ready`` to the output
-register, meets the slow corner by +1.540 ns, its worst ``core_clk`` path,
-in the framer, by +0.718 ns, and hold at the fast corner by +0.050 ns.
-``make handoff`` writes the views of both levels from these layouts, the
-stand-alone SDCs included. The pins of both levels stand in their released
-order (doc/pins), release 1.0's for the top.
-
-Release 1.0 comes from one ``make signoff`` on a clean checkout, which
-rebuilt both levels from the RTL to GDS (the release run, record release-1
-in "Runs"). Sign-off gives SIGNOFF PASS for ``evb_group`` and for
-``shilka_evb``: function on RTL and netlists, equivalence, clock crossings,
+Each release comes from one ``make signoff`` on a clean checkout of its
+release commit, which rebuilds both levels from the RTL to GDS, and
+"Releases" gives each release's run, figures and listed misses. Sign-off
+gives SIGNOFF PASS for ``evb_group`` and for ``shilka_evb``: function on RTL
+and netlists, equivalence, clock crossings,
 setup and hold in both modes at the slow, typical and fast corners on
 extracted parasitics, port budgets, slew, load and fanout, placement,
 routing, antennas, the power grid and IR drop, DRC and LVS, and the die-area
-goals. The project's own checks on the final layouts all pass: scan shift
-through all 20 chains, four-state simulation, flat timing across both levels
-with insertion and skew, the floorplan, TopMetal2 spacing, IR drop by region
-and the withdrawn macro.
-
-In release 1.0 the top's worst setup path, from the event FIFO's read
-pointer to the output stage's word register on ``out_clk``, met the slow
-corner by 0.1 ps (row V1-1 in "Design review"). The chip's own analysis of the block should use the delivered SPEF and Liberty
-views at the same corners and derates.
+goals. The project's own checks in the same make all pass: scan shift
+through all 20 chains, four-state simulation, the event counter's proof,
+flat timing across both levels with insertion and skew, the floorplan,
+TopMetal2 spacing, IR drop by region, the memory map, the withdrawn macro,
+the pin order and the clock power by part. ``make handoff``
+writes the views of both levels from these layouts, the stand-alone SDCs
+included, and the pins of both levels stand in their released order
+(``doc/pins``), release 1.0's for the top. The chip's own analysis of the
+block should use the delivered SPEF and Liberty views at the same corners
+and derates.
 
 Sign-off does not check:
 
@@ -515,68 +511,39 @@ PAGES = 64 those lines are at line addresses 608 to 610, which are addresses
 bits 63:32, with 0x04D2 in bits 63:48 and the payload length in bits 47:32
 (13 to 20 bytes for three lines).
 
-Release 1.2: the span limit as an ECO
--------------------------------------
+Changes to a released partition
+-------------------------------
 
-Release 1.2 changes one unit, the page allocator (``evb_page_alloc``) of the
-partition, and makes the change as an ECO on release 1.1's routed partition.
-The top's RTL, netlist, placement, clock tree and wires are release 1.1's; it
-takes the partition's new timing views and GDS. The partition's ports, pins,
-pin order, outline and abstract do not change: the abstract and the pin list
-written from the ECO's layout equal release 1.1's, byte for byte, and only
-the timing views differ, by a few picoseconds on each arc (the clock leaf
-with the new register, and the rerouted nets). The ID register reads the
-same in both releases.
+The partition has no spare cells. A functional change to a released
+partition's layout therefore adds cells on free sites and is an all-layer
+change: the front-end layers change where the new cells stand, and the GDS
+must be made again from Activ up. Release 1.2's span limit was made that
+way, as an ECO on release 1.1's routed partition ("Releases", section
+"Release 1.2").
 
-What the ECO adds, all in the partition:
+A metal-only change needs spare cells placed before tape-out, within reach
+of the logic that may change: small gates of the kinds that synthesis uses
+(inverters, NAND and NOR of two to four inputs, AND-OR-invert and
+OR-AND-invert gates, XOR and XNOR), scan flops with asynchronous reset and
+a few one-drive buffers, each with its inputs tied and kept from
+optimization, and spare flops left free for the clock tree builder. The
+span limit, for example, took about 60 such gates and one flop. The change
+is then mapped onto the spares, and only Metal1 to Metal5 and their vias
+change, which a frozen check of the base layers can hold. A new flop still
+needs a place on a clock leaf below the fanout limit, so a spare flop
+should sit on a leaf with room.
 
-- the span limit's logic, synthesized alone from the same expressions as the
-  RTL change, between five nets of release 1.1's netlist that compute the
-  allocator's window test, its test of a header above R, its stale test, its
-  enable of R and the data input of the register that says R is set. Each
-  of these nets is found in the netlist and proved equal to its expression
-  before any cell is placed. The new window test, the new enable of R and
-  the new data input take over the loads of the old ones;
-- one register, the span hold, a scan flop with asynchronous reset on the
-  nearest leaf of the core clock tree that is below the fanout limit, with
-  the reset and scan enable of the scan flop beside it, stitched into that
-  flop's chain right after it;
-- buffers from repair on the extracted wires where the change breaks a
-  limit: the compared count's registers then drive more than the fanout
-  limit of eight.
+Clock trees and clock power
+---------------------------
 
-Every cell of release 1.1 keeps its master and its place; the new cells take
-free sites next to what they connect to, and only the nets that the change
-touches lose their wires, although the detailed router also moves the wires
-of some neighbours to clear them. The run record "ECO of the span limit"
-gives the counts and figures.
-
-A metal-only change
-~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 has no spare cells, so this ECO adds cells on free sites and is
-an all-layer change: the partition's front-end layers change where the new
-cells stand, and its GDS must be made again from Activ up. A metal-only
-change would have needed spare cells placed before release 1.1 was taped
-out, within reach of the page allocator's registers: for this change about
-60 small gates of the kinds that its synthesis uses (inverters, NAND and NOR
-of two to four inputs, AND-OR-invert and OR-AND-invert gates, an XOR and an
-XNOR), one scan flop with asynchronous reset and a few one-drive buffers,
-each with its inputs tied and kept from optimization, and spare flops left
-free for the clock tree builder. The patch would then be mapped onto those
-spares, and only Metal1 to Metal5 and their vias would change, which the
-frozen check of the base layers holds. The flop would still need a place on
-a clock leaf below the fanout limit, so a spare flop should sit on a leaf
-with room. The top needs nothing in either case.
-
-Release 1.3: clock power recovery
----------------------------------
-
-Release 1.3 keeps release 1.2's function, ports, pins, outline and
-floorplan, and builds both levels again with smaller clock trees. This
-section is the plan, written from the measurements of record power-1 in
-"Runs" before the first full run of either level; the results are in the
-same record and the README.
+Both levels build their clock trees from ``sg13g2_buf_8`` above
+``sg13g2_buf_4`` leaves, without dummy loads, below a ``sg13g2_buf_8`` root
+in the partition and a ``sg13g2_buf_16`` trunk from the south edge at the
+top. Release 1.3 chose these trees, on release 1.2's function, ports, pins,
+outline and floorplan, to recover the clock power of the sixteen-drive
+trees of the releases before it. This section gives the measurements and
+candidates behind the choice (record power-1 in "Runs"), and what release
+1.3's release run measured (record release-7).
 
 Where the clock power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,16 +692,19 @@ What each candidate saves and costs:
 Expected figures, at the clock tree stage: the partition's clock network
 from 9.70 to about 4.6 mW (-53%) and its power from 25.89 to about 20.5 mW;
 the top's own clock network from 9.24 to about 5.2 mW (-44%) and the top
-from 125.4 to about 101 mW. The goals in sign-off are 20% below release
-1.2: ``clock_power_mw`` at most 7.76 mW for the partition and 7.38 mW for
-the top, and ``power_mw`` at most 23.9 and 115.5 mW.
+from 125.4 to about 101 mW. Release 1.3 measured 4.789 and 4.673 mW of
+clock network, 20.883 mW for the partition and 100.85 mW for the block. The
+goals in sign-off hold that power with 3 to 5% for a new placement:
+``clock_power_mw`` at most 5.0 mW for the partition and 4.9 mW for the top's
+own cells, and ``power_mw`` at most 21.5 and 104.0 mW.
 
-Costs to watch in the full runs:
+The costs of the smaller trees, with what release 1.3 measured:
 
 - Insertion: the partition's flops arrive about 0.15 ns later than in
   release 1.2, well inside its 3.2 ns budget; flat insertion stays under
   3 ns against 5.1 ns. The partition's 3.2 ns and 0.35 ns budgets stay as
-  specified.
+  specified. Release 1.3 measured 1.791 ns of mean insertion in the
+  partition and at most 2.577 ns flat.
 - Skew: 0.24 ns in the partition at the clock tree stage (0.35 ns budget,
   now a goal of sign-off); at the top, on release 1.3's partition views, the
   core domain with the partitions' flops spreads over about 0.36 ns at that
@@ -742,30 +712,17 @@ Costs to watch in the full runs:
   (release 1.2: 0.529 ns, about 0.58 ns expected). The early and late
   derates act on launch and capture in opposite senses, so a path whose two
   branches both lengthen by d loses 0.1 d, 0.012 to 0.018 ns in the
-  partition.
+  partition. Release 1.3 measured 0.293 ns in the partition and 0.625 ns
+  flat.
 - Hold: the smaller buffers change the launch and capture times of the short
   paths, and hold repair at the fast corner adds buffers (296 at the
-  partition's clock tree stage against release 1.2's 268); the count is
-  compared with release 1.2's. The flow's hold margins were measured on
-  release 1.2's trees, and stay.
+  partition's clock tree stage against release 1.2's 268). Release 1.3's
+  final layouts hold 298 hold buffers in the partition against release
+  1.2's 281, and 9 at the top against 116. The flow's hold margins were
+  measured on release 1.2's trees (row P-6 in "Design review").
 - Slew: the clock transition limit of the specification ("Clock insertion
-  and skew") is held at every register and macro clock pin.
+  and skew") is held at every register and macro clock pin. Release 1.3
+  measured 70 ps in the partition and 103 ps at the top, against 150 ps.
 - The partitions' clock pins at the top, scan shift, and the gated
-  subtrees' balance: the same scripts build and balance them; the design
-  review of this plan lists what it found.
-
-Where release 1.3 stands: both levels are signed off with the power goals
-in one clean run of commit ``224fc5f`` (record release-7 in "Runs"): 4.789
-mW of clock network and 20.883 mW in all at the partition, 4.673 mW of
-clock network and 100.85 mW for the block at the top. The top's first
-sign-off (record release-6) failed the macro check, since a via on the
-partition's east core edge made the final abstract reach past the early
-one that the top was built on, so the partition now keeps its signal wires
-out of its pin-free north and east margins. Flat, the core skew came out
-at 0.625 ns, above the 0.58 ns that this plan expected and within the 0.7
-ns limit, and the partition gained 17 hold buffers (298 against 281). The
-flow's clock wire parasitics, fitted on release 1.2's trees, now read the
-partition's clock trunk up to 46% heavier than sign-off's extraction, and
-the partition's global-route slack lies 0.151 ns below sign-off's, past
-the 0.1 ns of the correlation target; fitting them again on release 1.3's
-layouts comes next.
+  subtrees' balance: the same scripts build and balance them, and the
+  design review of the plan (rows P-1 to P-6) lists what it found.

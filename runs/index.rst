@@ -361,7 +361,7 @@ routing. Area is the die.
      -
      -
    * - eco-span-1
-     - evb_group, the span limit as an ECO on release 1.1's final partition: four development runs, trial sign-offs of both release 1.2 configurations
+     - evb_group, the span limit as an ECO on release 1.1's final partition: four development runs, trial sign-offs of release 1.2 at both levels
      - ECO routed, repaired on extracted wires, final; trials: equiv on R's valid bit, the scan chains' balance, the top's frozen start and a mutant in the new logic found and fixed
      - +0.618 (partition, sign-off)
      - 0
@@ -371,7 +371,7 @@ routing. Area is the die.
      - 988,220 (partition)
    * - release-5
      - both levels, clean make signoff of commit 3ff5321: release 1.1 rebuilt, then the ECO of release 1.2 (a clean start of fe7ada0 stopped at once: no rule for release 1.1's final netlist, which the ECO's point search named)
-     - four configurations signed off: SIGNOFF PASS in the make (29, 30, 30 and 31 checks) and in signoff run --release of both release 1.2 configurations
+     - releases 1.1 and 1.2 signed off at both levels: SIGNOFF PASS in the make (29, 30, 30 and 31 checks) and in signoff run --release of release 1.2 at both levels
      - +0.139 (partition recovery; core_clk +0.618), +0.718 (top)
      - 0
      - +0.043 (partition), +0.046 (top)
@@ -389,7 +389,7 @@ routing. Area is the die.
      - 988,220 and 5,157,439
    * - release-6
      - both levels, release 1.3: clean make signoff of 61116d7 (frozen pins failed at the partition) and of 6ae2ce1 (stopped at release 1.2's view check), the latter continued with e96a604 and f2b8325; partition signed off, the top's sign-off failed its macro check and its rebuild stopped at global route
-     - partition signed off: SIGNOFF PASS evb_group-power in the make (30 checks) and in signoff run --release (31); top not signed off; a development run of 9ce36f1 then passed at both levels
+     - partition signed off: SIGNOFF PASS of release 1.3's partition in the make (30 checks) and in signoff run --release (31); top not signed off; a development run of 9ce36f1 then passed at both levels
      - +0.554 (partition)
      - 0
      - +0.062 (partition)
@@ -397,8 +397,8 @@ routing. Area is the die.
      - clean (partition)
      - 988,220 (partition)
    * - release-7
-     - both levels, release 1.3: clean make signoff of commit 224fc5f (release 1.1 rebuilt and release 1.2's ECO made as the frozen start), then signoff run --release on both release 1.3 configurations, its hand-off and correlation
-     - both levels signed off: SIGNOFF PASS evb_group-power (30 checks) and shilka_evb-power (31) in the make, and in signoff run --release (31 and 32)
+     - both levels, release 1.3: clean make signoff of commit 224fc5f (release 1.1 rebuilt and release 1.2's ECO made as the frozen start), then signoff run --release on both levels of release 1.3, its hand-off and correlation
+     - both levels signed off: SIGNOFF PASS of release 1.3's partition (30 checks) and top (31) in the make, and in signoff run --release (31 and 32)
      - +0.554 (partition), +0.631 (top), +0.554 flat
      - 0
      - +0.062 (partition), +0.070 (top), +0.062 flat

@@ -12,7 +12,7 @@
 # Environment: FLOW_LEVEL, FLOW_OUT (a scratch folder), ESTIMATE_DATABASE
 # (the stage's .odb), ESTIMATE_ACTIVITY (a sign-off run's activity.tcl),
 # ESTIMATE_FOLDER (the output, laid out as a sign-off run's folder) and, at
-# the top, FLOW_VARIANT as for the stage itself and ESTIMATE_BLOCK_VIEWS, the
+# the top, ESTIMATE_BLOCK_VIEWS, the
 # folder of the partition's timing views that sign-off would read (its final
 # views; the flow's own are clocked views without the partition's clock
 # network as a load).

@@ -57,7 +57,8 @@ set scan_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_ou
 # The tree builder takes the largest buffer of its list for every level
 # unless told otherwise, and sg13g2_buf_16 presents as much capacitance as
 # the eight flops of a leaf. So the leaves take the four-drive buffer and the
-# levels above them the eight-drive one ("Integration notes", "Clock trees").
+# levels above them the eight-drive one ("Integration notes", "Clock trees
+# and clock power").
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_tree_buffer sg13g2_buf_8

@@ -107,7 +107,7 @@ set scan_chain_clocks {core_clk core_clk out_clk reg_clk}
 set partition_timing_views build/shilka_evb/partition_views
 # The root keeps sg13g2_buf_16 for the trunk from the south edge, and the
 # levels below take smaller buffers, as in the partition ("Integration
-# notes", "Clock trees").
+# notes", "Clock trees and clock power").
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_tree_buffer sg13g2_buf_8
