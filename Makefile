@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/topmetal2_spacing.mk
 include scripts/pin_order.mk
 include scripts/memory_map.mk
+include scripts/walk_seq.mk
 include scripts/handoff.mk
 include scripts/correlation.mk
 -include model/protocol/model.mk
@@ -47,7 +48,8 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
     check-scan-shift test-check-scan-shift check-xprop test-check-xprop check-event-counter test-check-event-counter \
     test-flat-timing \
-    test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation test-clock-power
+    test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation test-clock-power \
+    check-walk-seq-counts test-check-walk-seq-counts
 
 # Layout pictures for the README and runs/
 # Each level's layout is dumped once, and every picture of it is drawn from

@@ -29,8 +29,8 @@
       "+test=dr6",
       "+test=dr7",
       "+test=store",
-      "+test=window +then=span_harm,span_longest,span_stall,span_unset,span_pair,span_sweep,span_short_walk",
-      "+test=stale +then=count_half,count_distances",
+      "+test=window +then=span_harm,span_longest,span_stall,span_unset,span_pair,span_sweep,span_short_walk,span_first,span_hold_full",
+      "+test=stale +then=count_half,count_distances,count_race_kept,count_race_lost",
       "+test=csr",
       "+test=backpressure",
       "+test=reset",

@@ -483,7 +483,8 @@ bench's window run.
        When it fails, headers beyond the span are refused until the walk
        comes within the span, and the span hold then lets R rejoin the
        headers. Software watches the FLAGS window bits and DROP_COUNT too.
-     - release 1.2 partition cases span_longest and span_pair
+     - release 1.2 partition cases span_longest and span_pair, and release
+       1.4 partition case span_short_walk (the walk before ending at 989)
    * - S-5
      - A window base that crept before the first compare refuses more than
        the text said. Legitimate headers run from 1,000 while a corrupted
@@ -514,7 +515,8 @@ bench's window run.
        maximum. That needs a partition whose R lies outside the span of the
        walk (rows S-3 and S-5) and is listed under "Known limitations".
      - release 1.2 partition case span_unset, with a header exactly 32,768
-       above C
+       above C, and release 1.4 partition cases count_distances, count_half,
+       count_race_kept and count_race_lost (headers and heads at 32,768)
    * - S-7
      - The collision row judged a header against the C from before a compare
        "in the same cycle", which the ports do not show. With C = 1,000 before
@@ -525,7 +527,8 @@ bench's window run.
        meeting its own count. A header whose last byte arrives within the
        admission pipeline's few cycles of a request's ``walk_sum_valid`` may
        be judged against either count, and either outcome is allowed.
-     - review of the text (either outcome is allowed)
+     - release 1.4 partition case span_sweep (a header's last byte swept
+       across a compare, either outcome allowed)
    * - S-8
      - The example "the walk has compared 1,124 and headers of 2,233, 3,233
        and onward" gave no R. With R at 1,124, header 2,233 is 1,109 from R
@@ -545,12 +548,12 @@ bench's window run.
        a header beyond the span.
      - medium
      - Fixed in the text. "Protocol models" says that the proposal is adopted
-       in release 1.2 in another form and that the model has not been run on
-       it. "Integration notes" give the span, the requirement on the walk and
+       in release 1.2 in another form. "Integration notes" give the span, the requirement on the walk and
        the FLAGS and DROP_COUNT check, and the FLAGS and DROP_COUNT rows name
        the span. The ID register reads 0x4556_4201 in both releases, because
-       release 1.2 changes only the partitions. The message model has not
-       been run on the adopted rule. "Known limitations" lists both.
+       release 1.2 changes only the partitions, and "Known limitations" lists
+       it. From release 1.4 the message model runs on the adopted rule
+       ("Protocol models") and finds no error in it.
      - review of the text
    * - S-10
      - The reset row said only that the span waits for the first compare.
@@ -573,7 +576,8 @@ bench's window run.
      - none
      - Holds as written. The distance is a 16-bit difference, so the wrap
        needs no logic of its own.
-     - review of the text
+     - release 1.2 partition case span_pair, second half (C = 60,000, the
+       last header inside the span at 10,847 and 10,848 a window drop)
    * - S-12
      - Classification at distances 0, 16,383, 16,384, 32,767, 32,768 and
        65,535 with C = 1,000 and R = 1,500, at WINDOW 1,024 and 16,383, and
@@ -582,7 +586,9 @@ bench's window run.
      - none
      - Holds as written, with the definition of row S-6 at 32,768.
      - release 1.2 partition case window, trace window_creep (distances
-       17,109 to 32,109, then 33,109 and up)
+       17,109 to 32,109, then 33,109 and up), and release 1.4 partition
+       cases count_distances (16,383, 16,384, 32,767, 32,768 and 32,769)
+       and count_half
    * - S-13
      - The derivation of SPAN from SPAN + WINDOW at most 32,767. With R at
        most 16,383 above C and a header at most 16,383 above R, the header is
@@ -628,8 +634,7 @@ bench's window run.
        with the highest R, and both outcomes leave R behind a legitimate
        stream of headers without the span hold (row S-1), which the text now
        names and adds to the window drop.
-     - release 1.2 partition case window, and trace span_stall (to be
-       written)
+     - release 1.2 partition cases window and span_stall
 
 Clock power recovery
 --------------------
@@ -744,3 +749,170 @@ on those runs and reports.
        0.151 ns below it, listed as a miss.
      - release run of ``224fc5f``, ``make correlation`` on release 1.3's
        layouts
+
+Event counts and span tests of release 1.4
+------------------------------------------
+
+Rows C-1 to C-9 come from a review of release 1.4's count rule ("Event
+counts") and of its new span and count tests, made before the release run.
+The review read the requirements, the specification and the plan of release
+1.4, and with them the walk engine, the allocator, the walk sequencer, the
+reference model, both case generators and both benches. Row C-1 rests on two
+partition cases run through the partition bench on the RTL of that time, and
+the other rows on reading. Unless a row says otherwise, C is the last count
+compared and a distance is (c - C) mod 65,536.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - During a compare the walk judged the first head entry against the
+       request alone, by "below", and dropped the test against C, while
+       "Index unit" makes a head stale when it is below the request or at or
+       below C. A head at or below C that still waited for the background
+       release when the next request was compared was then judged by the new
+       request only. After a core reset, with WINDOW at 16,383 and headers of
+       17,000 and 33,000 carrying R, source 0 stores a 255-line fragment of
+       999, source 3 one of 1,000 and source 1 one of 33,768. Request 1,000
+       frees the chain of 999, and request 1,001 is compared while that chain
+       is still being freed. The head of 33,768, exactly 32,768 from
+       C = 1,000, was kept and read 32,767 above C from then on: FLAGS read
+       0x010 (model 0x030), FREE_PAGES 61 (62), STALE_COUNT of source 1 0
+       (1) and its QUEUE_DEPTH 1 (0). With heads of 33,769 and 1,001 on
+       source 1 instead (R carried on by 49,000 and 64,000), the head of
+       33,769 lies 32,768 from request 1,001, so the source was absent and
+       the stored fragment of 1,001 was freed as stale. The model frees both
+       heads at the compare of 1,000. Commit ac7f709 closed only the case
+       where the release is idle between two compares.
+     - medium
+     - Fixed in the RTL (commit 0030a05). The walk judges its heads against
+       C in every cycle, also while the next request is compared, and a
+       first head once found stale stays marked until its chain is freed.
+       "Event counts" and "Index unit" state it, and "Interfaces and
+       registers" gives it in "Walk protocol".
+     - partition cases count_race_kept and count_race_lost, stale run; on
+       the walk engine of b0a470c the first reads "register 01 reads
+       00000010, expected 00000030" and the second "count 1001: summary
+       present 0000, expected 0010"
+   * - C-2
+     - A stored fragment of the requested count is freed because of the
+       entry in front of it. After a core reset a source holds 1,000 ahead
+       of 33,768 and the first request is 33,768. The head of 1,000 is
+       neither below the request nor equal to it, so the source is absent,
+       and after the compare both entries are at or below C and are freed as
+       stale. Event 33,768 goes out without a fragment that the partition
+       stored, and only STALE_COUNT shows it. This needs R to creep before
+       the first compare, a fragment kept a lap late, or a jump of the
+       request.
+     - low
+     - Not fixed. The outcome is stated in "Event counts" and in the
+       interface's "Walk protocol", and listed under "Known limitations",
+       since each way to reach it is itself a listed limitation or a fault
+       upstream.
+     - partition case count_half, third part (the present outcome)
+   * - C-3
+     - The rule at 32,768 was not stated for heads where a bench writer
+       reads. The interface's "Event counts" gives it for headers only, and
+       its "Walk protocol" said that a head is stale against the request or
+       C without the 32,768 case or the freed fragment of row C-2. "Walk
+       engine" called a source absent when the count is above the request or
+       the queue is empty, which left a head 32,768 from the request in no
+       class.
+     - low
+     - Fixed in the text. "Walk protocol" gives the head rule, the test
+       against C during a compare, the absent source and the freed
+       fragment, and "Walk engine" calls a source absent when the entry
+       taken holds another count, above the request or exactly 32,768 from
+       it. "Event counts" keeps the single statement of the rule.
+     - partition cases count_half and count_race_lost (behavior), review of
+       the text
+   * - C-4
+     - The sequencer and the top's model disagreed on the walk end at
+       32,768. The sequencer walked while (E - next) mod 65,536 was below
+       32,768, so a next count exactly 32,768 below E was taken as above E
+       and nothing was requested, while the model walks while E is not below
+       the next count. After a core reset with R crept from 1,000 (the
+       lowest count admitted) to 33,768, the RTL started no walk and the
+       model walked.
+     - low
+     - Fixed in the RTL (commit 0030a05). The sequencer takes a next count
+       at or below E by the test of "Event counts", 32,768 included, as the
+       model does, and holds a count while a busy count is at or below it by
+       the same test. "Event counts" and the interface's "Spill gate and the
+       walk" state it. A top run at this distance would need 32,769 events,
+       more than the top bench's event table holds.
+     - ``make check-walk-seq-counts`` (bench ``evb_walk_seq_tb`` of the
+       sequencer alone); on the sequencer of b0a470c it reads "walk end
+       33768, next count 1000: no request within 100 cycles" and "busy count
+       33769, next count 1001: request of 1001 while busy"
+   * - C-5
+     - Three or more ``walk_last_event`` values can have no modulo maximum
+       although no two lie exactly 32,768 apart. With C = 40,000, R at
+       40,000 and 56,000 in two partitions and at 8,000 in one quiet since
+       that count, each value is below the next one round the circle. The
+       sequencer's pair tree then takes 56,000 or 8,000 depending on which
+       partition holds which value, so the walk either goes on or stops.
+     - low
+     - Not fixed, listed under "Known limitations" with this case. Like the
+       pair exactly 32,768 apart, it needs a partition left behind by the
+       walk (rows S-3 and S-6).
+     - none
+   * - C-6
+     - Two clauses of the span hold have no outcome at the ports. While R
+       is unset every header inside the span is in the window anyway, and
+       the first one sets R and clears the hold. After a core reset R is
+       unset and no count is compared, so the first header sets R and clears
+       the hold whatever it held. A design that drops either clause passes
+       every bench.
+     - low
+     - Stated under "Known limitations": the two clauses keep the flag
+       defined and have no visible effect.
+     - none (not visible at the ports)
+   * - C-7
+     - Span outcomes of "Requests that meet" that no partition case reached.
+       A header that only the hold takes and that is then dropped for space,
+       a full queue or its length must still move R and clear the hold, and
+       every such header in the cases was stored. Two headers inside the span
+       judged one after the other with the hold set (C = 4,000, R = 17,382,
+       headers 20,000 and 18,000) have no case, nor has a last header byte
+       of the next count swept across its compare.
+     - low
+     - Partly covered. Partition case span_hold_full takes header 21,382 by
+       the hold alone with the store full. It is dropped for space, moves R
+       and clears the hold, and header 25,000, 3,618 above the new R, is
+       then a window drop. The two headers judged in one cycle and the sweep
+       have no case, which "Known limitations" says.
+     - partition case span_hold_full, window run; on a copy of the allocator
+       that clears the hold only for an admitted header it reads "walk_last
+       is 1/25000, expected 1/21382", and it fails on release 1.1's RTL
+   * - C-8
+     - At the top every span run drives the same headers into all four
+       partitions, so the walk end never comes from a partition whose R the
+       span held while another partition's R moved. No top run takes the
+       span across the wrap of the count, and none sets the hold and then
+       resets the core in mid-walk.
+     - low
+     - Not covered, listed under "Known limitations". A top run that sets
+       the hold must walk some 16,000 empty events back to the headers, as
+       span_rejoin does, and the hold changes only what a partition shows on
+       ``walk_last_event``.
+     - none (partition cases span_pair and span_stall cover each partition
+       alone)
+   * - C-9
+     - Rows of "Span limit on the window base" named old coverage. S-7 said
+       "review of the text" and S-17 a span_stall trace "to be written",
+       though span_sweep and span_stall run. S-4 left out span_short_walk,
+       S-6 and S-12 left out count_distances and count_half, and S-11 left
+       out span_pair's second half, whose span runs from C = 60,000 across
+       the wrap.
+     - low
+     - Fixed in the table. Rows S-4, S-6, S-7, S-11, S-12 and S-17 name the
+       cases.
+     - partition cases span_sweep, span_short_walk, span_stall, span_pair,
+       count_distances, count_half, count_race_kept and count_race_lost

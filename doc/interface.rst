@@ -188,7 +188,9 @@ latest in-window header count that any partition has received (its
 ``walk_last_event``), compared modulo 65,536 (see Event counts), and it stops
 following at the next rise of ``spill_gate``. Headers that arrive after the
 gate has fallen therefore extend the current walk. When the walk has reached E
-and the gate has risen again, the walk ends. The next fall of the gate
+and the gate has risen again, the walk ends. A next count is requested while
+it is at or below E by the test of "Event counts", so one exactly 32,768 below
+E is walked. The next fall of the gate
 continues from the first count not yet built. WALK_DELAY always runs out once
 started; a rise of the gate during it only freezes E. While no partition has
 admitted a fragment since the core reset, the next count is unknown and no
@@ -497,7 +499,14 @@ It is indexed as usual and freed as stale when it reaches the head of its
 queue.
 
 A head entry is stale only against the request being compared or the last
-count compared, never against a request that is still waiting. The top keeps
+count compared, never against a request that is still waiting. It is stale
+when it is below the request being compared, or at or below the last count
+compared C by the test of "Event counts", which holds in every cycle, also
+during the next compare, and a first head once found stale stays stale until
+it is freed. A head exactly 32,768 counts from the request being compared and
+not at or below C is taken, so its source is absent from that summary even
+when the entry behind it holds the requested count, and both entries are
+freed as stale once the compare is done. The top keeps
 at most two requests outstanding, counted from the request to the end of its
 event at the framer, so a partition never has a third summary to send while two
 events are open.

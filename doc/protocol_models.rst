@@ -8,11 +8,12 @@ rumur. ``evb_messages.m`` treats every step of the protocol as one atomic
 message or action and lets them interleave freely. ``evb_alloc_pipeline.m``
 steps the allocator and walk engine of one partition cycle by cycle, with the
 tables that the plan places in flops and macros. Each model holds the protocol
-as we proposed it. Constants at the top of each file switch single rules back
-to those of the first version of the interface, which the models rejected, and
-each such variant gives a counterexample (see Findings). The interface adopted
-most of the proposals, some in another form, and Findings says where it
-differs from the models.
+as we proposed it, except that the message model judges headers by the span
+rule that release 1.2 adopted for the window base. Constants at the top of each
+file switch single rules back to those of the first version of the interface,
+which the models rejected, and each such variant gives a counterexample (see
+Findings). The interface adopted most of the proposals, some in another form,
+and Findings says where it differs from the models.
 
 Both models are small on purpose. Requests collide at two sources, two or three
 pages and a few counts, and a larger model mainly costs run time.
@@ -23,18 +24,28 @@ Message model
 The message model contains one partition with two sources, the walk sequencer,
 the spill gate and a checker at the top merge.
 
-* A source port sends a header with a count within one of the window base R, or
-  two away (outside the window), and a fragment of one line or of three lines.
-  Admission is all or nothing: the header must be in the window, the source's
-  index queue must have a free entry, and the free pages less the pages
-  promised to fragments still arriving must cover the fragment.
+* A source port sends a header and a fragment of one line or of three lines.
+  The header's count lies from WINDOW below the window base R to SPAN + 1
+  above it, or, while R is unset, from SPAN below to SPAN + 1 above the next
+  count to build. It is judged by the window, the span and the span hold
+  exactly as "Interfaces and registers", section "Span limit on the window
+  base", states them. Admission is all or nothing: the header must be in the
+  window and above the last count compared, the source's index queue must
+  have a free entry, and the free pages less the pages promised to fragments
+  still arriving must cover the fragment.
 * Lines are appended one at a time. A page is taken from the free list (lowest
   free page first) when the line that starts it is written, and the link table
   chains the pages. The index entry is written after the last line.
 * The sequencer follows the interface: it starts at the lowest count admitted
-  after reset, follows R from the fall of the spill gate to its next rise,
-  holds a count while a fragment of that count or a lower one is still
-  arriving, and may give up after a time-out at any moment.
+  after reset, follows the walk end from the fall of the spill gate to its
+  next rise, holds a count while a fragment of that count or a lower one is
+  still arriving, and may give up after a time-out at any moment.
+* A second partition is reduced to its window base. While this partition has
+  seen no header, that base can start the walk and rise one count at a time
+  inside its own span, so requests are compared while R is unset. It stops
+  rising when this partition sets R, and drops out once R reaches it. The walk
+  end is the modulo maximum of the two, so the walk can pass R, by less than
+  the span.
 * The partition holds one request in progress and one waiting, sends one
   summary per request and then the lines of the present fragments in source
   order, and frees each page with its last line. The waiting request may be
@@ -49,6 +60,25 @@ every rotation of the count space, and the wrap is covered. The stored values
 are the true, unwrapped counts, so the checks can tell when the modulo compare
 picks the wrong event.
 
+The 16-count space is the interface's 65,536 counts scaled down by 4,096, and
+the span rule scales with it. A count c is at or below the last compared count
+C when d = (c - C) mod 16 is 0 or at least 8, and a header with d from 4 to 7
+is beyond the span, so SPAN is 3 as 16,383 is 2^14 - 1 at full size. WINDOW
+may be 1 to 3, and SPAN + WINDOW is at most 6, one less than half the space,
+as 32,766 is one less than 32,767 at full size. A head at or below C, or below
+the request waiting for its compare, is freed as stale, as the walk engine
+does.
+
+This is the smallest count space in which requests and headers collide as they
+do at full size. When the request in progress has ended, the next request can
+arrive while the waiting one has not been compared, so two requests can wait
+at one and two counts above C. At full size a header of either count is
+admitted and meets its request. That needs SPAN of at least 2, and SPAN 3
+leaves the next count to build inside the span as well. In 8 counts SPAN would be 1,
+and a header two above C would be refused for the span. With WINDOW 1, below
+SPAN as the reset value 1,024 is, only the span hold lets R rejoin headers
+that ran ahead of the walk. WINDOW 3 puts SPAN + WINDOW at its bound.
+
 The checks are:
 
 * every page is free or in the chain of exactly one fragment that is arriving,
@@ -62,6 +92,11 @@ The checks are:
   fragment of another lap is taken;
 * every count in play lies within half the count space of the next count to
   build;
+* once a request has been compared, R and every admitted count lie at most
+  SPAN above C;
+* in the stream configuration, where the sources send one stream of headers,
+  each 0 to WINDOW above the one before, no header of the stream that lies 1
+  to SPAN above C is refused, which is what the span hold is for;
 * a message that the receiving state does not expect (a line without a
   summary, a summary with no room at the top) is an error;
 * from every reachable state the store can drain, with all pages free and no
@@ -100,13 +135,28 @@ and also:
 * the compare never misses an indexed fragment that is the first of its count.
 
 Counts run from 0 to 2 without wrap, because the message model covers the
-modulo compare.
+modulo compare. The pipeline model has no window base either, so the span rule
+of release 1.2 is checked in the message model alone. The allocator's verdict
+judges a header against the last compared count as it stands in the verdict
+cycle, which the message model covers by taking a header and a compare in
+either order.
 
 What the models leave out
 -------------------------
 
-* One partition. The other three partitions receive the same requests, and
-  their busy counts reach the sequencer in the same way.
+* One partition with its store. The other three partitions receive the same
+  requests, and their busy counts reach the sequencer in the same way. Only
+  one other window base is kept, and it never leaves this partition's R more
+  than SPAN behind the walk, so a partition left behind ("Shilka-EVB
+  specification", section "Known limitations") is not modelled.
+* Before the first compare after a core reset, every count seen lies within
+  SPAN of every other. Without this limit the model finds the creep before
+  the first compare at once (``first_spill`` in Findings).
+* WINDOW is fixed in each run. One run over WINDOW 1 to 3 had not finished
+  after four minutes on two threads, so WINDOW 1 and WINDOW 3 run apart.
+  The stream check has a configuration of its own, whose sources send only
+  headers of the stream, because a ghost of the stream in the free model had
+  not finished after two and a half minutes on two threads.
 * Byte-level source ports, the header parser, the two line buffers of each
   packer, fragments over 255 lines, and the discard at one byte per cycle. A
   dropped fragment takes no time.
@@ -126,11 +176,14 @@ Running
 -------
 
 ``make model`` generates each verifier under ``build/model``, compiles it with
-``gcc -O2 -mcx16`` and runs it with four threads. A run that finds an error or
-lasts more than five minutes fails. ``make model-as-written`` builds each
-variant with one constant switched back to the rule of the first version of
-the interface, and fails unless every variant gives a counterexample. Neither
-target runs in CI.
+``gcc -O2 -mcx16`` and runs it with four threads. It then builds and runs the
+two configurations of the message model in ``MODEL_SETTINGS`` of
+``model/protocol/model.mk``, ``window_largest`` (WINDOW 3) and ``stream``
+(``STEADY_STREAM``). A run that finds an error or lasts more than five minutes
+fails. ``make model-as-written`` builds each variant of ``MODEL_AS_WRITTEN``,
+with one constant switched back to the rule of the first version of the
+interface, or with the span rule broken (``first_spill``, ``hold``), and fails
+unless every variant gives a counterexample. Neither target runs in CI.
 
 .. list-table:: ``make model`` with rumur 2025.02.02
    :header-rows: 1
@@ -141,19 +194,33 @@ target runs in CI.
      - Rules fired
      - Time
    * - ``evb_messages``
-     - 2 sources, 2 pages of 2 lines, queue depth 2, 16 counts, window 1
-     - 254,988
-     - 3,084,928
-     - 11 s
+     - 2 sources, 2 pages of 2 lines, queue depth 2, 16 counts, SPAN 3, WINDOW 1, one other window base
+     - 1,194,353
+     - 18,462,298
+     - 87 s
+   * - ``evb_messages``, ``window_largest``
+     - the same with WINDOW 3
+     - 1,499,739
+     - 29,233,047
+     - 135 s
+   * - ``evb_messages``, ``stream``
+     - the same with WINDOW 1, headers of one steady stream only
+     - 1,547,135
+     - 12,518,625
+     - 83 s
    * - ``evb_alloc_pipeline``
      - 2 sources, 3 pages of 2 lines, queue depth 3 with 2 head flops, counts 0 to 2
      - 1,139,493
      - 17,969,628
-     - 68 s
+     - 76 s
 
-Both runs report ``No error found``, and the message model proves its liveness
-property in every state. The eight variants of ``make model-as-written`` each
-fail within a second.
+Every run reports ``No error found``, and the three runs of the message model
+prove its liveness property in every state. The whole target took 6 minutes
+51 seconds, compiles included. The message model of the first proposal, with
+SPAN_LIMIT 1 and headers within two of R, explored 254,988 states in 11 s.
+The ten variants of ``make model-as-written`` each fail within 2 s of
+checking (``hold`` after 199,605 states, the others after at most 29,966),
+and the target took 71 s, most of it compiling.
 
 Findings
 --------
@@ -175,8 +242,9 @@ request being compared, or below the last count compared. A waiting request
 never makes a head stale.
 
 Adopted, with a head at the last count compared also stale, so a duplicate of
-that count is freed at once. The partition bench covers it in run stale
-(``stale_vs_waiting``).
+that count is freed at once. The message model now frees such a head too, and
+one exactly half the count space from that count. The partition bench covers
+it in run stale (``stale_vs_waiting``).
 
 **Fragment still arriving when its count is walked** (``late``). After a
 time-out on count c, the fragment of count c keeps ``walk_busy_event`` at c, so
@@ -236,13 +304,13 @@ every WINDOW, with no margin for requests outstanding, because a request that
 is waiting can only raise the last compared count. Release 1.2 also adds what
 the proposal did not have. A span hold lets R rejoin the headers after the walk
 has fallen more than the span behind them, and once a request has been
-compared, a header at or below it no longer sets an unset R. The model checked
-the proposal with SPAN_LIMIT 1 and WINDOW 1 in its 16-count space, which is a
-different rule and lies well inside its bound. It has not been run on the rule
-of release 1.2, so that rule, the hold included, is not model-checked. The
-partition bench of release 1.2 drives the same trace from its own copy of the
-case window, whose expected results come from the reference model with the
-span limit (see "Counterexamples and tests").
+compared, a header at or below it no longer sets an unset R. The model first
+checked the proposal with SPAN_LIMIT 1 and WINDOW 1 in its 16-count space, and
+now checks the rule of release 1.2, the hold included (``SPAN_ADOPTED``, see
+"Span rule of release 1.2" below). The partition bench of release 1.2 drives
+the same trace from its own copy of the case window, whose expected results
+come from the reference model with the span limit (see "Counterexamples and
+tests").
 
 **Summaries without a bound** (``ahead``). Summaries have no handshake, and the
 interface lets a partition accept a request whenever a slot is free. A
@@ -329,6 +397,37 @@ its run workload measures a worst walk latency of 5 cycles.
 
 With the proposals in place, neither model finds a page with two owners, also
 where a page is freed and another is taken in the same cycle.
+
+**Span rule of release 1.2** (``first_spill``, ``hold``). This is no flaw of
+the first interface but the check of the rule that release 1.2 adopted. The
+message model finds no error with it. No page has two owners, every event is
+whole and in count order, every count in play stays within half the count
+space, R and every admitted count stay at most SPAN above C once a request has
+been compared, the store always drains, and no header of a steady stream is
+refused inside the span. The run at WINDOW 1 explores 1,194,353 states,
+the one at WINDOW 3 1,499,739 and the stream configuration 1,547,135 (see
+Running). Headers that meet a compare are taken in either order, which covers
+the collision "Header near the span and a walk request compared at about the
+same time" of "Interfaces and registers".
+
+The run rests on one limit on the headers. Before the first compare after a
+core reset, every count seen lies within SPAN of every other. Lifting it
+(``first_spill``) gives the creep before the first compare that "Shilka-EVB
+specification", section "Known limitations", lists first. Trace: the other
+partition's window base starts the walk at count c, this partition's first
+header, c + 4, is stored and sets R, and request c is compared. R then lies 4
+above C, beyond the span, and the compare leaves it there. At full size a
+first header of 20,000 with the walk at 1,000 does the same, and the
+partition bench drives it in run window (``span_first``).
+
+The variant ``hold`` breaks the rule so that the span hold is never set, and
+the stream configuration fails with it. Trace: a three-line fragment of count
+c arrives slowly, and stream headers c + 1 to c + 3 are dropped for space and
+carry R to c + 3. The sequencer times out on c and c + 1, and request c is
+compared, so header c + 4 lies beyond the span inside the window of R.
+Requests c + 1 and c + 2 are compared. Header c + 5 then lies 3 above C and 2
+above R, where only the hold takes it. At full size this is the trace of
+``span_stall``, which fails on RTL whose hold is never set.
 
 Decisions left open by the specification
 ----------------------------------------
@@ -450,3 +549,22 @@ listed in "Design review", rows S-1 to S-17.
      - Register the request of count c right after the index entry of c is
        written, with other sources refilling at the same time.
      - Source present in the summary of c, within the walk latency bound.
+   * - ``span_first``
+     - partition bench, run window
+     - After the power-up reset, request 1,000 is sent, and this partition's
+       first header, 20,000, arrives before it is compared. Then headers
+       1,001, 17,000, 19,000, 20,001 and 17,500, the request of 20,000,
+       header 30,000 and header 31,500.
+     - 20,000 is stored, and R stays 19,000 above C after the compare. The
+       five headers are window drops, and 20,001 sets the span hold. Event
+       20,000 is built with its fragment with the hold still set. Header
+       30,000 is taken by the hold alone, moves R and clears the hold, so
+       31,500 is a window drop.
+   * - ``span_stall``
+     - partition bench, run window
+     - Request 999 is compared and the walk stalls. One-line fragments of
+       1,000 to 1,063 fill the store, and headers dropped for space carry R to
+       17,382. Headers beyond the span follow while the walk resumes.
+     - Header 18,382 is a window drop that sets the span hold. Header 21,382
+       on another source, 4,000 above R, is stored once request 4,999 is
+       compared, and R rejoins the stream.

@@ -1698,6 +1698,116 @@ def case_span_pair():
     return c
 
 
+def case_span_first():
+    """Trace first_spill: a first header far above the walk's first count sets R beyond the span.
+
+    The walk starts at 1,000, as another partition's lowest count would make
+    it, and this partition's first header, 20,000, arrives before request
+    1,000 is compared. It is stored and sets R, and the compare does not pull
+    R back, so R lies 19,000 above C. Headers 1,001 and 17,000, more than
+    WINDOW below R, and 19,000, inside the window of R but beyond the span,
+    are window drops. Header 20,001 is one too, and sets the span hold, and
+    17,500 is still refused because the hold opens the window only above R.
+    The walk jumps to 20,000 and builds the stored fragment with the hold
+    still set. Header 30,000, 10,000 above both C and R, is then taken by the
+    hold alone and clears it, so header 31,500, 1,500 above the new R, is a
+    window drop.
+    """
+    c = Case("span_first", 22, 20000)
+    c.start()
+
+    # first header before the first compare
+    c.fragment(1, 20000, c.payload(6))
+    c.wait_sources()
+    c.wait_busy()
+    c.check_last()
+    c.read(m.REG_WINDOW_BASE)
+    c.request(1000)
+    c.checkpoint()
+    assert c.model.base == 20000 and (20000 - c.model.last_request) % m.COUNT_MODULUS > m.SPAN
+
+    # headers refused while R lies beyond the span
+    for source, count in ((0, 1001), (3, 17000), (2, 19000), (0, 20001), (3, 17500)):
+        c.fragment(source, count, c.payload(3), expect=m.DROP_WINDOW)
+        c.wait_sources()
+        c.idle(16)
+        c.check_last()
+        c.read(m.REG_WINDOW_BASE)
+        c.read(m.REG_DROP_COUNT + source)
+        assert c.model.span_hold == (count in (20001, 17500))
+    c.checkpoint()
+
+    # the walk jumps to R with the hold still set
+    summary = c.request(20000)
+    c.checkpoint()
+    assert summary.present == 1 << 1 and c.model.span_hold
+
+    # a header that only the hold takes, and one after the hold has cleared
+    c.fragment(3, 30000, c.payload(9))
+    c.wait_sources()
+    c.wait_busy()
+    c.check_last()
+    c.read(m.REG_WINDOW_BASE)
+    assert c.model.base == 30000 and not c.model.span_hold
+    c.fragment(2, 31500, c.payload(2), expect=m.DROP_WINDOW)
+    c.checkpoint()
+    c.request(30000)
+    c.checkpoint()
+    return c
+
+
+def case_span_hold_full():
+    """A header that only the span hold takes is dropped for space and still moves R and clears the hold.
+
+    C is 999 and headers on source 2 carry R in steps of 1,000 to 17,382. Header
+    18,382 lies beyond the span inside the window of R and sets the hold. The
+    walk goes on to 4,999 while fragments below R fill the store. Header
+    21,382, 4,000 above R and 16,383 above C, is then taken by the hold alone
+    and dropped for space. It moves R and clears the hold, so once the walk
+    has reached 10,000, header 25,000 (3,618 above R and inside the span) is a
+    window drop.
+    """
+    c = Case("span_hold_full", 25, 12000)
+    c.start()
+
+    # C set by a built event, and R carried to the span's edge
+    c.fragment(0, 999, c.payload(7))
+    c.checkpoint()
+    c.request(999)
+    for count in list(range(2000, 17001, 1000)) + [999 + m.SPAN]:
+        c.fragment(2, count, b"")
+    c.fragment(2, 18382, b"", expect=m.DROP_WINDOW)
+    c.checkpoint()
+    assert c.model.base == 999 + m.SPAN and c.model.span_hold
+
+    # the walk goes on while fragments below R fill the store
+    for count in (1000, 2000, 3000, 4000, 4999):
+        c.request(count)
+    count = 16500
+    while c.model.free_pages > 0:
+        pages = min(15, c.model.free_pages)
+        c.fragment((0, 1, 3)[count % 3], count, c.payload(page_payload(pages)))
+        c.wait_sources()
+        count += 1
+    c.checkpoint()
+    assert c.model.span_hold and c.model.last_request == 4999
+
+    # the hold takes a header that finds no space
+    c.fragment(1, 21382, c.payload(2), expect=m.DROP_SPACE)
+    c.checkpoint()
+    assert c.model.base == 21382 and not c.model.span_hold
+
+    # with the hold cleared, a header more than WINDOW above R is refused
+    c.request(10000)
+    c.wait_walk()
+    c.fragment(3, 25000, c.payload(2), expect=m.DROP_WINDOW)
+    c.checkpoint()
+    assert c.model.base == 21382
+    for count in range(16500, count):
+        c.request(count)
+    c.checkpoint()
+    return c
+
 def case_count_half():
     """Heads exactly half the count space, 32,768 counts, from the last compared count.
 
@@ -1833,6 +1943,53 @@ def case_count_distances():
     for _, distance in heads:
         c.request(first + distance)
     c.checkpoint()
+    return c
+
+
+def count_race(name, seed, heads):
+    """Request 1,000 frees a 255-line stale chain, and 1,001 is compared while it is still freed."""
+    c = Case(name, seed, 20000)
+    c.start()
+    c.write(m.REG_WINDOW, m.WINDOW_MASK)
+    for source, count, length in heads:
+        c.fragment(source, count, c.payload(length))
+        c.wait_sources()
+    c.checkpoint()
+    c.request(1000)
+    c.request(1001)
+    c.checkpoint()
+    return c
+
+
+def case_count_race_kept():
+    """A head exactly 32,768 above the last compared count while the release chain is busy.
+
+    The fragment of 999 on source 0 fills 255 lines and is stale at the
+    compare of 1,000, so the background release is still freeing its chain
+    when request 1,001 is compared. Headers 17,000 and 33,000 carry R so far
+    that source 1 can store 33,768, which then lies exactly 32,768 from
+    C = 1,000. It is freed as at or below C although request 1,001 is being
+    compared at the time, and after that it would read 32,767 above C.
+    """
+    c = count_race("count_race_kept", 23, ((0, 999, m.MAX_PAYLOAD), (3, 1000, 20), (2, 17000, 3),
+                                           (2, 33000, 3), (1, 33768, 3)))
+    assert c.model.stale_count[1] == 1 and c.model.queue_depth(1) == 0
+    return c
+
+
+def case_count_race_lost():
+    """A head exactly 32,768 from the request in compare, with that request's fragment behind it.
+
+    As in count_race_kept, but source 1 holds 33,769 ahead of 1,001, with R
+    carried on by 49,000 and 64,000 so that 1,001 is admitted. At the compare
+    of 1,000 the head of 33,769 is at or below C and is marked stale, so the
+    compare of 1,001 takes the second entry and sends its fragment, though the
+    release chain is still busy with 999 and has not freed 33,769 yet.
+    """
+    c = count_race("count_race_lost", 24, ((0, 999, m.MAX_PAYLOAD), (3, 1000, 20), (2, 17000, 3),
+                                           (2, 33000, 3), (1, 33769, 3), (2, 49000, 3), (2, 64000, 3),
+                                           (1, 1001, 5)))
+    assert c.model.stored_count[1] == 2 and c.model.stale_count[1] == 1
     return c
 
 
@@ -2025,10 +2182,10 @@ def case_span_short_walk():
 CASES = [
     case_workload, case_dr6, case_dr7, case_store, case_window, case_stale,
     case_csr, case_backpressure, case_reset, case_hunt, case_drops, case_random,
-    case_count_half, case_count_distances,
+    case_count_half, case_count_distances, case_count_race_kept, case_count_race_lost,
 ]
 SPAN_CASES = [case_span_harm, case_span_longest, case_span_stall, case_span_unset, case_span_pair,
-              case_span_sweep, case_span_short_walk]
+              case_span_sweep, case_span_short_walk, case_span_first, case_span_hold_full]
 
 
 def main():

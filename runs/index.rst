@@ -423,3 +423,21 @@ routing. Area is the die.
      -
      -
      -
+   * - counts-2
+     - evb_group, partition bench with the cases count_race_kept, count_race_lost and span_hold_full, the walk sequencer's own bench, and both benches on head's RTL
+     - bench: every run of both benches passes on head's RTL, and each new test fails on the scratch RTL with the bug that it targets
+     -
+     -
+     -
+     -
+     -
+     -
+   * - protocol-span-1
+     - message model on release 1.2's span rule at 16 counts, SPAN 3, WINDOW 1 and 3, a stream configuration, and the partition case span_first on head's RTL and three scratch RTLs
+     - model: no error on the rule as built; first_spill (the known limitation before the first compare) and a hold never set give counterexamples; bench passes, every scratch RTL fails span_first or span_stall
+     -
+     -
+     -
+     -
+     -
+     -

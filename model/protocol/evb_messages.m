@@ -14,9 +14,14 @@ const
   SUMMARY_DEPTH : 2;
   COUNT_SPACE   : 16;
   HALF          : 8;
-  WINDOW        : 1;
-  SPAN_LIMIT    : 1;
   FAR           : 20;
+
+  -- 16,383 in 65,536 counts scales to 3 in 16, and WINDOW may be 1 to SPAN
+  SPAN          : 3;
+  WINDOW        : 1;
+
+  -- span of the first proposal, measured from the count after the last request accepted
+  SPAN_LIMIT    : 1;
 
   -- protocol as proposed, each one flipped gives the interface as written
   SPAN_CHECK     : true;
@@ -26,6 +31,22 @@ const
 
   -- checks the collision table's claim that a late header is stale only after a time-out
   TIMEOUT_CLAIM  : false;
+
+  -- span rule of release 1.2, false gives the first proposal
+  SPAN_ADOPTED   : true;
+
+  -- span hold of release 1.2, false gives a broken rule that never sets it
+  SPAN_HOLD      : true;
+
+  -- counts seen before the first compare after a core reset lie within SPAN
+  -- of each other, false lifts the limit
+  FIRST_SPILL_IN_SPAN : true;
+
+  -- a second partition that can start the walk and carry the walk end
+  OTHER_PARTITION : true;
+
+  -- sources send one steady stream of headers, each 0 to WINDOW above the last
+  STEADY_STREAM : false;
 
 type
   source_t  : 0..SOURCES-1;
@@ -95,6 +116,7 @@ var
   reserved    : 0..PAGES;
   window_set  : boolean;
   window_base : count_t;
+  span_hold   : boolean;
   append      : array [source_t] of append_t;
   queue       : array [source_t] of array [slot_t] of entry_t;
   queue_len   : array [source_t] of 0..QUEUE_DEPTH;
@@ -119,6 +141,10 @@ var
   line_chan : line_msg_t;
   line_full : boolean;
 
+  -- window base of the other partition
+  other_set  : boolean;
+  other_base : count_t;
+
   -- sequencer, next count to build is 0
   seq_known   : boolean;
   seq_started : boolean;
@@ -131,6 +157,12 @@ var
   top_expect : count_t;
   top_source : source_t;
   top_line   : line_t;
+
+  -- ghosts: lowest and highest count seen until the first compare, and the
+  -- last header of the steady stream
+  first_low   : count_t;
+  first_high  : count_t;
+  stream_last : count_t;
 
 -- Count arithmetic
 
@@ -147,6 +179,17 @@ end;
 function same(a : count_t; b : count_t) : boolean;
 begin
   return modulo(b - a) = 0;
+end;
+
+-- at or below the last compared count, also exactly half the count space away
+function at_or_below(a : count_t; c : count_t) : boolean;
+begin
+  return modulo(a - c) = 0 | modulo(a - c) >= HALF;
+end;
+
+function beyond_span(a : count_t; c : count_t) : boolean;
+begin
+  return modulo(a - c) > SPAN & modulo(a - c) < HALF;
 end;
 
 function distance(a : count_t; b : count_t) : 0..COUNT_SPACE-1;
@@ -173,10 +216,24 @@ begin
   return n;
 end;
 
+-- modulo maximum of the window bases, at least one of them set
+function partition_end() : count_t;
+begin
+  if !window_set then
+    return other_base;
+  elsif !other_set then
+    return window_base;
+  elsif below(window_base, other_base) then
+    return other_base;
+  else
+    return window_base;
+  endif;
+end;
+
 function walk_end() : count_t;
 begin
   if seq_follow then
-    return window_base;
+    return partition_end();
   else
     return seq_end;
   endif;
@@ -202,19 +259,46 @@ begin
   return i;
 end;
 
--- count that a head is stale against
-function stale_reference() : count_t;
+-- below the request waiting for its compare, or at or below the last count compared
+function head_stale(c : count_t) : boolean;
 begin
-  if compared < held_len then
-    return held[compared].count;
+  return compared < held_len & below(c, held[compared].count)
+         | walk_set & at_or_below(c, walk_point);
+end;
+
+-- before the first compare every count seen lies within SPAN of every other
+function first_spill_ok(c : count_t) : boolean;
+begin
+  if !FIRST_SPILL_IN_SPAN | walk_set | isundefined(first_low) then
+    return true;
   else
-    return walk_point;
+    return c <= first_low + SPAN & c >= first_high - SPAN;
   endif;
 end;
 
-function stale_reference_set() : boolean;
+procedure first_spill_seen(c : count_t);
 begin
-  return compared < held_len | walk_set;
+  if !walk_set then
+    if isundefined(first_low) then
+      first_low := c;
+      first_high := c;
+    elsif c < first_low then
+      first_low := c;
+    elsif c > first_high then
+      first_high := c;
+    endif;
+  endif;
+end;
+
+function header_count(offset : count_t) : count_t;
+begin
+  if window_set then
+    return window_base + offset;
+  elsif seq_known then
+    return offset;
+  else
+    return 0;
+  endif;
 end;
 
 -- Renumbering
@@ -232,6 +316,10 @@ end;
 procedure renumber(shift : count_t);
 begin
   move(window_base, shift);
+  move(other_base, shift);
+  move(first_low, shift);
+  move(first_high, shift);
+  move(stream_last, shift);
   for s : source_t do
     move(append[s].count, shift);
     for i : slot_t do
@@ -308,7 +396,7 @@ rule "spill gate rises"
 begin
   gate := true;
   if seq_follow & seq_known then
-    seq_end := window_base;
+    seq_end := partition_end();
   endif;
   seq_follow := false;
 end;
@@ -327,42 +415,80 @@ begin
   return n;
 end;
 
-ruleset s : source_t; offset : -1..2; length : 1..MAX_LINES do
+ruleset s : source_t; offset : -SPAN..SPAN+1; length : 1..MAX_LINES do
   -- one page or two, the second one part full
   rule "header arrives"
-    (length = 1 | length = MAX_LINES) & !append[s].active & (window_set | offset = 0)
+    (length = 1 | length = MAX_LINES) & !append[s].active
+    & (window_set | seq_known | offset = 0)
+    & (!window_set | offset >= -WINDOW)
+    & first_spill_ok(header_count(offset))
+    & (!STEADY_STREAM | isundefined(stream_last)
+       | header_count(offset) >= stream_last
+         & header_count(offset) <= stream_last + WINDOW)
   ==>
   var
-    c         : count_t;
-    in_window : boolean;
-    late      : boolean;
-    base      : count_t;
+    c          : count_t;
+    in_window  : boolean;
+    window_hit : boolean;
+    advance    : boolean;
+    stale      : boolean;
+    moves      : boolean;
+    late       : boolean;
+    base       : count_t;
   begin
-    if window_set then
-      c := window_base + offset;
+    c := header_count(offset);
+    first_spill_seen(c);
+    stale := walk_set & at_or_below(c, walk_point);
+    window_hit := !window_set | distance(c, window_base) <= WINDOW;
+    advance := !window_set | below(window_base, c);
+
+    if !SPAN_CHECK then
+      in_window := window_hit;
+      moves := in_window & advance;
+    elsif !SPAN_ADOPTED then
+      -- span from the walk base, proposed
+      in_window := window_hit;
+      if in_window then
+        if accepted_set then
+          base := accepted + 1;
+        elsif seq_known then
+          base := 0;
+        else
+          base := c;
+        endif;
+        in_window := modulo(c - base) <= SPAN_LIMIT | below(c, base);
+      endif;
+      moves := in_window & advance;
     else
-      c := 0;
-    endif;
-    in_window := !window_set | distance(c, window_base) <= WINDOW;
-
-    -- span from the walk base, proposed
-    if SPAN_CHECK & in_window then
-      if accepted_set then
-        base := accepted + 1;
-      elsif seq_known then
-        base := 0;
-      else
-        base := c;
+      -- span from the last count compared, with the span hold
+      in_window := (window_hit | span_hold & advance & !stale)
+                   & !(walk_set & beyond_span(c, walk_point));
+      moves := in_window & advance & !(stale & !window_set);
+      if SPAN_HOLD & advance & window_hit & walk_set & beyond_span(c, walk_point) then
+        span_hold := true;
       endif;
-      in_window := modulo(c - base) <= SPAN_LIMIT | below(c, base);
+      if moves then
+        span_hold := false;
+      endif;
     endif;
 
-    -- window base moves on every header in the window
-    if in_window then
-      if !window_set | below(window_base, c) then
-        window_base := c;
+    -- a header of the steady stream inside the span is never refused
+    if STEADY_STREAM then
+      if (SPAN_ADOPTED | !SPAN_CHECK)
+         & (!walk_set | !stale & !beyond_span(c, walk_point)) then
+        assert in_window "header of a steady stream refused";
       endif;
+      stream_last := c;
+    endif;
+
+    -- window base moves on every header in the window above it
+    if moves then
+      window_base := c;
       window_set := true;
+      if other_set & !below(window_base, other_base) then
+        other_set := false;
+        undefine other_base;
+      endif;
     endif;
 
     -- nothing but R is counted before the first admission
@@ -372,7 +498,7 @@ ruleset s : source_t; offset : -1..2; length : 1..MAX_LINES do
     endif;
 
     -- a count already walked can never be sent, so it takes no store
-    late := LATE_MARK & walk_set & (same(c, walk_point) | below(c, walk_point));
+    late := LATE_MARK & stale;
 
     if in_window & !late & length <= MAX_LINES & queue_len[s] < QUEUE_DEPTH
        & free_pages() - reserved >= pages_of(length) then
@@ -470,6 +596,30 @@ ruleset s : source_t do
   end;
 end;
 
+-- Other partition
+
+-- Its window base starts the walk while this partition has seen no header,
+-- and rises by one count at a time inside its span while this partition's
+-- window base is unset. It stops when this partition sets its own, and is
+-- left out once this one reaches it, so the walk can pass this partition's
+-- window base by less than the span.
+rule "other partition moves its window base"
+  OTHER_PARTITION & !window_set
+  & (other_set | !seq_known)
+  & (!other_set | (!walk_set | other_base + 1 <= walk_point + SPAN)
+                  & first_spill_ok(other_base + 1))
+==>
+begin
+  if other_set then
+    other_base := other_base + 1;
+  else
+    other_set := true;
+    other_base := 0;
+    seq_known := true;
+  endif;
+  first_spill_seen(other_base);
+end;
+
 -- Walk sequencer
 
 ruleset timed_out : boolean do
@@ -527,8 +677,7 @@ end;
 ruleset s : source_t do
   rule "stale head freed"
     first_open(s) < queue_len[s]
-    & (STALE_AT_WALK & stale_reference_set()
-         & below(queue[s][first_open(s)].count, stale_reference())
+    & (STALE_AT_WALK & head_stale(queue[s][first_open(s)].count)
        | !STALE_AT_WALK & accepted_set
          & below(queue[s][first_open(s)].count, accepted))
   ==>
@@ -597,6 +746,15 @@ begin
   sum_len := sum_len + 1;
   walk_point := r;
   walk_set := true;
+  undefine first_low;
+  undefine first_high;
+
+  -- a stream that the walk has passed while R is unset starts afresh
+  if !window_set & !isundefined(stream_last) then
+    if stream_last <= r then
+      undefine stream_last;
+    endif;
+  endif;
   compared := compared + 1;
 end;
 
@@ -753,6 +911,9 @@ begin
   reserved := 0;
   window_set := false;
   undefine window_base;
+  span_hold := false;
+  other_set := false;
+  undefine other_base;
   for s : source_t do
     undefine append[s];
     append[s].active := false;
@@ -784,6 +945,9 @@ begin
   undefine top_expect;
   undefine top_source;
   undefine top_line;
+  undefine first_low;
+  undefine first_high;
+  undefine stream_last;
 end;
 
 -- Page ownership
@@ -885,7 +1049,8 @@ invariant "queued fragments are whole"
 -- count space of the next count to build
 invariant "counts within half the count space"
   !seq_known
-  | (window_base > -HALF & window_base < HALF
+  | ((!window_set | window_base > -HALF & window_base < HALF)
+     & (!other_set | other_base > -HALF & other_base < HALF)
      & forall s : source_t do
          (!append[s].active | isundefined(append[s].count)
           | append[s].count > -HALF & append[s].count < HALF)
@@ -897,3 +1062,16 @@ invariant "counts within half the count space"
 -- The store always drains once the sources pause
 liveness "store drains"
   forall p : page_t do page[p].free end & held_len = 0 & sum_len = 0;
+
+-- Once a request has been compared, no count more than SPAN above it is
+-- admitted or becomes a window base
+invariant "counts within the span of the last compare"
+  !(SPAN_CHECK & SPAN_ADOPTED) | !walk_set
+  | ((!window_set | window_base <= walk_point + SPAN)
+     & forall s : source_t do
+         (!append[s].active | isundefined(append[s].count)
+          | append[s].count <= walk_point + SPAN)
+         & forall i : slot_t do
+             i >= queue_len[s] | queue[s][i].count <= walk_point + SPAN
+           end
+       end);
