@@ -39,11 +39,12 @@ set sram_metal5_strap {2.0 15.12 4.0}
 # Placement
 set place_density 0.65
 set port_buffer sg13g2_buf_4
-# Setup repair at every stage times the core reset 1.3 ns later than its
-# budget of half the period (4.854 ns), so its fanout tree keeps the
-# recovery slack of release 1.3 (+1.343 ns). Repair against the budget alone
-# left a tree of eight one-drive buffers and +0.27 ns at global route.
-set repair_input_delays {core_rst_n core_clk 6.154}
+# Setup repair at every stage times the core reset 1.0 ns later than its
+# budget of half the period (4.854 ns), and at global route with the margin
+# below on top, so its fanout tree keeps release 1.3's recovery slack
+# (+1.343 ns). Repair against the budget alone left a tree of eight
+# one-drive buffers and +0.27 ns at global route.
+set repair_input_delays {core_rst_n core_clk 5.854}
 set place_options {}
 set signal_layers {Metal2 Metal5}
 
@@ -90,10 +91,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Metal2 carries the cells' pins and the macros' pin escapes, so it and Metal3
 # keep the most room.
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# Setup margin of timing repair at global route, in ns, from the measured
-# spread: on nine in ten of the 100 worst endpoints global route reads at
-# most 0.082 ns more optimistic than sign-off (runs/rc-calibration-1.rst).
-set grt_setup_margin 0.1
+# Setup margin of timing repair at global route, in ns. Global route reads
+# the worst paths up to 0.082 ns more optimistic than sign-off on nine in
+# ten of the 100 worst endpoints (runs/rc-calibration-1.rst), and the release
+# holds core_clk setup within 0.1 ns of release 1.3's +0.554 ns. With a
+# margin of 0.1 ns the first build of release 1.4 signed off at +0.287 ns.
+set grt_setup_margin 0.5
 # Slew and load margin of electrical repair at global route, in percent. The
 # fitted table reads the average net, and without a margin the first
 # partition built on it had SRAM read-data nets 20% over the macro's load
