@@ -166,25 +166,41 @@ proc balance_with_partitions {clock window buffer step rounds} {
 # The tree builder's own latency balancing can delay the register tree's root
 # to match the clock gates' subtrees by more than the partitions allow: on one
 # build its six delay buffers there put the top's registers 0.48 ns behind the
-# latest partition. While the latest register arrives more than one delay
-# step after the latest partition, one of them goes, nearest the root first,
-# and the balance below then delays what arrives early.
+# latest partition. While the latest register below that root arrives more
+# than one delay step after the latest partition, one of them goes, nearest
+# the root first, and the balance below then delays what arrives early. Only
+# the registers below the root count, since the clock gates' subtrees branch
+# off above its delay buffers and keep their arrivals: counted with them, the
+# latest sink stayed 0.19 ns late on one build while all three buffers went,
+# and the balance then put 50 delay buffers back under the root
+# (runs/release-8.rst).
+proc below_clock_cell {inst ancestor} {
+  while {$inst ne "NULL"} {
+    if {[$inst getName] eq $ancestor} {
+      return 1
+    }
+    set inst [clock_parent $inst]
+  }
+  return 0
+}
+
 proc trim_register_root {clock step} {
   set block [ord::get_db_block]
   lassign [partition_insertion slow] inner_min inner_max
   set inner [expr {($inner_min + $inner_max) / 2.0}]
   set removed 0
+  set root_name clkbuf_regs_0_$clock
   while {1} {
     set target 0.0
     set latest 0.0
     dict for {name time} [dict get [top_clock_arrivals] $clock] {
       if {[is_partition_pin $name]} {
         set target [expr {max($target, $time + $inner)}]
-      } else {
+      } elseif {[below_clock_cell [[sta::sta_to_db_pin [sta::find_pin $name]] getInst] $root_name]} {
         set latest [expr {max($latest, $time)}]
       }
     }
-    set root [$block findInst clkbuf_regs_0_$clock]
+    set root [$block findInst $root_name]
     set delay [expr {$root eq "NULL" ? "NULL" : [clock_parent $root]}]
     if {$latest - $target < $step || $delay eq "NULL" || ![string match delaybuf_* [$delay getName]]} break
     set input [[$delay findITerm A] getNet]
@@ -198,9 +214,14 @@ proc trim_register_root {clock step} {
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $output
     incr removed
+    # Legalization can move the buffer that now drives the root a long way:
+    # on one build it took the last delay buffer from the south channel 646 um
+    # up towards the root, and the registers then arrived 0.19 ns earlier than
+    # the estimate before it. The next decision reads the legal placement.
+    legalize
     estimate_parasitics -placement
   }
-  flow_note [format "register tree root: %d delay buffers removed, latest register %.3f ns, latest partition %.3f ns" \
+  flow_note [format "register tree root: %d delay buffers removed, latest register below it %.3f ns, latest partition %.3f ns" \
     $removed $latest $target]
 }
 trim_register_root core_clk $cts_delay_step

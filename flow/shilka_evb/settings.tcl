@@ -152,16 +152,28 @@ set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal
 # its global-route estimate (runs/rc-calibration-1.rst).
 set grt_repair_margin 40
 set grt_max_wire_length 500
-# Setup margin of timing repair at global route, in ns, from the measured
-# spread: on nine in ten of each clock's 100 worst endpoints global route
-# reads at most 0.168 ns (out_clk) more optimistic than sign-off
-# (runs/rc-calibration-1.rst).
-set grt_setup_margin 0.2
+# Setup margin of timing repair at global route, in ns. The measured spread
+# asks for 0.2: on nine in ten of each clock's 100 worst endpoints global
+# route reads at most 0.168 ns (out_clk) more optimistic than sign-off
+# (runs/rc-calibration-1.rst). The top takes 0.35, since its worst
+# core_clk path, in the walk sequencer, loses about 0.07 ns to the
+# legalization after repair: repaired to 0.2 ns on one build of release 1.4
+# (runs/release-8.rst), it ended global route at +0.131 ns, and with the
+# about 0.4 ns that sign-off reads above global route on that path
+# (runs/rc-calibration-2.rst) it would have come out at the release's limit,
+# release 1.3's +0.631 ns less 0.1 ns. Repaired to 0.35 ns, it ended at
+# +0.377 ns.
+set grt_setup_margin 0.35
 # The output clock's paths are repaired to 0.9 ns more than the margins, at
 # global route and in the ECO, by a setup uncertainty of 1.14 ns in place of
 # its 0.24 ns while repair runs, since the release's target for that clock
-# is at least +1.0 ns at sign-off.
-set repair_clock_margins {out_clk 1.14}
+# is at least +1.0 ns at sign-off. The register clock's paths are repaired
+# to release 1.3's worst slack of that clock (+21.897 ns at sign-off), by a
+# setup uncertainty of 23.35 ns in place of its 1.5 ns: the ports' external
+# delays leave its port paths about 22 ns, and one of them, from the last
+# flop of the register clock's scan chain to its scan output through the
+# south waypoint, signed off 0.113 ns below that figure when left alone.
+set repair_clock_margins {out_clk 1.14 reg_clk 23.35}
 # Setup margin of the ECO on the routed layout, in ns
 set setup_margin 0.1
 # Slew and load margin of the ECO on the routed layout, in percent
