@@ -741,14 +741,21 @@ on those runs and reports.
        listed correlation miss.
      - moderate
      - The margins stay, and release 1.3's sign-off hold and correlation
-       figures are compared with release 1.2's in the record. Fitting the
-       parasitics again on release 1.3's layouts is listed as open. In
-       release 1.3's release run, sign-off hold is +0.062 ns (partition)
-       and +0.070 ns (top); the top's global-route slack lies within 0.1 ns
-       of sign-off's on every clock, and the partition's ``core_clk`` lies
-       0.151 ns below it, listed as a miss.
-     - release run of ``224fc5f``, ``make correlation`` on release 1.3's
-       layouts
+       figures are compared with release 1.2's in the record. In release
+       1.3's release run, sign-off hold is +0.062 ns (partition) and +0.070
+       ns (top); the top's global-route slack lies within 0.1 ns of
+       sign-off's on every clock, and the partition's ``core_clk`` lies
+       0.151 ns below it, listed as a miss. Release 1.4 fitted the
+       parasitics again on its own trees: three fits were measured and none
+       was taken (record rc-calibration-2); global route reads hold at most
+       0.058 ns (partition) and 0.046 ns (top) more optimistic than
+       sign-off, inside the margins. On release 1.4's layouts the
+       correlation misses 0.1 ns on the partition's ``core_clk`` (+0.101 ns)
+       and the top's ``core_clk`` and ``out_clk`` (-0.296 and -0.213 ns),
+       listed in ``signoff/pending``; sign-off hold is +0.072 ns (partition)
+       and +0.070 ns (top).
+     - release runs of ``224fc5f`` and ``b361608``, ``make correlation`` on
+       their layouts, record rc-calibration-2
 
 Event counts and span tests of release 1.4
 ------------------------------------------

@@ -42,11 +42,11 @@ The table gives release 1.0's figures, measured on the final layouts of
 both levels and read flat with sign-off's extracted parasitics (``make
 flat-timing`` in its release run, record release-1 in "Runs"), as the late
 arrivals at the slow corner with their spread, and the earliest early
-arrival. The smaller clock trees of release 1.3 arrive later. Its release
-run (record release-7) read ``core_clk`` between 1.766 and 2.577 ns over
-15,393 sinks with a core skew of 0.625 ns, ``out_clk`` at most 1.192 ns
-and ``reg_clk`` at most 0.850 ns. "Releases" gives these figures for each
-release.
+arrival. The smaller clock trees of release 1.3 arrive later. Release
+1.4's release run (record release-9) read ``core_clk`` between 1.884 and
+2.539 ns over 15,409 sinks with a core skew of 0.457 ns, ``out_clk`` at most
+1.250 ns and ``reg_clk`` at most 0.828 ns. "Releases" gives these figures
+for each release.
 
 .. list-table::
    :header-rows: 1
@@ -309,19 +309,19 @@ much as inside the block.
 
 The block's static IR drop limit of 2% per rail is measured from its supply
 pins. The chip's own drop down to those pins comes on top of it. On release
-1.3's final layouts the worst drop is 0.077% on VDD and 0.076% on VSS, both
-in the north spine, and 0.026% inside a partition (its release run, record
-release-7 in "Runs").
+1.4's final layouts the worst drop is 0.096% on VDD, in the north spine, and
+0.062% on VSS, in the band, and 0.027% inside a partition (its release run,
+record release-9 in "Runs").
 
-The block's power at the typical corner (1.20 V, 25 C) is 100.85 mW in
-release 1.3's release run (record release-7 in "Runs"): the top's own cells
-take 17.32 mW and each partition 20.883 mW, from the partition's own
+The block's power at the typical corner (1.20 V, 25 C) is 100.92 mW in
+release 1.4's release run (record release-9 in "Runs"): the top's own cells
+take 17.28 mW and each partition 20.910 mW, from the partition's own
 sign-off run. Sign-off computes it on the final netlists with extracted
 parasitics and the activity of the sustained workload run of each level's
 bench (``test=workload``, mode ``func``, every clock at its functional
 period; 100% of the pins annotated at each level). Glitches are not counted, since
 the activity comes from a simulation without cell delays. The top's clock
-network takes 4.673 mW of its 17.32 mW, and each partition's 4.789 mW. In
+network takes 4.762 mW of its 17.28 mW, and each partition's 4.759 mW. In
 release 1.0's run the three SRAMs of a partition took 6.18 mW, and leakage
 was 0.007 mW for the top's cells and 0.006 mW a partition at this corner
 (record release-1).
@@ -384,7 +384,7 @@ pins are on the south edge.
 The longest chain sets the shift time: 1,719 cycles at 40 ns, or
 68.8 us a pattern. The chains are flushed on the final netlists of both
 levels in every release run (``make check-scan-shift``, the latest in record
-release-7 in "Runs"). No test patterns were generated.
+release-9 in "Runs"). No test patterns were generated.
 
 Hand-off views
 --------------
@@ -726,3 +726,16 @@ The costs of the smaller trees, with what release 1.3 measured:
 - The partitions' clock pins at the top, scan shift, and the gated
   subtrees' balance: the same scripts build and balance them, and the
   design review of the plan (rows P-1 to P-6) lists what it found.
+
+Release 1.4 builds the same trees from the same settings, now each level's
+own. Its partition's insertion is 1.709 ns (release 1.3: 1.791 ns), so the
+top's balance aims 0.1 ns earlier. The top's tree stage removes the tree
+builder's delay buffers above its register root only while the registers
+below that root arrive more than a delay step after the latest partition
+flop, judged on a legal placement after each removal, and delays the
+subtrees that then arrive early: in release 1.4's release run it removed
+one of three and added 4 (record release-9; the first release run, which
+counted the clock gates' sinks as well, removed all three and added 50,
+record release-8). Release 1.4 measured 66 ps of clock slew in the
+partition and 85 ps at the top, a flat core skew of 0.457 ns, and 4.759 and
+4.762 mW of clock network in the partition and the top's own cells.

@@ -16,11 +16,11 @@ A release is rebuilt from its release commit in a clone of its own, with an
 empty build folder, the kit and flow platform at ``$PDK_ROOT`` and
 ``$FLOW_HOME``, and the thread counts that the commit's Makefile pins (the
 partition at four threads and eight in detailed routing, the top at six and
-ten). Release 1.3, for example::
+ten). Release 1.4, for example::
 
-  git clone REPOSITORY shilka-evb-1.3
-  cd shilka-evb-1.3
-  git checkout 224fc5f
+  git clone REPOSITORY shilka-evb-1.4
+  cd shilka-evb-1.4
+  git checkout b361608
   make -j2 signoff
 
 The release runs added ``SIGNOFF_RECORD=--record``, which writes the
@@ -41,11 +41,11 @@ off, and every release run made its hand-off views from the same layouts.
      - Hand-off
      - Release run
    * - 1.4
-     - to follow
+     - ``b361608``
      - ``make -j2 signoff``
      - ``evb_group``, ``shilka_evb``
      - ``make handoff``
-     - to follow
+     - record release-9, 2 h 21 min
    * - 1.3
      - ``224fc5f``
      - ``make -j2 signoff``, which first builds release 1.1's layouts and
@@ -85,7 +85,217 @@ release 1.1's own run at every stage compared.
 Release 1.4
 -----------
 
-Figures to follow from the release run.
+**Release 1.4 is signed off.** It holds release 1.2's function, with the
+span limit on the window base, and release 1.3's clock trees in one source
+and one flow, and rebuilds both levels from RTL on release 1.3's outline,
+floorplan, pins and pin order, grid and constraints. One ``make -j2 signoff
+SIGNOFF_RECORD=--record`` from a clean checkout of commit ``b361608``, with
+an empty build folder, gives **SIGNOFF PASS at** ``evb_group`` **(29 checks)
+and** ``shilka_evb`` **(30)** with the locked power goals, and
+every own check on the final layouts passes (record release-9).
+``signoff run --release`` passes on both, and ``make handoff`` passes on the
+release layouts with the pin order as released. One target of the release
+is missed and listed: the flow-to-sign-off correlation (below).
+
+Release 1.4 is commit ``b361608``. Its figures come from one ``make -j2
+signoff SIGNOFF_RECORD=--record`` on a clean checkout of that commit, with
+an empty build folder: 2 h 21 min (8,437 s) of wall time, ``SIGNOFF PASS evb_group:
+29 passed`` and ``SIGNOFF PASS shilka_evb: 30 passed``, and every own
+check passing (record release-9). After the make had written its record,
+``signoff run --release`` passed on ``evb_group`` (30 checks, 464 s) and
+``shilka_evb`` (31 checks, 917 s), each with its own ``--out``, and ``make handoff``
+passed (67 checks, 686 s, with the pin order of both levels as released). The first release run, of commit ``c2e26ab``, failed
+the top's ``clock_power_mw`` goal at 4.9395 mW against 4.9 (record
+release-8); its trials on that run's placement gave the top's flow changes
+of ``b361608``.
+
+**What changed and why.**
+
+- One source: ``rtl/`` and ``model/`` took release 1.2's patched copy byte
+  for byte (commit ``e5caf69``), ``tb/`` the locked benches, and
+  ``tests/cases/`` the span cases as locked, each with the generators' one
+  banner. Release 1.3's clock tree settings and the partition's released
+  pin order and routing keep-outs moved into each level's own settings
+  (``ead0537``); the ``-span`` and ``-power`` configurations, the variant
+  layer and the ECO's patches left head.
+- The count rule at exactly 32,768: the walk's head test kept a queued head
+  lying exactly 32,768 counts from the last compared count, which the
+  reference model freed. The specification ("Event counts") now states the
+  rule once: a count is at or below C when (c - C) mod 65,536 is 0 or at
+  least 32,768, so the head is freed (``ac7f709``). A review of that rule
+  and of the new tests (rows C-1 to C-9 in "Design review") found that,
+  while the release chain was busy, the walk could still keep such a head,
+  or free a stored fragment as stale (row C-1), and that the top's walk
+  sequencer took a next count exactly 32,768 below the walk end as above it
+  (row C-4). The walk now judges its heads against the last compared count
+  in every cycle, a head once found stale stays marked until it is freed,
+  and the sequencer walks to a next count 32,768 below the walk end
+  (``0030a05``). These are the only RTL
+  changes against release 1.3; each has its test (partition cases
+  ``count_half``, ``count_race_kept`` and ``count_race_lost``, and the
+  sequencer's unit bench, ``make check-walk-seq-counts``).
+- The verification items that release 1.2 left open: the sweep of a
+  header's last byte across a compare (row S-7, case ``span_sweep``), the
+  held walk resumed at the top until the held header's event is built and
+  checked (row S-1, top run ``span_rejoin``), the walk of the spill before
+  ending at C = 989 (row S-4, case ``span_short_walk``), the distance
+  classes of "Event counts" at the partition's ports (case
+  ``count_distances``), the protocol models on the adopted span rule (record
+  protocol-span-1, whose first-spill counterexample became case
+  ``span_first``), and top mutant 90, whose cycle the specification leaves
+  free, with the reason ("Append path"). Each new test failed on a scratch
+  copy of the RTL with the bug that it targets (records counts-1, counts-2,
+  admission-sweep-1, span-top-2, protocol-span-1).
+- The partition's flow: setup repair times the core reset 1.0 ns past its
+  budget and aims 0.5 ns above the period at global route (``50c140b``,
+  ``951307f``), since the first full builds signed off recovery at +0.271 ns
+  and ``core_clk`` setup at +0.287 ns against release 1.3's +1.343 and
+  +0.554 ns.
+- The top's flow (``b361608``): the trim of the register tree root's delay
+  buffers counts only the registers below that root and reads a legal
+  placement after each removal; counting the clock gates' sinks as well, it
+  had removed all three buffers on the first release run, and the balance
+  had put 50 delay cells back (0.178 mW). Setup repair at global route aims
+  0.35 ns above the constraints, and ``reg_clk``'s port paths are repaired to
+  release 1.3's figure, since that run signed off ``reg_clk`` 0.113 ns below
+  release 1.3's.
+- The flow's wire parasitics were fitted again on release 1.4's trees
+  (record rc-calibration-2): three fits were measured and none was taken.
+
+The partition's synthesized netlist has 16,034 logic cells against release
+1.3's 15,213, from the walk's changes, on the same outline: its utilization
+is 54.2% of the free core area (buffers and ties aside) against 53.0%,
+inside the floorplan check's 1.5 points of the specification's 53%.
+
+**The partition**, release 1.3 against release 1.4 (sign-off of each
+release run; ``runs/excerpts/evb_group-clock-power-1.4.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - ``core_clk`` setup, slow
+     - +0.554 ns
+     - +0.454 ns (``u_arb.append_data[41]``), 0.0998 ns below
+   * - Recovery, slow
+     - +1.343 ns
+     - +1.611 ns
+   * - Hold, fast
+     - +0.062 ns
+     - +0.072 ns
+   * - Clock insertion (mean), skew, slew at the sinks
+     - 1.791 ns, 0.293 ns, 70 ps
+     - 1.709 ns, 0.294 ns, 66 ps (goals 3.2 and 0.35 ns, limit 150 ps)
+   * - Clock network, typical, workload
+     - 4.789 mW, 1,069 cells
+     - 4.759 mW, 1,048 cells (goal at most 5.0 mW)
+   * - Partition power, typical
+     - 20.883 mW
+     - 20.910 mW (goal at most 21.5 mW)
+   * - Logic cells, placed cells
+     - 15,213, 19,759
+     - 16,034, 20,645
+   * - Hold buffers
+     - 298
+     - 299
+   * - Utilization, logic cells
+     - 53.0%
+     - 54.2%
+   * - IR drop
+     - 0.026%
+     - 0.027% (0.0265%)
+   * - Coverage, mutants
+     - 99.39% and 99.67%, 27 of 30 and 20 of 20
+     - 99.40% and 99.67%, 27 of 30 and 20 of 20
+
+**The top**, release 1.3 against release 1.4 (sign-off's tables and path
+reports; ``runs/excerpts/shilka_evb-clock-power-1.4.txt``,
+``shilka_evb-slacks-1.4.txt``, ``shilka_evb-clock-tree-1.4.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup, slow: ``core_clk``, ``out_clk``, ``reg_clk``
+     - +0.631, +2.085, +21.897 ns
+     - +0.673, +1.996, +22.052 ns
+   * - Hold, fast: ``core_clk``, ``out_clk``, ``reg_clk``
+     - +0.070, +0.129, +0.159 ns
+     - +0.070, +0.136, +0.161 ns
+   * - Recovery and removal, slow and fast
+     - +5.279 and +0.368 ns
+     - +5.182 and +0.372 ns
+   * - Clock network of the top's own cells, typical
+     - 4.673 mW, 1,135 cells
+     - 4.762 mW, 1,153 cells (goal at most 4.9 mW)
+   * - Skew-repair delay cells
+     - 0.157 mW, 9 ``buf_16``
+     - 0.175 mW, 9 ``buf_16`` and 4 ``buf_4``
+   * - Clock wires, sink pins
+     - 1.312 mW, 0.797 mW
+     - 1.380 mW, 0.794 mW
+   * - Top power with four partitions, typical
+     - 100.85 mW
+     - 100.92 mW (goal at most 104.0 mW)
+   * - Top clock insertion (mean), skew, slew at the sinks (sign-off)
+     - 2.094 ns, 0.328 ns, 103 ps
+     - 2.113 ns, 0.252 ns, 85 ps
+   * - Flow's final clock report, core domain with the partitions' flops
+     - 1.952 to 2.368 ns, skew 0.416 ns
+     - 1.999 to 2.347 ns, skew 0.348 ns
+   * - Placed cells, hold buffers of the top
+     - 21,073, 9
+     - 21,518, 268
+   * - IR drop, top (worst region)
+     - 0.077% (VDD, north spine)
+     - 0.096% (VDD, north spine)
+
+**Flat across both levels** (``make flat-timing``; per clock by
+``scripts/clock_slacks.py --flat``, ``runs/excerpts/flat-slacks-1.4.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup, slow: ``core_clk``, ``out_clk``, ``reg_clk``
+     - +0.554, +2.085, +21.897 ns
+     - +0.454, +1.996, +22.052 ns
+   * - Hold, fast: ``core_clk``, ``out_clk``, ``reg_clk``
+     - +0.062, +0.129, +0.159 ns
+     - +0.070, +0.136, +0.161 ns
+   * - ``core_clk`` over all core sinks (limits 5.1 ns, 0.7 ns)
+     - 1.766 to 2.577 ns over 15,393, skew 0.625 ns
+     - 1.884 to 2.539 ns over 15,409, skew 0.457 ns
+   * - ``out_clk``, ``reg_clk``
+     - 1.011 to 1.192 ns, 0.738 to 0.850 ns
+     - 1.020 to 1.250 ns, 0.736 to 0.828 ns
+
+No clock's worst slack at either level or flat falls more than 0.1 ns below
+release 1.3's: the largest falls are the partition's ``core_clk`` setup,
+0.0998 ns, and the top's ``out_clk`` setup, 0.089 ns. The top's 268 hold
+buffers (release 1.3: 9) sit mostly on the merge's inputs from the
+partitions: the partition's clock insertion is 0.08 ns shorter than release
+1.3's, so the partition flops that launch into the merge arrive earlier
+than the merge's registers that capture. Pictures: placement by unit in
+``runs/evb_group.png`` and ``runs/shilka_evb.png``, the band in
+``runs/shilka_evb-band.png``, and the core clock trees in
+``runs/evb_group-core_clk.png`` and ``runs/shilka_evb-core_clk.png``.
+
+**Flow-to-sign-off correlation on release 1.4's layouts** (``make
+correlation``, ``runs/excerpts/correlation-1.4.txt``): the partition's ``core_clk`` global-route slack lies +0.101 ns from sign-off's (flow 0.555, sign-off 0.454, the flow optimistic on the worst path and pessimistic by 0.040 ns on average over the 100 worst endpoints); the top's ``core_clk`` -0.296 ns (0.377 against 0.673), ``out_clk`` -0.213 ns (1.783 against 1.996) and ``reg_clk`` +0.015 ns (limit 0.5 ns, 1% of its period); every clock's hold within 0.016 ns. The target of 0.1 ns is missed on three clocks and listed (``signoff/pending``).
+
+**Listed misses of release 1.4.** The flow-to-sign-off correlation
+(``signoff/pending``), with the three fits of record rc-calibration-2. Not
+misses, but given up against release 1.3 and within the release's
+allowance: the partition's ``core_clk`` setup by 0.0998 ns and the top's
+``out_clk`` setup by 0.089 ns; the partition's utilization rose to 54.2%;
+the top has 259 hold buffers more.
 
 Release 1.3
 -----------

@@ -414,6 +414,15 @@ routing. Area is the die.
      -
      -
      -
+   * - admission-sweep-1
+     - evb_group, partition cases span_sweep (review row S-7, a header's last byte swept across a compare) and span_short_walk (row S-4, the walk before ending at 989), on head's RTL and scratch RTLs
+     - bench: both cases pass on head's RTL, and each fails on the scratch RTL with the bug that it targets
+     -
+     -
+     -
+     -
+     -
+     -
    * - span-top-2
      - shilka_evb, top bench run span_rejoin (the span hold up to the event that it admits) on head's RTL and two scratch RTLs, and the top's mutants
      - bench: every run passes on head's RTL, and both scratch RTLs fail span_rejoin; mutant 90 stays a survivor, with its cycle left free in the specification
@@ -441,3 +450,30 @@ routing. Area is the die.
      -
      -
      -
+   * - rc-calibration-2
+     - both levels, development build of commit 0030a05: the layer table and clock wire values fitted again on release 1.4's trees, three fits measured in-sample with make correlation
+     - correlation: no fit meets 0.1 ns on every clock without making the top optimistic on average; the table in use stays, and the hold margins cover the measured spread
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-8
+     - both levels, release 1.4's first release run: clean make signoff of commit c2e26ab, its correlation, and trials of the top's tree stage and global route on its placement
+     - top not signed off: SIGNOFF PASS evb_group (29 checks), SIGNOFF FAIL shilka_evb on clock_power_mw 4.9395 against 4.9; reg_clk 0.113 ns below release 1.3's; every own check passes
+     - +0.454 (partition), +0.716 (top), +0.454 flat
+     - 0
+     - +0.072 (partition), +0.069 (top), +0.069 flat
+     - 0
+     - clean at both levels
+     - 988,220 and 5,157,439
+   * - release-9
+     - both levels, release 1.4: clean make signoff of commit b361608, then signoff run --release on both levels, the pictures, its hand-off and correlation
+     - both levels signed off: SIGNOFF PASS evb_group (29 checks) and shilka_evb (30) in the make, and in signoff run --release (30 and 31); every own check and the hand-off (67 checks) pass; correlation misses 0.1 ns on three clocks (listed)
+     - +0.454 (partition), +0.673 (top), +0.454 flat
+     - 0
+     - +0.072 (partition), +0.070 (top), +0.070 flat
+     - 0
+     - clean at both levels
+     - 988,220 and 5,157,439

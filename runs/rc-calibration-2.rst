@@ -103,5 +103,5 @@ release holds the top's core_clk setup within 0.1 ns of release 1.3's
 +0.631 ns, which this build met at +0.716 ns through the flow's pessimism.
 Attempt 2 is unbiased on the mean but still misses core_clk by 0.216 ns.
 
-We kept the table in use. The correlation target stays a listed miss, with
+The table in use stays. The correlation target stays a listed miss, with
 the figures of the release run in the record of that run.

@@ -3,18 +3,18 @@ evb_group,bench_append_cycles_per_line,2
 evb_group,bench_cycles,15549
 evb_group,bench_walk_cycles_per_line,2
 evb_group,bench_walk_latency_cycles,5
-evb_group,cell_area_um2,373892
+evb_group,cell_area_um2,354770
 evb_group,core_area_um2,971252
 evb_group,die_area_um2,988220
 evb_group,excepted_endpoints,0
 evb_group,exceptions,4
-evb_group,hold_slack_ns,0.042468
+evb_group,hold_slack_ns,0.072355
 evb_group,period_ns,9.708
-evb_group,power_mw,25.882
-evb_group,setup_slack_ns,0.146387
-evb_group,synth_cells,16710
-evb_group,timed_endpoints,18814
-evb_group,wire_length_um,1.04675e+06
+evb_group,power_mw,20.9098
+evb_group,setup_slack_ns,0.454015
+evb_group,synth_cells,17662
+evb_group,timed_endpoints,18844
+evb_group,wire_length_um,1.04608e+06
 shilka_evb,bench_cycles,17392
 shilka_evb,bench_event_mbyte_per_s,468
 shilka_evb,bench_event_words,19756
@@ -22,16 +22,16 @@ shilka_evb,bench_event_words_per_out_cycle,0.936
 shilka_evb,bench_events,120
 shilka_evb,bench_events_per_kcycle,6.9
 shilka_evb,bench_source_bytes,71336
-shilka_evb,cell_area_um2,461400
+shilka_evb,cell_area_um2,437294
 shilka_evb,core_area_um2,5.11214e+06
 shilka_evb,die_area_um2,5.15744e+06
 shilka_evb,excepted_endpoints,722
 shilka_evb,exceptions,18
-shilka_evb,hold_slack_ns,0.049651
+shilka_evb,hold_slack_ns,0.069563
 shilka_evb,max_delays_ns,107.708
 shilka_evb,period_ns,9.708
-shilka_evb,power_mw,125.372
-shilka_evb,setup_slack_ns,0.717787
-shilka_evb,synth_cells,13712
+shilka_evb,power_mw,100.918
+shilka_evb,setup_slack_ns,0.672865
+shilka_evb,synth_cells,13894
 shilka_evb,timed_endpoints,17477
-shilka_evb,wire_length_um,1.59047e+06
+shilka_evb,wire_length_um,1.5456e+06
