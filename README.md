@@ -16,19 +16,19 @@ from a clean checkout of commit `b361608`, with an empty build folder,
 rebuilt both levels from RTL to GDS in 2 h 21 min and gives **SIGNOFF PASS
 at `evb_group` (29 checks) and `shilka_evb` (30)** with the locked
 power goals, and every own check on the final layouts passes
-(runs/release-9.rst). `signoff run --release` passes on both levels, and
+(record release-9 in "Runs"). `signoff run --release` passes on both levels, and
 `make handoff` passes on the release layouts with the pin order as released.
 Release 1.4 holds release 1.2's function, with the span limit on the window
 base, and release 1.3's clock trees in one source and one flow: `rtl/`,
 `model/` and `tb/` are the released function, and each level has one set of
 flow settings. Releases 1.0 to 1.3, their figures and how each is rebuilt
-from its commit are in "Releases" (`doc/releases.rst`), with release 1.4's
+from its commit are in "Releases", with release 1.4's
 figures against release 1.3's.
 
 ## Targets and results
 
 Every figure comes from the release run of release 1.4, commit `b361608`
-(runs/release-9.rst), unless the row names another run. Timing is at the
+(record release-9 in "Runs"), unless the row names another run. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner for
 hold, on sign-off's extracted parasitics, in both modes.
 
@@ -64,7 +64,7 @@ hold, on sign-off's extracted parasitics, in both modes.
 | Flow-to-sign-off correlation | each clock's global-route slack within 0.1 ns of sign-off's (the project's target) | partition `core_clk` +0.101 ns; top `core_clk` -0.296, `out_clk` -0.213, `reg_clk` +0.015 ns (limit 0.5 ns); hold within 0.016 ns: **missed** on three clocks, listed | `make correlation` |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
-cells at the first synthesis (runs/pages-choice.rst).
+cells at the first synthesis (record pages-choice).
 
 ## What is closed and open
 
@@ -94,7 +94,7 @@ Open:
   `core_clk` and `out_clk` -0.296 and -0.213 ns, against 0.1 ns; at the top
   the flow reads the same cells 4 to 5% slower along the whole worst path.
   Three fits of the wire parasitics on release 1.4's trees missed it
-  (runs/rc-calibration-2.rst); the best figures were -0.058 ns on the
+  (record rc-calibration-2); the best figures were -0.058 ns on the
   partition with the table in use, and -0.216 and -0.082 ns at the top with
   no level raised. The flow's side is pessimistic at the top, so the cost is
   repair effort, not sign-off slack;
