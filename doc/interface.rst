@@ -389,10 +389,13 @@ Duplicated counts
 
 When a source sends two fragments with the same count, the first one is used by
 the walk of that count. The second is stale from then on, since a request for
-its count has already been answered, and it is freed and flagged no later than
-the answer to the next request. A fragment of a later count between the two
-holds the second back until that fragment has left the queue, because only a
-first head entry is freed.
+its count has already been answered, and it is freed and flagged when the
+background release reaches it. That release frees one stale first head at a
+time, the lowest source first, and returns one page in each cycle in which the
+walk neither reads the link table nor returns a page, so a copy behind another
+source's long stale chain can wait past the answer to the next request. A
+fragment of a later count between the two holds the second back until that
+fragment has left the queue, because only a first head entry is freed.
 
 Partition ports
 ---------------

@@ -242,9 +242,10 @@ request being compared, or below the last count compared. A waiting request
 never makes a head stale.
 
 Adopted, with a head at the last count compared also stale, so a duplicate of
-that count is freed at once. The message model now frees such a head too, and
-one exactly half the count space from that count. The partition bench covers
-it in run stale (``stale_vs_waiting``).
+that count is stale at once and freed when the background release reaches it.
+The message model now frees such a head too, and one exactly half the count
+space from that count. The partition bench covers it in run stale
+(``stale_vs_waiting``).
 
 **Fragment still arriving when its count is walked** (``late``). After a
 time-out on count c, the fragment of count c keeps ``walk_busy_event`` at c, so

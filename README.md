@@ -109,11 +109,6 @@ Open:
   span, and a span drop that the window flag does not tell from any other;
 - the benches see the span hold only through the verdicts that follow it,
   and a core reset that clears the hold shows at no port;
-- not checked by any test: "Interfaces and registers" promises that the
-  second copy of a duplicated count is freed and flagged no later than the
-  answer to the next request, but the background release frees one chain at
-  a time and the next compare does not wait for it, so a long chain being
-  freed for another source could delay it past that answer;
 - mutant survivors that no port test separates, each with its reason (record
   mutants-1 gives the classes): partition 9 (a clock gate's test pin), 16
   (the summary's register never reset, read only while it is valid) and 22
