@@ -12,6 +12,7 @@ all: place-evb_group place-shilka_evb
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/topmetal2_spacing.mk
+include scripts/antenna_gds.mk
 include scripts/pin_order.mk
 include scripts/memory_map.mk
 include scripts/walk_seq.mk
@@ -49,7 +50,7 @@ early: $(GROUP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
 ci: bench mutants ci-flow early check-floorplan test-check-floorplan test-check-withdrawn-macro \
     check-scan-shift test-check-scan-shift check-xprop test-check-xprop check-event-counter test-check-event-counter \
     test-flat-timing \
-    test-check-topmetal2-gds check-memory-map test-check-memory-map test-correlation test-clock-power \
+    test-check-topmetal2-gds test-check-antenna-gds check-memory-map test-check-memory-map test-correlation test-clock-power \
     check-walk-seq-counts test-check-walk-seq-counts check-reg-port-resets test-check-reg-port-resets
 
 # Layout pictures for the README and runs/
@@ -108,6 +109,7 @@ signoff-shilka_evb: $(TOP_DIR)/6_final.gds | signoff-evb_group
 	  || echo "signoff run signoff/shilka_evb.toml" >> $(SIGNOFF_MISSES)
 
 OWN_SIGNOFF_CHECKS := check-scan-shift check-xprop check-event-counter flat-timing check-floorplan check-topmetal2-gds \
+                      check-antenna-gds \
                       ir-regions check-memory-map check-withdrawn-macro-final check-pin-order clock-power
 
 signoff-checks: | signoff-evb_group signoff-shilka_evb

@@ -106,7 +106,12 @@ $(GROUP_DIR)/4_cts.odb: $(GROUP_DIR)/3_place.odb flow/common/cts.tcl
 	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
 	  $(run_openroad) -log $(GROUP_DIR)/logs/4_cts.log flow/common/cts.tcl
 
-$(GROUP_DIR)/5_1_grt.odb: $(GROUP_DIR)/4_cts.odb flow/common/global_route.tcl
+# Antenna diodes at the inputs and the SRAMs' inputs
+$(GROUP_DIR)/4_1_diodes.odb: $(GROUP_DIR)/4_cts.odb flow/evb_group/diodes.tcl flow/common/antennas.tcl
+	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
+	  $(run_openroad) -log $(GROUP_DIR)/logs/4_1_diodes.log flow/evb_group/diodes.tcl
+
+$(GROUP_DIR)/5_1_grt.odb: $(GROUP_DIR)/4_1_diodes.odb flow/common/global_route.tcl flow/common/antennas.tcl
 	FLOW_LEVEL=evb_group FLOW_OUT=$(GROUP_DIR) \
 	  $(run_openroad) -log $(GROUP_DIR)/logs/5_1_grt.log flow/common/global_route.tcl
 

@@ -291,3 +291,262 @@ proc repair_antennas_placed {args} {
   }
   flow_fail "antenna repair failed placement four times"
 }
+
+# Diodes seated beside their gates
+# The legalizer seats a new cell on the nearest free site, which in the
+# crowded rows beside the partition's pins lay 30 to 70 um from its point,
+# too far for the router to join a diode to its gate below the layer that a
+# long wire on the net uses. So a diode goes into the row of its point or
+# one of the two nearest on each side, at the point itself, and the cells of
+# that row on one side move along by its width, as far as the next gap takes
+# it up; the row and side that move them least, with a row's distance
+# counted as a shift, are taken. A macro with its halo, a placement blockage, a tap or a fixed
+# cell stops the shift. Where neither side has room, the diode is left at
+# its point for the legalizer, and listed in unseated_diodes. Each call
+# returns 1 if it seated the diode.
+proc diode_rows_index {} {
+  global diode_rows diode_walls
+  set block [ord::get_db_block]
+  set diode_rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set diode_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] \
+      [$box yMax]]
+  }
+  set diode_walls [dict create]
+  foreach y [dict keys $diode_rows] {
+    dict set diode_walls $y {}
+  }
+  set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict for {y row} $diode_rows {
+    lassign $row x0 x1 orient site y1
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 < $y1 && $by1 > $y && $bx0 < $x1 && $bx1 > $x0} {
+        dict lappend diode_walls $y [list $bx0 [expr {$bx1 - $bx0}] wall]
+      }
+    }
+  }
+}
+
+# Cells of the row at y, sorted by x: {x width inst-or-wall}
+proc diode_row_cells {y} {
+  global diode_walls
+  set block [ord::get_db_block]
+  set cells [dict get $diode_walls $y]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || $inst in $::unseated_diodes} continue
+    set box [$inst getBBox]
+    if {[$box yMin] != $y} continue
+    if {[$inst isFixed] || [$master getType] eq "CORE_WELLTAP"} {
+      lappend cells [list [$box xMin] [$box getDX] wall]
+    } else {
+      lappend cells [list [$box xMin] [$box getDX] $inst]
+    }
+  }
+  return [lsort -integer -index 0 $cells]
+}
+
+# The row whose span in y holds the point, or the nearest one
+proc diode_row_at {y} {
+  global diode_rows
+  set best {}
+  dict for {y0 row} $diode_rows {
+    set y1 [lindex $row 4]
+    set distance [expr {$y < $y0 ? $y0 - $y : ($y >= $y1 ? $y - $y1 + 1 : 0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $y0]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc seat_diode {inst x y} {
+  global diode_rows
+  if {![info exists diode_rows]} {
+    diode_rows_index
+  }
+  set width [[$inst getMaster] getWidth]
+  # The row of the point and the two nearest on each side
+  set rows {}
+  dict for {row_y row} $diode_rows {
+    set y1 [lindex $row 4]
+    set distance [expr {$y < $row_y ? $row_y - $y : ($y >= $y1 ? $y - $y1 + 1 : 0)}]
+    lappend rows [list $distance $row_y]
+  }
+  set best {}
+  foreach entry [lrange [lsort -integer -index 0 $rows] 0 4] {
+    lassign $entry distance row_y
+    lassign [dict get $diode_rows $row_y] row_x0 row_x1 orient site
+    set option [diode_row_option $row_y $row_x0 $row_x1 $site $width $x]
+    if {$option eq ""} continue
+    # A row away costs as much as a shift by its distance
+    set cost [expr {[lindex $option 0] + $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $row_y $orient {*}[lrange $option 1 end]]
+    }
+  }
+  if {$best eq ""} {
+    set row_y [diode_row_at $y]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
+    lappend ::unseated_diodes $inst
+    return 0
+  }
+  lassign $best cost row_y orient x moves
+  foreach move $moves {
+    lassign $move moved to
+    $moved setLocation $to $row_y
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+# The cheaper way to seat a diode of the given width at x in one row: {cost
+# x moves}, or nothing
+proc diode_row_option {row_y row_x0 row_x1 site width x} {
+  set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
+  set x [expr {min(max($x, $row_x0), $row_x1 - $width)}]
+  set cells [diode_row_cells $row_y]
+  # A cell across the point: the diode goes to its edge nearer the point
+  foreach cell $cells {
+    lassign $cell cx cw
+    if {$cx < $x && $cx + $cw > $x} {
+      set x [expr {$x - $cx < $cx + $cw - $x ? $cx : $cx + $cw}]
+      break
+    }
+  }
+  set best {}
+  # Rightwards: the diode at x, the cells from x on pushed right
+  set moves {}
+  set cost 0
+  set need [expr {$x + $width}]
+  set ok [expr {$need <= $row_x1}]
+  foreach cell $cells {
+    lassign $cell cx cw what
+    if {$cx + $cw <= $x} continue
+    if {$cx >= $need} break
+    if {$what eq "wall" || $need + $cw > $row_x1} {
+      set ok 0
+      break
+    }
+    lappend moves [list $what $need]
+    incr cost [expr {$need - $cx}]
+    set need [expr {$need + $cw}]
+  }
+  if {$ok} {
+    set best [list $cost $x $moves]
+  }
+  # Leftwards: the diode ending at x, the cells before x pushed left
+  set moves {}
+  set cost 0
+  set need [expr {$x - $width}]
+  set ok [expr {$need >= $row_x0}]
+  foreach cell [lreverse $cells] {
+    lassign $cell cx cw what
+    if {$cx >= $x} continue
+    if {$cx + $cw <= $need} break
+    set to [expr {$need - $cw}]
+    if {$what eq "wall" || $to < $row_x0} {
+      set ok 0
+      break
+    }
+    lappend moves [list $what $to]
+    incr cost [expr {$cx - $to}]
+    set need $to
+  }
+  if {$ok && ($best eq "" || $cost < [lindex $best 0])} {
+    set best [list $cost [expr {$x - $width}] $moves]
+  }
+  return $best
+}
+
+# A diode beside each gate that an input of the level drives and that has
+# none of its net's diodes touching it in its row; returns the count added
+# and the count that found no room in the row
+proc input_gate_diodes {prefix} {
+  global antenna_diode
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $antenna_diode]
+  set diode_pin {}
+  foreach mterm [$diode getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set diode_pin [$mterm getName]
+    }
+  }
+  set added 0
+  set unseated 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set gates {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      if {[[$iterm getInst] getMaster] eq $diode} {
+        lappend diodes [$iterm getInst]
+      } else {
+        lappend gates [$iterm getInst]
+      }
+    }
+    foreach gate $gates {
+      set box [$gate getBBox]
+      set beside 0
+      foreach other $diodes {
+        set dbox [$other getBBox]
+        if {[$dbox yMin] == [$box yMin] && [$dbox xMin] <= [$box xMax] && [$dbox xMax] >= [$box xMin]} {
+          set beside 1
+          break
+        }
+      }
+      if {$beside} continue
+      set inst [odb::dbInst_create $block $diode ${prefix}_$added]
+      [$inst findITerm $diode_pin] connect $net
+      if {![seat_diode $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        incr unseated
+      }
+      lappend diodes $inst
+      incr added
+    }
+  }
+  return [list $added $unseated]
+}
+
+# The diodes that found no room in their row, legalized with every other
+# placed cell held, save the listed ones
+proc legalize_unseated_diodes {{free {}}} {
+  global unseated_diodes
+  set block [ord::get_db_block]
+  set free [concat $free $unseated_diodes]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
+      lappend held $inst
+    }
+  }
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  legalize
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set unseated_diodes {}
+}

@@ -1,6 +1,6 @@
 # Global route, repair on routed parasitics and antenna repair
 source flow/common/open.tcl
-load_clocked_database 4_cts placement
+load_clocked_database 4_1_diodes placement
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
@@ -21,6 +21,19 @@ repair_hold $hold_margin
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+
+# Diodes beside the gates that repair put on the inputs
+# Hold repair can put a delay cell between an input pin and the gate that the
+# diode stage seated a diode beside, so each such new gate gets one too.
+set unseated_diodes {}
+global_route -start_incremental
+lassign [input_gate_diodes antenna_repair_gate] added unseated
+global_connect
+if {$unseated} {
+  legalize_unseated_diodes
+}
+global_route -end_incremental
+flow_note "$added antenna diodes beside gates that repair put on the inputs, $unseated of them legalized"
 
 # Antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations

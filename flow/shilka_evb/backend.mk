@@ -58,8 +58,9 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_eco_route.odb flow/shilka_evb/final.tcl $
 	FLOW_LEVEL=shilka_evb FLOW_OUT=$(TOP_DIR) \
 	  $(run_openroad_top) -log $(TOP_DIR)/logs/6_final.log flow/shilka_evb/final.tcl
 
-# The partitions stay black boxes until their own GDS exists.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/shilka_evb/stream_gds.py
+# The partitions' own GDS goes in, so the top's is streamed again when it
+# changes.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(GROUP_DIR)/6_final.gds flow/shilka_evb/stream_gds.py
 	klayout -zz -r flow/shilka_evb/stream_gds.py -rd design=shilka_evb -rd folder=$(TOP_DIR) \
 	  -rd platform=$(PLATFORM) -rd partition_lef=$(GROUP_ABSTRACT)/evb_group.lef \
 	  -rd partition_gds=$(GROUP_DIR)/6_final.gds >$(TOP_DIR)/logs/6_gds.log 2>&1 \

@@ -62,9 +62,12 @@ flow_note "$waypoints nets split at the south spine's mouth"
 # The partition's abstract carries no antenna values, so the router can't see
 # a long top wire on a gate inside it, nor one on a top gate that it drives. A
 # diode goes beside the driver of every partition input and beside every gate
-# that a partition output drives. The source links' port buffers sit in the
-# edge channels about 10 um from their partition pins, so their short wires
-# get none.
+# that a partition output drives. A driver's diode protects the gates inside
+# only from the layer that joins it to them, and the top's wire can reach the
+# pin below that layer, so the partition puts its own diode beside each of
+# its inputs and each gate that an input drives (flow/evb_group/diodes.tcl).
+# The source links' port buffers sit in the edge channels about 10 um from
+# their partition pins, so their short wires get none here.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna_diode]
 foreach mterm [$diode getMTerms] {
