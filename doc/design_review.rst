@@ -7,7 +7,8 @@ from the review of the first plan. Rows R2-1 to R2-4 come from a second review
 of the plan after those fixes, and row R2-5 from a later reading of the
 register bridge against the rule on foreign resets. Every fix is part of "Shilka-EVB specification"
 and "Interfaces and registers". The covering tests are named by bench and run.
-Rows L-1 to L-6 were found by routing runs and sign-off, not by reading.
+Rows L-1 to L-6 were found by routing runs and sign-off, not by reading, and
+row L-7 by a stricter run of the kit's antenna deck on the final GDS.
 Rows R3-1 to R3-7 come from a review of the top's placement by clock domain
 and of the word stage (rows L-3 to L-6), which read only the requirements and
 the changed plan. Rows V1-1 to V1-4 come from a review of the release 1.0
@@ -237,6 +238,23 @@ review of the span limit on the window base of release 1.2.
        with 3.84 um clear on either side and the others two tracks apart.
        Each top chain is stitched from the register nearest its scan input.
      - floorplan check (pin sides, chains), run route-5
+   * - L-7
+     - On release 1.5's top GDS, 24 partition inputs (``csr_wdata``,
+       ``csr_addr`` and ``csr_write`` of partitions 1 and 3 the worst) carry
+       up to 656 times their gate area in metal up to Metal4, against 200.
+       The top's wire reaches the partition's pin on Metal4 before a higher
+       layer joins it to the driver and its diode, and the gates inside have
+       no diode of their own. check_antennas, which sign-off runs, passed
+       them: the partition's abstract gives no gate area.
+     - high
+     - Each partition input has a diode beside its pin and beside each gate
+       that it drives, each seated at its point by shifting its row's cells,
+       and global route adds one beside each gate that repair puts on an
+       input; each SRAM input that logic drives has one too. The project's
+       check runs the kit's antenna deck on both levels' GDS in a copy that
+       counts a diode only from the layer that joins it.
+     - ``make check-antenna-gds`` (fails on release 1.5's top on the same
+       24 nets), ``make test-check-antenna-gds``, record antenna-gds-1
    * - R3-1
      - A filler owed to a stalled port was lost. With the output register on
        a word of event k that is not its last, ``evt_ready`` low from before

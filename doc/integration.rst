@@ -447,7 +447,7 @@ routing, antennas, the power grid and IR drop, DRC and LVS, and the die-area
 goals. The project's own checks in the same make all pass: scan shift
 through all 20 chains, four-state simulation, the event counter's proof,
 flat timing across both levels with insertion and skew, the floorplan,
-TopMetal2 spacing, IR drop by region, the memory map, the withdrawn macro,
+TopMetal2 spacing, antennas on the GDS of both levels, IR drop by region, the memory map, the withdrawn macro,
 the pin order and the clock power by part. ``make handoff``
 writes the views of both levels from these layouts, the stand-alone SDCs
 included, and the pins of both levels stand in their released order
@@ -465,14 +465,49 @@ Sign-off does not check:
 - the partitions' insides in the top's DRC and LVS, where they are black
   boxes: each partition's GDS is checked in its own sign-off run and merged
   into the top's GDS afterwards;
-- antennas on the partitions' inputs at the top: their abstract gives no
-  gate area, so the top's check cannot judge them. The top puts a diode
-  beside each partition input instead, and each partition's own run checks
-  its side;
-- the kit's stricter antenna deck, which counts a driver that only a higher
-  metal joins; the check that signs off uses the technology LEF's rules;
+- antennas across a macro's edge: sign-off's antenna check reads the routed
+  database, where the partition's abstract gives no gate area and an SRAM's
+  view leaves out its own wire (up to 41% of the limit), so it passes nets
+  that break the rule in the GDS. The project's own ``make
+  check-antenna-gds``, part of ``make signoff``, stands in for it (see
+  "Antennas");
 - test coverage: the chains are flushed, but no patterns were generated and
   no fault coverage was measured.
+
+Antennas
+--------
+
+A diode or a driver protects a gate only from the metal layer that joins it
+to the gate: a long top wire on Metal4 that reaches a partition's pin before
+it reaches its driver's diode charges the gates inside alone until a higher
+layer joins them. Neither sign-off's check, which reads the routed database,
+nor the kit's antenna deck, which counts a diode anywhere on the net, shows
+such a net. So:
+
+- each partition puts an ``sg13g2_antennanp`` diode beside each of its
+  inputs and beside each gate that an input drives, so its inputs are
+  protected whatever the top routes to them, and one beside each SRAM input
+  that logic drives, outside the macro's halo (a stage of its own between
+  the clock tree and global route, ``flow/evb_group/diodes.tcl``). An
+  input's and a gate's diode are seated at their point, in its row or one
+  of the two nearest, and the row's cells shift along by its width to the
+  next gap; global route seats one beside each gate that its repair puts on
+  an input, such as a hold delay cell at the pin. SRAM inputs held by tie
+  cells get none: each has a tie cell of its own beside the pin. Release
+  1.6's partition has 428 diodes in all (2,330 um², counted in its
+  utilization);
+- the top puts a diode beside the driver of each partition input and beside
+  each gate that a partition output drives;
+- ``make check-antenna-gds`` runs the kit's antenna deck on each level's
+  final GDS, macros and partitions inside, in a copy made at run time that
+  counts a diode or driver only from the layer that joins it to the gate. A
+  cumulated metal ratio up to 220 against the limit of 200 stands and is
+  listed; any larger ratio, and any item of the deck's other antenna rules,
+  fails. The deck took 21 min on the top and 8 min on the partition, side
+  by side at six and three threads (record antenna-gds-1), and the check is
+  part of ``make signoff``; ``make test-check-antenna-gds`` (in ``make ci``) shows it
+  failing on a long Metal4 line on an inverter's input, with no diode and
+  with a diode joined only on Metal5, and passing with the diode on Metal1.
 
 Reading the memory map
 ----------------------

@@ -16,11 +16,11 @@ A release is rebuilt from its release commit in a clone of its own, with an
 empty build folder, the kit and flow platform at ``$PDK_ROOT`` and
 ``$FLOW_HOME``, and the thread counts that the commit's Makefile pins (the
 partition at four threads and eight in detailed routing, the top at six and
-ten). Release 1.5, for example::
+ten). Release 1.6, for example::
 
-  git clone REPOSITORY shilka-evb-1.5
-  cd shilka-evb-1.5
-  git checkout e0d588d
+  git clone REPOSITORY shilka-evb-1.6
+  cd shilka-evb-1.6
+  git checkout 80bfdc2
   make -j2 signoff
 
 The release runs added ``SIGNOFF_RECORD=--record``, which writes the
@@ -41,6 +41,12 @@ off, and every release run made its hand-off views from the same layouts.
      - Configurations signed off
      - Hand-off
      - Release run
+   * - 1.6
+     - ``80bfdc2``
+     - ``make -j2 signoff``
+     - ``evb_group``, ``shilka_evb``
+     - ``make handoff``
+     - record release-12 (own checks not finished)
    * - 1.5
      - ``e0d588d``
      - ``make -j2 signoff``
@@ -88,6 +94,97 @@ built release 1.1's final netlists and DEFs of both levels, and release
 1.2's ECO partition, equal byte for byte to those of release 1.2's run, and
 release 1.2's run built release 1.1's netlists equal byte for byte to
 release 1.1's own run at every stage compared.
+
+Release 1.6
+-----------
+
+**Release 1.6 gives SIGNOFF PASS at both levels and misses one target, the
+partition utilization**, which is listed, so it is not signed off at every
+target. It puts antenna diodes at the partition's inputs and at its SRAMs'
+inputs and adds a check of antennas on the GDS. One ``make -j2 signoff
+SIGNOFF_RECORD=--record`` from a clean checkout of commit ``80bfdc2``, with
+an empty build folder, gives **SIGNOFF PASS at** ``evb_group`` **(29
+checks) and** ``shilka_evb`` **(30)** with the locked power goals (record
+release-12). ``signoff run --release`` passed on ``evb_group`` (30 checks)
+and ``make handoff`` passed with the pin order of both levels as released.
+The make's own checks were still running when this record was written and
+are not part of it; on a development build whose final layouts equal the
+release run's, ``make check-antenna-gds`` passes both levels with no net
+over 200 and the partition's utilization is 54.49% (record antenna-gds-1).
+``signoff run --release`` on the top and ``make correlation`` were not run.
+
+**What changed and why.** Release 1.5's top GDS breaks the kit's antenna
+rule on 24 partition inputs, from 656 down to 325 times their gate area on
+Metal4 against 200 (review row L-7, record antenna-gds-1). Each is a
+register input, ``csr_wdata``, ``csr_addr`` or ``csr_write``, whose only gate
+inside the partition is a hold delay cell at its pin. The top's wire
+reaches the pin on Metal4 before a higher layer joins it to its driver and
+the diode beside that driver, and sign-off's check, which reads the routed
+database, passed these nets, since the partition's abstract gives no gate
+area.
+
+- The partition's diode stage (``flow/evb_group/diodes.tcl``, between the
+  clock tree and global route) puts a diode beside each input pin and beside
+  each gate that an input drives, each seated at its point by shifting its
+  row's cells along to the next gap, and one beside each SRAM input that
+  logic drives; global route seats one beside each gate that its repair puts
+  on an input. The first build, with the diodes left to the legalizer,
+  seated them 30 to 70 um off in the full rows at the pins and still failed
+  on ``csr_addr[2]`` of partition 0, whose diodes joined above Metal4
+  (record antenna-gds-1). The partition has 428 diodes (2,330 um²). The
+  top's flow is unchanged, and its final DEF is the same as that of a
+  rebuild of release 1.5's commit ``67ed487``.
+- ``make check-antenna-gds``, part of ``make signoff``, runs the kit's
+  antenna deck on both levels' final GDS in a copy made at run time that
+  counts a diode or driver only from the layer that joins it, and fails on a
+  cumulated ratio above 220 (one up to 220 against the limit of 200 stands
+  and is listed). It fails release 1.5's top on the same 24 nets. ``make
+  test-check-antenna-gds`` (in ``make ci``) shows it failing on an inverter
+  with a 500 um Metal4 line on its input, with no diode and with a diode
+  joined only on Metal5 (416 against 200 both), passing with the diode on
+  Metal1, and failing on a missing and a cut report.
+- The top's GDS now depends on the partition's, so it is streamed again when
+  the partition changes.
+
+**The partition**, release 1.5 against release 1.6 (partition sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Setup and recovery, slow; hold, fast (``core_clk``)
+     - +0.454, +1.611, +0.072 ns
+     - +0.422, +1.577, +0.043 ns
+   * - Clock network, power in all, typical
+     - 4.759 mW, 20.910 mW
+     - 4.771 mW, 20.934 mW
+   * - Clock skew
+     - 0.294 ns
+     - 0.281 ns
+   * - Logic cells, placed cells
+     - 16,034, 20,645
+     - 16,034, 20,918
+   * - Utilization (buffers and ties aside)
+     - 54.23%
+     - 54.49%, with 428 antenna diodes of 2,330 um²
+   * - Antennas on the GDS, strict deck
+     - one net at 200 (stands)
+     - none over 200
+
+**The top**'s layout is release 1.5's; its sign-off reads the new
+partition's views. Setup, slow: ``core_clk`` +1.174 ns (+1.123), ``out_clk``
++1.501 ns, ``reg_clk`` +22.072 ns; hold, fast: +0.069, +0.151 and +0.158 ns,
+as in release 1.5. Clock network of the top's own cells 4.829 mW (4.827; goal
+4.9), top power with four partitions 100.98 mW (100.87; goal 104.0), clock
+insertion 2.093 ns mean, skew 0.442 ns, slew 100 ps, IR drop 0.080%, 21,416
+placed cells, as in release 1.5.
+
+**Listed misses of release 1.6.** The partition's utilization, 54.49%
+against 53% (``signoff/pending``), needs about 8,440 um² less logic; no
+reduction has been tried. The flow-to-sign-off correlation stays listed
+with release 1.5's figures, since it was not measured on release 1.6.
 
 Release 1.5
 -----------

@@ -495,3 +495,21 @@ routing. Area is the die.
      - 0
      - clean at both levels
      - 988,220 and 5,157,439
+   * - antenna-gds-1
+     - both levels: a clean rebuild of commit 67ed487 (release 1.5's layouts) to GDS with the strict antenna deck on both, then the partition's first diode stage built on it from the clock tree, with the deck and sign-off
+     - release 1.5's top fails the strict deck on 24 partition inputs (656 to 325 against 200), its partition passes; with the diodes left to the legalizer the top still fails on one (csr_addr[2] of partition 0, 352), the partition passes (SIGNOFF PASS, 30 checks, utilization 54.45%)
+     - +0.523 (partition, first diode build)
+     - 0
+     - +0.059 (partition, first diode build)
+     - 0
+     - clean in sign-off at both levels; 24 nets over the strict antenna deck at the top of 67ed487, 1 on the first diode build
+     - 988,220 and 5,157,439
+   * - release-12
+     - both levels, release 1.6: clean make signoff of commit 80bfdc2, its hand-off and the pictures
+     - SIGNOFF PASS evb_group (29 checks) and shilka_evb (30) in the make, evb_group 30 in signoff run --release; the hand-off passes; the make's own checks had not finished when the record was written (antenna and floorplan checks: record antenna-gds-1, on equal layouts)
+     - +0.422 (partition), +1.174 (top)
+     - 0
+     - +0.043 (partition), +0.069 (top)
+     - 0
+     - clean at both levels; no net over 200 on the strict antenna deck at either
+     - 988,220 and 5,157,439

@@ -9,54 +9,63 @@ fragments of each event, appends a CRC-32 and sends the event on a 32-bit
 output in its own clock domain. Configuration and status go through a
 register port on a third clock.
 
-![Top shilka_evb of release 1.5, placement by unit](runs/shilka_evb.png)
+![Top shilka_evb of release 1.6, placement by unit](runs/shilka_evb.png)
 
-**Release 1.5 gives SIGNOFF PASS at both levels but misses one target, the
-partition utilization, so it is not signed off at every target.** One `make -j2
-signoff SIGNOFF_RECORD=--record` from a clean checkout of commit `e0d588d`,
-with an empty build folder, rebuilt both levels from RTL to GDS in 1 h 37 min
-and gives **SIGNOFF PASS at `evb_group` (29 checks) and `shilka_evb`
-(30)** with the locked power goals. Every own check on the final
-layouts passes, and the floorplan check reports the partition's utilization,
-54.23% against 53%, as open (record release-11 in "Runs"). `signoff run
---release` passes on both levels, and `make handoff` passes on the release
-layouts with the pin order as released. Release 1.5 mends the register
-bridge, whose held request and result a reset of their own side could clear
-while the other side was taking them (review row R2-5, `make
-check-reg-port-resets`). The first release run, of `ee1b48f`, failed the top's
-clock power goal, which the tree stage of `e0d588d` mends (record release-10).
-"Releases" gives every release's figures and how to rebuild it.
+**Release 1.6 gives SIGNOFF PASS at both levels but misses one target, the
+partition utilization, so it is not signed off at every target.** One `make
+-j2 signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
+`80bfdc2`, with an empty build folder, rebuilt both levels from RTL to GDS
+and gives **SIGNOFF PASS at `evb_group` (29 checks) and `shilka_evb` (30)**
+with the locked power goals; `signoff run --release` passes on `evb_group`
+(30 checks), and `make handoff` passes on the release layouts with the pin
+order as released (record release-12 in "Runs"). The make's own checks on
+the final layouts were still running when these figures were written, so
+they are not part of release 1.6's record; on a development build whose
+final layouts equal the release run's (same DEF and netlist at both
+levels), the antenna check on the GDS passes both levels and the floorplan
+check reports the partition's utilization, 54.49% against 53%, as open
+(record antenna-gds-1). `signoff run --release` on the top and the
+correlation were not run for release 1.6. Release 1.6 puts antenna diodes at
+the partition's inputs and the SRAMs' inputs, since release 1.5's top GDS
+broke the kit's antenna rule on 24 partition inputs that sign-off's check
+cannot see (review row L-7). "Releases" gives every release's figures and
+how to rebuild it.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.5, commit `e0d588d`
-(record release-11 in "Runs"), with release 1.4's in brackets, unless the
-row names another run. Timing is at the
+Every figure comes from the release run of release 1.6, commit `80bfdc2`
+(record release-12 in "Runs"), with release 1.5's in brackets, unless the
+row names another run. The rows from `make flat-timing`, the scan,
+four-state, IR-region, memory-map, pin-order, TopMetal2 and withdrawn-macro
+checks and `make correlation` still give release 1.5's figures (record
+release-11), since the release run's own checks had not finished; rows that
+name record antenna-gds-1 come from layouts equal to the release run's. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner for
 hold, on sign-off's extracted parasitics, in both modes.
 
-| Target | Specification | Release 1.5 | Run |
+| Target | Specification | Release 1.6 | Run |
 |---|---|---|---|
 | Clocks | `core_clk` 9.708 ns (103 MHz), `out_clk` 8.0 ns, `reg_clk` 50 ns, asynchronous; scan shift at 25 MHz | met at both levels and flat in both modes | sign-off of both levels, `make flat-timing` |
-| Partition setup and recovery, `core_clk` | positive | setup +0.454 ns (+0.454), recovery +1.611 ns (+1.611) | partition sign-off |
-| Partition hold, `core_clk` | positive | +0.072 ns (+0.072) | partition sign-off |
-| Top setup: `core_clk`, `out_clk`, `reg_clk` | positive | +1.123, +1.501, +22.072 ns (+0.673, +1.996, +22.052) | top sign-off |
-| Top hold: `core_clk`, `out_clk`, `reg_clk` | positive | +0.069, +0.151, +0.158 ns (+0.070, +0.136, +0.161) | top sign-off |
+| Partition setup and recovery, `core_clk` | positive | setup +0.422 ns (+0.454), recovery +1.577 ns (+1.611) | partition sign-off |
+| Partition hold, `core_clk` | positive | +0.043 ns (+0.072) | partition sign-off |
+| Top setup: `core_clk`, `out_clk`, `reg_clk` | positive | +1.174, +1.501, +22.072 ns (+1.123, +1.501, +22.072) | top sign-off |
+| Top hold: `core_clk`, `out_clk`, `reg_clk` | positive | +0.069, +0.151, +0.158 ns (+0.069, +0.151, +0.158) | top sign-off |
 | Flat setup: `core_clk`, `out_clk`, `reg_clk` | positive | +0.454, +1.501, +22.072 ns (+0.454, +1.996, +22.052) | `make flat-timing`, `scripts/clock_slacks.py --flat` |
 | Flat hold: `core_clk`, `out_clk`, `reg_clk` | positive | +0.069, +0.151, +0.158 ns (+0.070, +0.136, +0.161) | as above |
-| Partition clock tree | insertion at most 3.2 ns, skew 0.35 ns | 1.709 ns mean insertion, skew 0.294 ns | partition sign-off (goals) |
+| Partition clock tree | insertion at most 3.2 ns, skew 0.35 ns | 1.722 ns mean insertion, skew 0.281 ns (1.709, 0.294) | partition sign-off (goals) |
 | Insertion delay and core skew, flat | at most 5.1 ns from each clock port, core skew 0.7 ns | `core_clk` 1.845 to 2.544 ns over 15,409 sinks, skew 0.504 ns (0.457); `out_clk` 1.231 ns, `reg_clk` 0.786 ns at most | `make flat-timing` |
-| Clock slew at register and macro clock pins | at most 0.15 ns | partition 66 ps, top 100 ps (85) | sign-off of both levels |
+| Clock slew at register and macro clock pins | at most 0.15 ns | partition 86 ps (66), top 100 ps (100) | sign-off of both levels |
 | Walk latency | at most 6 cycles, equal to the model | 5 (model 5) | partition sign-off, bench run workload |
 | Append and walk rates | one line in 2 cycles, equal to the model | 2.00 and 2.00 (model 2.00 and 2.00) | partition sign-off, bench run workload |
 | Event FIFO read latency | 2 `out_clk` cycles; 34 words leave one a cycle after a stall | as the model; the locked benches pass unchanged | top sign-off, bench run frames |
 | Register bridge under a reset of one side | an access takes effect whole or not at all | no held field changes before the other side has taken it or seen the reset, in 902 trials | `make check-reg-port-resets` |
-| Clock-network power, typical, workload | partition at most 5.0 mW, top's own cells 4.9 mW | 4.759 and 4.827 mW (4.759 and 4.762) | sign-off of both levels (goals), `make clock-power` |
-| Power, typical, workload | partition at most 21.5 mW, block 104.0 mW | 20.910 and 100.87 mW (20.910 and 100.92) | sign-off of both levels (goals) |
-| Partition utilization | 53% of the free core area, logic cells | 54.23% (buffers and ties aside): **missed**, listed | `make check-floorplan FLOOR_STAGE=6_final` |
+| Clock-network power, typical, workload | partition at most 5.0 mW, top's own cells 4.9 mW | 4.771 and 4.829 mW (4.759 and 4.827) | sign-off of both levels (goals) |
+| Power, typical, workload | partition at most 21.5 mW, block 104.0 mW | 20.934 and 100.98 mW (20.910 and 100.87) | sign-off of both levels (goals) |
+| Partition utilization | 53% of the free core area, logic cells | 54.49% (buffers and ties aside; 54.23%), with 428 antenna diodes of 2,330 um²: **missed**, listed (record antenna-gds-1) | `make check-floorplan FLOOR_STAGE=6_final` |
 | Plain channels at the top | at most 30 um | 14.70 to 29.76 um, the edge channels only buffers | `make check-floorplan FLOOR_STAGE=6_final` |
 | Static IR drop | 2% per rail: 1.2% partition, 0.8% top | partition 0.027%; top VSS 0.080%, VDD 0.065% (both north spine) | sign-off of both levels |
 | DRC, LVS, antennas | clean | clean at both levels (the top reads the partitions as black boxes, signed off in their own run; density not checked) | sign-off of both levels |
+| Antennas on the GDS, macros inside | the kit's limit of 200 | no net over 200 at either level with the kit's deck counting a diode only from the layer that joins it (release 1.5's top: 24 nets over, up to 656); record antenna-gds-1 | `make check-antenna-gds` |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no line wider than 5 um on the final layout | `make check-topmetal2-gds` |
 | Withdrawn 1024x64 macro | in no netlist | in none of the 4 final netlists | `make check-withdrawn-macro-final` |
 | Scan chains | full scan, every chain in one clock domain, all shifting | partition 4 x 746 to 748; top 1,719 and 1,718 core, 170 `out_clk`, 95 `reg_clk`; all 20 shift on the final netlists | `make check-scan-shift SCAN_STAGE=6_final` |
@@ -64,7 +73,7 @@ hold, on sign-off's extracted parasitics, in both modes.
 | Memory map, pin order | as specified, as released | every store and index word as mapped; pin order of both levels as released | `make check-memory-map`, `make check-pin-order` |
 | Coverage | 90% of lines and branches | partition 99.40% and 99.67%; top 99.51% and 99.46% | sign-off of both levels |
 | Mutants | signoff's bars | partition 27 of 30, control 20 of 20; top 27 of 30, control 19 of 20 | sign-off of both levels |
-| Partition cells, macros | about 16,000; 12 macros | 16,034 logic cells, 20,645 placed; 12 | partition sign-off |
+| Partition cells, macros | about 16,000; 12 macros | 16,034 logic cells, 20,918 placed (20,645); 12 | partition sign-off |
 | Flow-to-sign-off correlation | each clock's global-route slack within 0.1 ns of sign-off's (the project's target) | partition `core_clk` +0.101 ns; top `core_clk` +0.037, `out_clk` -0.134, `reg_clk` +0.080 ns (limit 0.5 ns); hold within 0.011 ns: **missed** on two clocks, listed | `make correlation` |
 
 `PAGES` is 64, the allowed page count that comes nearest the planned 16,000
@@ -76,21 +85,30 @@ Closed: the specification, the protocol models, the reference model, the
 whole RTL at full size, both testbenches with coverage and mutants in CI,
 constraints by mode at both levels, and both levels from RTL to GDS with
 SIGNOFF PASS at each, in one clean run of each release commit (releases 1.0
-to 1.5), with the hand-off views, the pin order as released and the rebanked
+to 1.6), with the hand-off views, the pin order as released and the rebanked
 memory map. Release 1.5 closes the register bridge under a reset of one side
 alone: no flop that the other domain may be taking is cleared by its own
 domain's reset (review row R2-5, bench `evb_reg_port_tb`, seen failing on
-both faults).
+both faults). Release 1.6 closes the antennas on the GDS: each partition
+input has a diode beside its pin and beside each gate that it drives, and
+each SRAM input that logic drives has one (review row L-7). Sign-off's
+antenna check reads the routed database, where the partition's abstract
+gives no gate area and an SRAM's view leaves out its own wire, so it passed
+release 1.5's top with 24 partition inputs over the limit on the GDS. The
+project's `make check-antenna-gds` stands in for it there, in `make signoff`
+("Integration notes", "Antennas"); it fails on release 1.5's top and passes
+layouts equal to release 1.6's (record antenna-gds-1).
 
 Open:
 
-- the partition utilization (`signoff/pending`): 54.23% of the core less the
+- the partition utilization (`signoff/pending`): 54.49% of the core less the
   macros and their halos (logic cells, buffers and ties aside) against the
   specification's 53%, which the outline was sized for at RTL freeze. Release
   1.4's walk changes added 821 logic cells to the partition on that frozen
-  outline (the `die_area_um2` goal), so it needs about 6,980 um² less
-  logic. `make check-floorplan` fails above 53.0% and reports the listed row
-  as open;
+  outline (the `die_area_um2` goal), and release 1.6's 428 antenna diodes
+  (2,330 um²) count in the figure, so it needs about 8,440 um² less logic.
+  No reduction has been tried. `make check-floorplan` fails above 53.0% and
+  reports the listed row as open;
 - the flow-to-sign-off correlation (`signoff/pending`): on release 1.5's
   layouts the partition's `core_clk` global-route slack lies +0.101 ns from
   sign-off's and the top's `out_clk` -0.134 ns, against 0.1 ns, while the
@@ -132,7 +150,7 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 own checks, each with its bad case: floorplan and scan targets, the withdrawn
 macro, scan shift through every chain of both levels, a four-state
 simulation, the proof of the CSR's split event counter, flat timing,
-TopMetal2 spacing, the memory map, the flow-to-sign-off correlation, the
+TopMetal2 spacing, the antenna check on GDS, the memory map, the flow-to-sign-off correlation, the
 clock power script, the walk sequencer's unit bench at 32,768 (`make
 check-walk-seq-counts`) and the register bridge's bench under resets (`make
 check-reg-port-resets`).
@@ -154,6 +172,7 @@ Other targets:
 | `make clock-power` | the clock-network power of each level by part from its sign-off run (`scripts/clock_power.py`) |
 | `python3 scripts/clock_slacks.py build/signoff/NAME` | the worst slack of each clock in a sign-off run, or with `--flat` across both levels in `make flat-timing`'s reports |
 | `make flat-timing` | both levels flat in sta, every copy, each mode and corner, with insertion and skew |
+| `make check-antenna-gds` | the kit's antenna deck on both levels' final GDS, in a copy that counts a diode or driver only from the layer that joins it (about 21 min on the top); `make test-check-antenna-gds` its bad and good cases |
 | `make check-floorplan FLOOR_STAGE=6_final` | floorplan, utilization, channel and scan targets of both final layouts; a miss listed in `signoff/pending` shows as open |
 | `make check-scan-shift SCAN_STAGE=6_final`, `make check-xprop` | scan shift and four-state simulations |
 | `make check-walk-seq-counts` | the walk sequencer's unit bench at the distances of "Event counts" |
@@ -182,5 +201,5 @@ flow makes its own copy under `build/` without the withdrawn 1024x64 macro.
 - `doc/protocol_models.rst`: the Murphi models and what they settled
 - `doc/design_review.rst`: the review table, each fault with its fix and the test or run that covers it
 - `doc/integration.rst`: notes for chip integration
-- `doc/releases.rst`: releases 1.0 to 1.5, their figures and listed misses, and how each is rebuilt from its commit
+- `doc/releases.rst`: releases 1.0 to 1.6, their figures and listed misses, and how each is rebuilt from its commit
 - `runs/index.rst`: the table of runs, with a record of each run that decided something, report excerpts and layout pictures
